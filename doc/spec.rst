@@ -1,0 +1,274 @@
+Fisher-RSV specification
+========================
+
+Fisher-RSV is the multisample resolve engine of a console GPU. It walks a compressed 4x multisample colour surface in
+8x8-pixel tiles and writes a one-sample surface of the same size. A tile whose 64 fragment masks are all zero holds one
+fragment a pixel and is written straight out from fragment plane 0. Every other tile goes, with its one-pixel apron,
+to one of six slices, which resolves each of its multi-fragment pixels with a coverage-weighted box or, on a luma edge,
+a programmable 3x3-pixel filter. The engine runs at 1.45 GHz (690 ps) on ASAP7 with the restricted cell list and
+sustains two resolved pixels per cycle.
+
+What is seen at the ports and registers, and every value that a testbench must predict, is in the interface note
+(Fisher-RSV interface). This document is the plan: levels and units, data flow, budgets, memories, clocking,
+floorplan and verification.
+
+
+Levels and units
+----------------
+
+One slice is hardened and placed six times in the engine. Both levels are signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - Content
+     - Estimate
+   * - ``rsv_slice``
+     - 6 (``u_slice_0`` .. ``u_slice_5``)
+     - tile store, pixel queues, edge test, multiply-accumulate array, result drain
+     - 46,000 cells, 10 SRAMs
+   * - ``rsv_engine``
+     - 1
+     - the spine: register port, classifier, walker, distributor, return router, broadcast unit, write merge, column
+       stages
+     - 29,000 cells of its own before the broadcast buffer (see Budgets)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Job
+   * - slice
+     - ``rsv_mac``
+     - TAPS x 4 channels of FP16 x signed 8-bit weight, aligned into 48-bit accumulators
+   * - slice
+     - ``rsv_tap_select``
+     - for each sample, picks its fragment out of the neighbour read by the sample's mask field
+   * - slice
+     - ``rsv_scheduler``
+     - serves the two queues, reads centres ahead, sequences an edge pixel's taps, clamps at the surface edge
+   * - slice
+     - ``rsv_edge_test``
+     - luma of each referenced fragment, maximum minus minimum against the threshold
+   * - slice
+     - ``rsv_normalize``
+     - 48-bit accumulator to FP16, round to nearest even, saturating
+   * - slice
+     - ``rsv_fill``, ``rsv_drain``
+     - tile frame into banks and queues; finished tile out as 16 pixel-stream beats
+   * - slice
+     - ``rsv_slice_cfg``, ``rsv_bank_ram``, ``rsv_queue_ram``
+     - the two filter sets; SRAM wrappers, the queues' with a flop write buffer and head prefetch
+   * - engine
+     - ``rsv_reg_port``, ``rsv_cdc_fifo``, ``rsv_regs``
+     - register port on ``clk_reg``, Gray-coded FIFOs both ways, descriptor and control registers on ``clk``
+   * - engine
+     - ``rsv_classifier``
+     - reads mask blocks and ring masks ahead, sorts tiles into a single-tile and a mixed-tile queue of 64 entries each
+   * - engine
+     - ``rsv_walker``
+     - read requests against space reserved in their sinks, alternating sinks
+   * - engine
+     - ``rsv_distributor``
+     - per-slice queued-tap count, slot reservation, picks the slice with the fewest queued taps
+   * - engine
+     - ``rsv_return_router``, ``rsv_broadcast``, ``rsv_write_merge``
+     - return beats to their sink; single-tile rows to write frames; frame arbitration onto the write stream
+   * - engine
+     - ``rsv_column_stage`` (x3)
+     - registers for one slice column: tile trunk, pixel trunk, load report, configuration, reset
+   * - both
+     - ``rsv_sync``, ``rsv_reset_sync``, ``rsv_clock_gate``
+     - wrappers round synchroniser, reset synchroniser and ICG cells
+
+The sizing parameter is ``TAPS`` in ``rsv_pkg``, planned at 4 and accepted from 2 to 4. The slice is instantiated with
+no parameter override. The throughput target is stated at 4 taps and needs them.
+
+
+Data flow
+---------
+
+Classification
+~~~~~~~~~~~~~~
+
+The classifier walks the tiles in index order and reads each tile's mask block ahead of service. A tile with all 64
+masks zero enters the single-tile queue. For any other tile the classifier also reads the ring masks, and the
+mixed-tile queue entry keeps the tile index, its outside flags, the plane count ``c_j`` of each of its 13 segments and
+its number of queued pixels. A mask read is issued only while both queues have an entry free that no read in flight
+has claimed, so the classifier's returns always have a place.
+
+Service
+~~~~~~~
+
+A single tile is eight plane-0 row reads, each returned beat turned by the broadcast unit into one write frame. A mixed
+tile waits for a free slot. The distributor then picks a slice, and the walker issues the tile's mask block, its ring
+masks and each segment's planes back to back, so a slot waits one read latency. The walker issues a request only
+against space reserved for its beat: a classifier queue entry, a broadcast buffer entry or the slice slot. It never
+sends two consecutive requests to the same sink, because each sink takes at most one beat every two cycles. Up to two
+mixed tiles, bound for different slices, are served at once, so their requests can fill each other's gaps.
+
+Slice
+~~~~~
+
+A slot passes through free, fill, compute and drain. The multiply-accumulate array computes one slot while the other
+fills or drains. For each queued pixel the scheduler reads its fragments, the centre tap, into a small centre buffer,
+and runs the edge test on them there. A pixel that is not an edge is finished from the buffer in one array cycle with
+the box weights. An edge pixel takes the centre from the buffer and reads its eight neighbours, 36/TAPS array cycles
+in all (9 at 4 taps). The scheduler reads centres ahead, so the edge test's latency costs no cycle, and reads only the
+banks that the samples select. Results go to the slot's spare words through a two-entry buffer, and the budget counts
+one bank cycle for each. The drain reads four pixels a cycle, fragment 0 for a pixel with mask zero and the result for
+the rest.
+
+Streams
+~~~~~~~
+
+The tile, pixel and write streams follow the framed-stream convention of the ASTRON block generator (dp_block_gen):
+``sop`` and ``eop`` mark a frame's first and last beat, and a beat moves when valid and ready are both high. A tile
+frame is one tile. A pixel frame and a write frame are one tile row (two beats, 64 bytes), so the write merge holds the
+write stream for two cycles at most and every source's rows can pass.
+
+Load balance
+~~~~~~~~~~~~
+
+The distributor keeps each slice's queued taps itself. At the pick it adds the tile's worst case, 36 taps for each
+queued pixel, and the slice reports on ``occ_retire`` the taps it retires or refunds (32 when a pixel tests as not an
+edge). A report passes a slice register, a column stage register and a distributor register, and is subtracted in the
+fourth cycle. Among slices with a free slot the distributor picks the fewest queued taps, then the more free slots,
+then the next in rotation.
+
+Filter sets
+~~~~~~~~~~~
+
+Two weight and threshold sets sit in every slice. Writes go to the inactive set, a commit swaps the sets at the next
+pick, and every mixed tile carries the set it was picked with in its frame. The engine counts the resident mixed
+tiles of each set, from the pick to the last pixel beat of the tile, and holds a weight or threshold write while a
+commit is pending or the inactive set has a resident tile. A commit with no mixed tile resident applies at once.
+
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+The reference workload is a frame of at least 256 tiles with clustered edges: objects spread over the frame, 25% of
+pixels on an edge and edge regions of two or three fragments. The read latency is 64 to 128 cycles, in order. Per 100
+tiles at two pixels per cycle we have 3,200 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Per 100 tiles (35 mixed with 45 edge and 10 box pixels, 65 single)
+     - Load
+   * - read return
+     - 65 x 9 + 35 x (4 + 13 x 3) = 2,090 beats, or 2,545 if every segment needs four planes
+     - 65%, 80%
+   * - write stream
+     - 100 x 16 = 1,600 beats
+     - 50%
+   * - slices
+     - 35 x (45 x 9 + 10 + 55) / 6 = 2,742 cycles each, write-back counted
+     - 86%
+   * - slot turnaround
+     - drain 16 + pick 4 + latency 128 + fill 104 = 252, hidden behind the other slot's 470
+     -
+
+The margin is small, so the classifier's lookahead and the four-cycle load view are required. At fewer taps an edge
+pixel takes 12 (3 taps) or 18 (2 taps) array cycles, and the slice load rises to 35 x (45 x 12 + 65) / 6 = 3,529
+cycles (110%) at 3 taps: below 4 taps the target is not met.
+
+Broadcast buffer
+~~~~~~~~~~~~~~~~
+
+Every single-tile row read needs a reserved entry until its beat has been written out. The single tiles bring 520
+row beats in 3,200 cycles, one every 6.2 cycles, and each entry is held for a read latency of up to 128 cycles, so at
+least 21 entries are in use on average. The broadcast buffer has 24 entries of 512 bits (12,288 flops), which carry
+a single-tile rate of 24 / 128 beats a cycle, 1.5 pixels a cycle, against the 1.3 that the workload needs. With 8
+entries the single tiles alone would take 8,320 cycles per 100 tiles.
+
+Flops and scan chains of the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Flops (estimate)
+   * - broadcast buffer, 24 x 512
+     - 12,300
+   * - mixed-tile queue, 64 x 76 (index 26, flags 4, counts 39, pixels 7)
+     - 4,900
+   * - single-tile queue, 64 x 26
+     - 1,700
+   * - column stages, 3 x (tile trunk 512, two 256-bit tile halves, pixel trunk 260, load, configuration)
+     - 4,800
+   * - fabric port registers, return path, write merge
+     - 2,000
+   * - registers, FIFOs, walker, distributor, tile table
+     - 2,500
+   * - total
+     - 28,200
+
+At 1,500 flops a chain the core domain needs 19 chains. We give it 23, and the register port one, so the engine has
+24 chains of its own and 72 scan ports with the slices' 48.
+
+
+Memories
+--------
+
+Each slice holds ten of the engine's 60 SRAMs: eight ``fakeram7_128x64`` banks and two ``fakeram7_256x32`` queues. The
+kit ships no usable model of either, so the project has its own.
+
+* Banks. Slot A uses banks 0 to 3 and slot B banks 4 to 7. Fragment k of region pixel (x, y), x and y from -1 to 8,
+  is word ``10 * (y + 1) + (x + 1)`` of bank ``(k + x + y) mod 4`` of its slot. A pixel's four fragments, four pixels
+  of a row and four pixels of a column each fall in four banks. The four corners do not, since (8, -1) and (-1, 8)
+  share a bank, and are written over two cycles. The region uses 100 words a bank. The result of tile pixel (x, y) is
+  word ``100 + 2 * y + x div 4`` of bank ``(x + y) mod 4``, so the drain also reads four pixels a cycle, one from
+  each bank: fragment 0 of a pixel with mask zero lies in the same bank as its result would.
+* Queues. One queue holds pixels needing two planes, the other three or four. An entry (32 bits) holds the slot, the
+  pixel index, the sample-to-fragment map and the coverage. Both RAMs are single-port, so each has a flop write buffer
+  and a flop head prefetch.
+* Neither SRAM has a slow or fast view. Timing uses the typical view with a 10% derate, and figures that rest on it are
+  estimates.
+
+The SRAM read (218 ps, 240 ps with the derate) ends in a flop.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 690 ps (func), 10 ns (shift)
+     - everything but the register port
+   * - ``clk_reg``
+     - ``clk_reg``
+     - 5 ns (func), 10 ns (shift)
+     - the register port's side of the FIFOs
+
+The clocks are asynchronous. Only the register port's Gray-coded FIFOs and the reset synchronisers cross, each bounded
+by ``set_max_delay`` 690 ps. Uncertainty is 20 ps for setup and 8 ps for hold, with 5% on-chip variation and 10% on the
+SRAMs.
+
+Both resets are synchronised into both domains and used as synchronous resets, since ASAP7's scan flops have no
+asynchronous reset. The FIFO sides are held in reset while either reset is seen, and released only after a handshake:
+the core side raises a FIFO reset request, the register side clears its pointers and acknowledges, the core side
+clears its own, and each side leaves reset only once both resets have ended and the other side has answered. Each
+reset's effect and minimum length are in the interface note.
+
+Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1, ``clk`` and ``clk_reg`` run at
+100 MHz, and ``test_mode`` holds the clock gates open and the reset synchronisers' outputs inactive. Scan is full, in
+chains of at most 1,500 flops that never leave their partition and never start or end on a synchroniser stage: 8 chains
+per slice and 24 in the engine (one on ``clk_reg``), 72 in all. Clock gates are ``rsv_clock_gate`` on ICG cells, with
+their test pin on ``test_mode``.
