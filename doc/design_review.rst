@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
+plan. Each finding below was shown with a failing case, and the plan was changed where a fix is given. A second reading
+of the plan added cases 14 to 16. The last column names the test or run that covers each finding; a run that is
+not yet in the testbench is marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - high
+     - With all twelve slots busy, a mixed tile waits in the mask decode while a single tile's rows are interleaved
+       with mask beats. The next mask block finds the decode full, ``rdret_ready`` falls, the single tile's last rows
+       never arrive, its write frame never ends and no slice can drain: a hang.
+     - Every request is issued only against space reserved for its beat in its sink, and ``rdret_ready`` is high
+       whenever the core is out of reset. A write frame is one tile row, so the write merge never waits for data
+       inside a frame.
+     - engine bench ``backpressure`` and ``workload`` runs; the fabric model fails any cycle with ``rdret_ready`` low
+       out of reset
+   * - 2
+     - high
+     - A 256-tile frame with its 90 mixed tiles in the last third of the walk leaves the slices idle through the single
+       tiles: 16,384 / 8,881 = 1.84 pixels per cycle.
+     - The classifier reads masks ahead into a 64-entry single-tile and a 64-entry mixed-tile queue, and service
+       interleaves them. The reference workload spreads objects over the frame, and a one-band frame is run and its
+       figure reported.
+     - ``workload`` run (figure ``pixels_per_cycle``) and ``band`` run (figure ``pixels_per_cycle_band``)
+   * - 3
+     - high
+     - Ring masks read after the pick made the plane reads wait for them: two read latencies per slot. At a latency of
+       300 cycles a slice finishes a tile every 570 cycles, 1.93 pixels per cycle.
+     - The classifier reads the ring masks ahead and keeps each segment's plane count, so all reads of a tile go out
+       back to back at the pick. The target assumes a read latency of 64 to 128 cycles.
+     - ``workload`` run with latency drawn from 64 to 128 cycles
+   * - 4
+     - high
+     - Mask 0xAA (every sample on fragment 2) counted as one fragment and was copied from plane 0, which holds
+       nothing for it. Fragments {0, 2} gave a count of 2, so plane 2 was never read.
+     - A pixel needs planes 0 to its highest index. Only a mask of zero is copied, and every other pixel is queued
+       (one fragment k gets a box of gain one).
+     - ``random`` run with malformed masks; model self-test of the segment counts
+   * - 5
+     - high
+     - ``rst_n`` alone cleared the response FIFO's write pointer while the ``clk_reg`` side still ran. Its synchroniser
+       saw a three-bit jump, read an occupancy of three and raised ``reg_ack`` with stale data during reset.
+     - Each reset is synchronised into both domains. Both FIFO sides are held in reset while either reset is seen and
+       released after a handshake, and an outstanding access is aborted.
+     - ``reset_core``, ``reset_reg`` and ``reset_both`` runs, with the reset in each cycle of a register transfer
+   * - 6
+     - high
+     - ``rst_n`` alone with 40 reads outstanding: after release the walker reuses tag 0 and old beats are taken as a
+       new tile's data, and a write frame cut after one beat leaves the fabric inside a frame.
+     - ``rst_n`` is asserted together with the reset of the fabric channels, so no return arrives for an earlier
+       request and a write frame in progress is dropped. The testbench's fabric model resets with it.
+     - ``reset_core`` run in mid-traffic
+   * - 7
+     - high
+     - If the first synthesis gave 58,000 cells at four taps, the nearest-size rule would pick three taps:
+       35 x (45 x 12 + 10) / 6 = 3,208 of 3,200 cycles before any stall.
+     - No change to the rule, which is the requirements' sizing method. Cells are counted with scan and the register
+       policy in, and a value below four is recorded as a throughput risk with its budget.
+     - first-synthesis run record, with counts at two, three and four taps
+   * - 8
+     - medium
+     - Two edge tiles picked ten cycles apart both saw slice 0 lowest, because a tile counted only once its queue
+       entries were written. After a stretch of single tiles every slice reads zero and tiles pair up.
+     - The distributor keeps the count itself. It adds a tile's worst case (36 taps a queued pixel) at the pick, and
+       the slice reports retired and refunded taps within four cycles. Ties go to more free slots, then rotation.
+     - ``alledge`` run with per-slice figures; slice bench checks that the reports add up to 36 a queued pixel
+   * - 9
+     - medium
+     - Corners (8, -1) and (-1, 8) share bank (k + 3) mod 4, no bank is idle at four fragments for the result
+       write-back, and the single-port queue RAMs see fill writes and head reads collide.
+     - Corners are written over two cycles, write-back is budgeted at one bank cycle a result (slice load 86%), and
+       each queue RAM has a flop write buffer and a head prefetch.
+     - slice bench with the ``alledge``, ``edges`` and ``tiny`` cases
+   * - 10
+     - medium
+     - A new filter is nine writes landing over 65 or more core cycles and at different times in each column, so edge
+       pixels in flight mix old and new weights.
+     - Two weight and threshold sets per slice. Writes go to the inactive set, a commit swaps them at the next pick,
+       and each tile keeps its set. Descriptors are latched at frame start.
+     - ``config`` run
+   * - 11
+     - medium
+     - Width 1366: the last tile column writes pixels 1366 and 1367 over the next row, and the ring of tile (0, 0) is
+       read from below the surface base.
+     - Surfaces are whole tiles and other sizes are rejected with an error status. Ring pixels outside the surface are
+       not fetched and the filter takes the nearest pixel inside.
+     - ``edges`` run with a rejected size; the fabric model fails any read outside the surfaces
+   * - 12
+     - medium
+     - Reading planes 0 to F - 1 for all 13 region beats makes a tile with one four-fragment pixel cost 54 beats: 60
+       such tiles in 100 need 3,600 beats for 3,200 cycles.
+     - Each segment is read only up to the planes its own pixels need.
+     - ``random`` run; the case statistics give the read beats of each case
+   * - 13
+     - medium
+     - Three rows of two beside a vertical spine contradict the requirements' two rows of three either side of the
+       spine, which closes only with the ratios read as width to height.
+     - Two rows of three on a horizontal spine, ratios width to height, fabric pins crossing the south row on M7.
+     - floorplan check in CI (planned with the engine floorplan)
+   * - 14
+     - high
+     - Set 0 is active and slot A computes with it. Set 1 is filled and committed, slot B is picked with set 1, and
+       set 0 becomes inactive while slot A has hundreds of cycles left. The next weight write goes to set 0 and slot
+       A's remaining edge pixels mix old and new weights. A test with one update a frame passes.
+     - The engine counts resident mixed tiles per set and holds a weight or threshold write, with ``reg_ack`` low,
+       while a commit is pending or the inactive set has a resident tile. A commit with no mixed tile resident
+       applies at once.
+     - ``config`` run, with writes right after a commit
+   * - 15
+     - high
+     - Each single-tile row read needs buffer space until its beat is written. At 128 cycles of latency the 520 row
+       beats of 100 tiles keep 21 entries of 512 bits in use, about 10,700 flops the top's estimate left out, and
+       with the tile queues and column stages the top needs more than its eleven core chains hold.
+     - A 24-entry broadcast buffer, counted in the top's cell, flop and power budgets, and 24 chains in the top (23
+       on ``clk``), so 72 scan ports in all.
+     - ``workload`` run; engine synthesis record with the flop count
+   * - 16
+     - high
+     - The host holds ``reg_req`` and waits for ``reg_ack`` when ``rst_n`` alone is asserted. If the port waits for
+       ``reg_req`` to fall the host hangs, and if it takes the request still high as a new one the aborted access runs
+       after the reset.
+     - After ``rst_n`` alone the aborted access is acknowledged once, with read data zero, and is not executed again.
+       The host lowers ``reg_req`` while ``rst_reg_n`` is low.
+     - ``reset_core`` run with a START left outstanding across the reset
