@@ -435,13 +435,16 @@ sum to 128 or less. Products are added in no particular order, since integer add
 
 Neighbours outside the surface are not fetched. The filter takes the nearest pixel inside instead, by clamping each
 coordinate on its own: with the west edge outside, x = -1 becomes 0, with the east edge outside, x = 8 becomes 7, and
-likewise for y on the north and south edges. The clamped pixel's mask gives the fragments.
+likewise for y on the north and south edges. With only the west edge outside, tap (-1, -1) of pixel (0, 0) is thus
+pixel (0, -1) of the row above. The clamped pixel's mask gives the fragments.
 
 Conversion to FP16
 ~~~~~~~~~~~~~~~~~~
 
-The result is ``A * 2^-31`` rounded to the nearest FP16 value, ties to an even fraction. Magnitudes that round to
-65520 or more are written as 65504 (0x7BFF, or 0xFBFF when negative), so the output holds no infinity or NaN. The sign
+The result is ``A * 2^-31`` rounded to the nearest FP16 value, ties to an even fraction. A magnitude of 65520 or
+more, which would round beyond the largest finite value, is written as 65504 (0x7BFF, or 0xFBFF when negative), so the
+output holds no infinity or NaN. A queued pixel is always computed, even with one fragment, so its -0, infinity or NaN
+comes out as +0 or the saturated value. Only a pixel with mask zero is copied bit for bit. The sign
 bit is set exactly when A is negative, so a small negative result can be written as -0 (0x8000). Subnormal outputs are
 produced.
 
@@ -522,8 +525,9 @@ The 100 region pixels, x and y from -1 to 8, are fetched in 13 segments: rows y 
 above (8), the row below (9), the west column (10), the east column (11) and the four corners (12). Segment j needs
 ``c_j`` planes, the largest ``h + 1`` over its pixels that lie inside the surface, or zero when none does. Rows 0 to 7
 always need at least one. For each segment in order, and for each plane k = 0 .. c_j - 1, the frame holds two tile
-beats: fragments 0..3 of the segment's pixels, then fragments 4..7 (row pixels by x, column pixels by y, corners in
-the order of the table above, the second beat of a corner segment being zero). The last beat has ``tile_eop``.
+beats: the plane-k fragments of the segment's pixels 0..3, pixel i in bits ``64i+63:64i``, then those of pixels 4..7
+(row pixels by x, column pixels by y, corners in the order of the table above, the second beat of a corner segment
+being zero). The last beat has ``tile_eop``.
 
 The engine sends a tile frame only into a slot that it has reserved. ``tile_ready`` is low in reset and high
 otherwise while the slice has a free slot, and once a frame has started the slice takes a beat in every cycle until

@@ -1,0 +1,460 @@
+import random
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1] / "model"))
+
+import rsv_model as model
+
+# ADDRESSES
+
+STANDARD_BASES = {
+    "mask": 0x10_0000_0000,
+    "plane": 0x20_0000_0000,
+    "stride": 0x0010_0000,
+    "dst": 0x30_0000_0000,
+}
+
+# Every surface of this case straddles a 4 GiB boundary, so a carry into the high word is exercised.
+STRADDLING_BASES = {
+    "mask": 0x10_FFFF_F800,
+    "plane": 0x20_FFFF_C000,
+    "stride": 0x0000_8000,
+    "dst": 0x30_FFFF_F000,
+}
+
+PLANE_BYTES = 512
+
+WORKLOAD_EDGE_SHARE = (0.23, 0.27)
+WORKLOAD_MIXED_SHARE = (0.30, 0.40)
+
+
+# COLOURS
+
+def level_code(level):
+    return model.to_fp16(level << 21)
+
+
+def colour(red, green, blue, alpha=1024):
+    return model.join_channels([level_code(max(level, 0)) for level in (red, green, blue, alpha)])
+
+
+def random_code(generator, kind):
+    sign = generator.choice((0, 0x8000))
+    if kind == "zero":
+        return sign
+    if kind == "subnormal":
+        return sign | generator.randrange(1, 1024)
+    if kind == "small":
+        return sign | generator.randrange(1, 10) << 10 | generator.randrange(1024)
+    if kind == "unit":
+        return sign | generator.randrange(10, 17) << 10 | generator.randrange(1024)
+    if kind == "large":
+        return sign | generator.randrange(24, 31) << 10 | generator.randrange(1024)
+    if kind == "infinity":
+        return sign | 0x7C00
+    if kind == "nan":
+        return sign | 0x7C00 | generator.randrange(1, 1024)
+    return generator.randrange(0x10000)
+
+
+CODE_KINDS = ["zero", "subnormal", "small", "unit", "unit", "unit", "large", "infinity", "nan", "any"]
+
+
+def random_pixel(generator):
+    return model.join_channels([random_code(generator, generator.choice(CODE_KINDS)) for _ in range(4)])
+
+
+# FILTER SETS
+
+def weight_words(table):
+    return [sum((weight & 0xFF) << 8 * s for s, weight in enumerate(taps)) for taps in table]
+
+
+def uniform_taps(per_tap):
+    return [[weight] * 4 for weight in per_tap]
+
+
+SMOOTHING = weight_words(uniform_taps([2, 4, 2, 4, 8, 4, 2, 4, 2]))
+
+DIRECTIONAL = weight_words([
+    [0, 0, 0, 0], [3, 1, 2, 3], [0, 0, 0, 0],
+    [1, 3, 2, 3], [16, 12, 16, 12], [5, 7, 4, 8],
+    [0, 0, 0, 0], [9, 7, 6, 8], [0, 0, 0, 0],
+])
+
+
+def distinct_taps(generator):
+    # 36 distinct nonzero weights cannot keep their absolute sum within 128, so their plain sum is 128 instead.
+    while True:
+        weights = generator.sample([weight for weight in range(-40, 41) if weight], 36)
+        if sum(weights) == 128:
+            return weight_words([weights[4 * n:4 * n + 4] for n in range(9)])
+
+
+def bounded_taps(generator, limit):
+    weights = [0] * 36
+    budget = limit
+    for position in generator.sample(range(36), 36):
+        if budget == 0:
+            break
+        magnitude = generator.randrange(0, min(budget, 127) + 1)
+        weights[position] = magnitude * generator.choice((1, -1))
+        budget -= magnitude
+    return weight_words([weights[4 * n:4 * n + 4] for n in range(9)])
+
+
+def wide_taps(generator):
+    weights = [generator.randrange(-128, 128) for _ in range(36)]
+    weights[generator.randrange(36)] = -128
+    return weight_words([weights[4 * n:4 * n + 4] for n in range(9)])
+
+
+# SAMPLE COVERAGE
+
+SAMPLE_OFFSETS = ((6, 2), (14, 6), (2, 10), (10, 14))
+FRAGMENT_LIMIT = 3
+
+
+def cross(origin, first, second):
+    return (first[0] - origin[0]) * (second[1] - origin[1]) - (first[1] - origin[1]) * (second[0] - origin[0])
+
+
+class Scene:
+    def __init__(self, width, height, background):
+        self.width = width
+        self.height = height
+        self.background = background
+        self.shapes = []
+        self.cover = [-1] * (width * height * 4)
+
+    def triangle(self, vertices, shade, clip=None):
+        a, b, c = vertices
+        if cross(a, b, c) < 0:
+            b, c = c, b
+        if cross(a, b, c) == 0:
+            return
+        shape = len(self.shapes)
+        self.shapes.append(shade)
+
+        left, top, right, bottom = clip if clip else (0, 0, self.width, self.height)
+        first_x = max(min(v[0] for v in vertices) // 16, left)
+        last_x = min(max(v[0] for v in vertices) // 16 + 1, right)
+        first_y = max(min(v[1] for v in vertices) // 16, top)
+        last_y = min(max(v[1] for v in vertices) // 16 + 1, bottom)
+        for y in range(first_y, last_y):
+            for x in range(first_x, last_x):
+                for s, (dx, dy) in enumerate(SAMPLE_OFFSETS):
+                    point = (16 * x + dx, 16 * y + dy)
+                    if cross(a, b, point) >= 0 and cross(b, c, point) >= 0 and cross(c, a, point) >= 0:
+                        self.cover[(y * self.width + x) * 4 + s] = shape
+
+    def shade(self, shape, x, y):
+        return self.background(x, y) if shape < 0 else self.shapes[shape](x, y)
+
+    def surface(self):
+        surface = model.Surface(self.width, self.height)
+        for y in range(self.height):
+            for x in range(self.width):
+                shapes = []
+                mask = 0
+                for s in range(4):
+                    shape = self.cover[(y * self.width + x) * 4 + s]
+                    if shape not in shapes and len(shapes) < FRAGMENT_LIMIT:
+                        shapes.append(shape)
+                    fragment = shapes.index(shape) if shape in shapes else model.sample_fragment(mask, s - 1)
+                    mask |= fragment << 2 * s
+                surface.set_pixel(x, y, mask, [self.shade(shape, x, y) for shape in shapes])
+        return surface
+
+
+# SCENES
+
+def sky_and_ground(x, y):
+    if y < 52:
+        return colour(420 + y, 560 + y // 2, 860 - y, 1024)
+    return colour(330 + (x + y) % 24, 300 + x // 4, 190 + y // 8, 1024)
+
+
+def flat_shade(red, green, blue):
+    return lambda x, y: colour(red + (x * 5 + y * 3) % 7, green + (x + 2 * y) % 5, blue, 1024)
+
+
+def bush(scene, generator, clip, blades, palette, spread):
+    left, top, right, bottom = clip
+    for _ in range(blades):
+        root = (generator.randrange(16 * left, 16 * right), generator.randrange(16 * top + 32, 16 * bottom + 96))
+        half = generator.randrange(6, 16)
+        height = 16 * generator.randrange(3, 9)
+        lean = generator.randrange(-48, 49)
+        tip = (root[0] + lean, root[1] - height)
+        red, green, blue = generator.choice(palette)
+        offset = generator.randrange(-spread, spread + 1)
+        scene.triangle([(root[0] - half, root[1]), (root[0] + half, root[1]), tip],
+                       flat_shade(red + offset, green + offset, blue + offset // 2), clip)
+
+
+PALETTES = [
+    [(180, 420, 120), (260, 520, 160), (120, 300, 90)],
+    [(640, 300, 220), (760, 420, 260), (520, 200, 180)],
+    [(820, 760, 300), (600, 560, 200), (900, 880, 420)],
+    [(300, 300, 620), (420, 380, 760), (200, 220, 480)],
+]
+
+
+def foliage_scene(size, seed, patches, density, spread, objects, smallest=2):
+    generator = random.Random(seed)
+    foliage = random.Random(seed + 1000)
+    scene = Scene(size, size, sky_and_ground)
+    cells = size // 32
+
+    # Objects behind the foliage
+    for _ in range(objects):
+        x, y = generator.randrange(8, size - 8), generator.randrange(8, size - 8)
+        extent = generator.randrange(6, 12)
+        red, green, blue = generator.choice(PALETTES[3])
+        scene.triangle([(16 * x, 16 * (y - extent)), (16 * (x - extent), 16 * (y + extent)),
+                        (16 * (x + extent) + 5, 16 * y + 3)],
+                       flat_shade(red, green, blue))
+
+    # Foliage patches in cells of 4 x 4 tiles, cut square where they meet other geometry
+    for cell in sorted(generator.sample(range(cells * cells), patches)):
+        width, height = generator.randrange(smallest, 5), generator.randrange(smallest, 5)
+        left = 32 * (cell % cells) + 8 * generator.randrange(0, 5 - width)
+        top = 32 * (cell // cells) + 8 * generator.randrange(0, 5 - height)
+        clip = (left, top, left + 8 * width, top + 8 * height)
+        bush(scene, foliage, clip, density * width * height, generator.choice(PALETTES[:3]), spread)
+    return scene
+
+
+def band_scene(seed, density, spread, rows):
+    generator = random.Random(seed)
+    scene = Scene(128, 128, sky_and_ground)
+    for left in range(0, 128, 32):
+        clip = (left, rows[0], left + 32, rows[1])
+        bush(scene, generator, clip, density * 4 * (rows[1] - rows[0]) // 8, generator.choice(PALETTES[:3]), spread)
+    return scene
+
+
+# CASE BUILDERS
+
+def build_workload(seed=2, patches=9, density=50, spread=8, objects=2):
+    return foliage_scene(128, seed, patches, density, spread, objects).surface(), [(SMOOTHING, 96)], STANDARD_BASES
+
+
+def build_band(seed=2, density=18, spread=8):
+    return band_scene(seed, density, spread, (40, 88)).surface(), [(SMOOTHING, 96)], STANDARD_BASES
+
+
+def build_random():
+    generator = random.Random(3)
+    surface = model.Surface(64, 64)
+    special = [0xAA, 0x88, 0x55, 0xFF, 0x22, 0x80, 0x0C, 0xA0, 0xE4, 0x1B, 0x4E, 0x93, 0x39, 0xD8]
+    single_tiles = set(generator.sample(range(surface.tile_count), 5))
+    for y in range(64):
+        for x in range(64):
+            idx, _ = surface.locate(x, y)
+            if idx in single_tiles:
+                surface.set_pixel(x, y, 0, [random_pixel(generator)])
+                continue
+            choice = generator.random()
+            if choice < 0.2:
+                mask = 0
+            elif choice < 0.5:
+                mask = generator.choice(special)
+            else:
+                mask = generator.randrange(256)
+            fragments = [random_pixel(generator) if k in model.referenced_fragments(mask) else 0 for k in range(4)]
+            surface.set_pixel(x, y, mask, fragments)
+    sets = [
+        (bounded_taps(generator, 128), generator.randrange(0, 512)),
+        (wide_taps(generator), generator.randrange(1 << 12, 1 << 32)),
+    ]
+    return surface, sets, STRADDLING_BASES
+
+
+def build_alledge():
+    generator = random.Random(4)
+    surface = model.Surface(64, 64)
+    orders = [[a, b, c, d] for a in range(4) for b in range(4) for c in range(4) for d in range(4)
+              if len({a, b, c, d}) == 4]
+    for y in range(64):
+        for x in range(64):
+            order = generator.choice(orders)
+            mask = sum(fragment << 2 * s for s, fragment in enumerate(order))
+            levels = [generator.randrange(20, 60), generator.randrange(900, 1000),
+                      generator.randrange(20, 1000), generator.randrange(20, 1000)]
+            generator.shuffle(levels)
+            fragments = [colour(level + generator.randrange(-20, 21), level, level + generator.randrange(-20, 21),
+                                generator.randrange(512, 1025)) for level in levels]
+            surface.set_pixel(x, y, mask, fragments)
+    return surface, [(SMOOTHING, 1000)], STANDARD_BASES
+
+
+def patterned_surface(generator, width, height, masks):
+    surface = model.Surface(width, height)
+    for y in range(height):
+        for x in range(width):
+            mask = generator.choice(masks)
+            fragments = []
+            for k in range(4):
+                if k in model.referenced_fragments(mask):
+                    level = 64 * k + 3 * x + 5 * y + generator.randrange(0, 40)
+                    fragments.append(colour(level * 3 % 1024, (level * 7 + 100) % 1024, (900 - level) % 1024,
+                                            generator.randrange(256, 1025)))
+                else:
+                    fragments.append(0)
+            surface.set_pixel(x, y, mask, fragments)
+    return surface
+
+
+EDGE_MASKS = [0x00, 0x04, 0x50, 0x14, 0x24, 0x90, 0x60, 0x55, 0xAA, 0x1B, 0xE4, 0x49, 0x86, 0x11]
+
+
+def build_edges():
+    generator = random.Random(5)
+    surface = patterned_surface(generator, 40, 24, EDGE_MASKS)
+    return surface, [(distinct_taps(generator), 8)], STANDARD_BASES
+
+
+def build_single():
+    generator = random.Random(6)
+    surface = model.Surface(64, 64)
+    for y in range(64):
+        for x in range(64):
+            surface.set_pixel(x, y, 0, [random_pixel(generator)])
+    return surface, [(SMOOTHING, 96)], STANDARD_BASES
+
+
+def build_config():
+    surface = foliage_scene(64, 7, 4, 40, 40, 1, smallest=3).surface()
+    return surface, [(SMOOTHING, 64), (DIRECTIONAL, 200)], STANDARD_BASES
+
+
+def build_tiny():
+    generator = random.Random(8)
+    surface = patterned_surface(generator, 8, 8, EDGE_MASKS)
+    return surface, [(distinct_taps(generator), 8), (SMOOTHING, 900)], STANDARD_BASES
+
+
+CASES = {
+    "workload": build_workload,
+    "band": build_band,
+    "random": build_random,
+    "alledge": build_alledge,
+    "edges": build_edges,
+    "single": build_single,
+    "config": build_config,
+    "tiny": build_tiny,
+}
+
+
+# FIGURES
+
+def wrapped_pixels(surface, result, weights):
+    count = 0
+    for idx in range(surface.tile_count):
+        if surface.is_single(idx):
+            continue
+        masks, fragments, flags = surface.region(idx)
+        for p in range(model.TILE_PIXELS):
+            if not result.edges[idx][p]:
+                continue
+            terms = model.filter_terms(masks, fragments, flags, weights, p % 8, p // 8)
+            for c in range(4):
+                total = sum(model.product(model.channels(pixel)[c], weight) for pixel, weight in terms)
+                if total != model.wrap_accumulator(total):
+                    count += 1
+                    break
+    return count
+
+
+def figures_text(surface, sets, results):
+    first = model.surface_figures(surface, results[0])
+    beats = model.read_return_beats(surface)
+    lines = [
+        f"surface          {surface.width} x {surface.height} pixels, {surface.tiles_x} x {surface.tiles_y} tiles",
+        f"tiles            {first['tiles']}: {first['single']} single, {first['mixed']} mixed "
+        f"({100 * first['mixed'] / first['tiles']:.1f}%)",
+        f"pixels           {first['pixels']}, {first['queued']} queued",
+        f"read returns     {beats} beats, {100 * beats / first['tiles']:.0f} per 100 tiles",
+    ]
+    for n, ((weights, threshold), result) in enumerate(zip(sets, results)):
+        figures = model.surface_figures(surface, result)
+        mixed = max(figures["mixed"], 1)
+        lines += [
+            f"set {n}            threshold {threshold & model.THRESHOLD_FIELD}, "
+            f"absolute weights {sum(abs(model.weight_byte(w, s)) for w in weights for s in range(4))}",
+            f"  edge pixels    {figures['edge']} ({100 * figures['edge'] / figures['pixels']:.1f}% of all pixels, "
+            f"{figures['edge'] / mixed:.1f} per mixed tile)",
+            f"  box pixels     {figures['box']} ({figures['box'] / mixed:.1f} per mixed tile)",
+            f"  wrapped pixels {wrapped_pixels(surface, result, weights)}",
+        ]
+    return "".join(line + "\n" for line in lines)
+
+
+# OUTPUT
+
+def write_lines(path, values, digits):
+    path.write_text("".join(model.hex_line(value, digits) + "\n" for value in values))
+
+
+def write_case(name, surface, sets, bases):
+    folder = HERE / name
+    folder.mkdir(exist_ok=True)
+    tiles = surface.tile_count
+    if PLANE_BYTES * tiles > bases["stride"]:
+        raise ValueError(f"{name}: a plane of {PLANE_BYTES * tiles} bytes does not fit the stride")
+
+    descriptor = [
+        surface.width, surface.height,
+        bases["mask"] & 0xFFFF_FFFF, bases["mask"] >> 32,
+        bases["plane"] & 0xFFFF_FFFF, bases["plane"] >> 32,
+        bases["stride"],
+        bases["dst"] & 0xFFFF_FFFF, bases["dst"] >> 32,
+        tiles, surface.tiles_x, surface.tiles_y, len(sets), 0, 0, 0,
+    ]
+    write_lines(folder / "descriptor.hex", descriptor, 8)
+
+    padded = sets if len(sets) == 2 else sets * 2
+    write_lines(folder / "weights.hex", [word for weights, threshold in padded for word in weights + [threshold]], 8)
+    write_lines(folder / "masks.hex", [model.pack(block, 8) for block in surface.masks], 128)
+    write_lines(folder / "planes.hex", [model.row_value(surface.planes[k][idx], y)
+                                        for k in range(model.PLANES) for idx in range(tiles) for y in range(8)], 128)
+
+    results = [model.resolve_surface(surface, weights, threshold) for weights, threshold in sets]
+    for n in range(2):
+        pixels = results[min(n, len(results) - 1)].pixels
+        rows = [model.row_value(pixels[idx], y) for idx in range(tiles) for y in range(8)]
+        write_lines(folder / f"expected{n}.hex", rows, 128)
+
+    text = figures_text(surface, sets, results)
+    (folder / "stats.txt").write_text(text)
+    return model.surface_figures(surface, results[0]), text
+
+
+def main(names):
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        print(f"unknown cases {', '.join(unknown)}; known are {', '.join(CASES)}", file=sys.stderr)
+        return 2
+
+    status = 0
+    for name in names or CASES:
+        surface, sets, bases = CASES[name]()
+        figures, text = write_case(name, surface, sets, bases)
+        print(f"{name}\n{text}")
+        if name == "workload":
+            edge_share = figures["edge"] / figures["pixels"]
+            mixed_share = figures["mixed"] / figures["tiles"]
+            print(f"workload: edge pixels {100 * edge_share:.1f}%, mixed tiles {100 * mixed_share:.1f}%")
+            if not (WORKLOAD_EDGE_SHARE[0] <= edge_share <= WORKLOAD_EDGE_SHARE[1]
+                    and WORKLOAD_MIXED_SHARE[0] <= mixed_share <= WORKLOAD_MIXED_SHARE[1]):
+                print("workload: outside the reference workload's bands", file=sys.stderr)
+                status = 1
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
