@@ -1,0 +1,67 @@
+BUILD    ?= build
+DESIGNS  ?= designs
+RTL_DIR  ?= rtl
+LEVELS    = rsv_slice rsv_engine
+
+include tools/tools.mk
+
+STAGE = $(PYTHON) scripts/stage.py
+
+# RTL of a level: designs/NAME.json ("top", "files", "inc"), or rtl/*.sv until the lead writes it.
+design = $(shell $(PYTHON) scripts/design_files.py $(DESIGNS) $(RTL_DIR) $(1) $(2))
+$(foreach l,$(LEVELS),$(eval TOP_$(l) := $(call design,$(l),top)))
+$(foreach l,$(LEVELS),$(eval FILES_$(l) := $(call design,$(l),files)))
+$(foreach l,$(LEVELS),$(eval INC_$(l) := $(call design,$(l),inc)))
+$(foreach l,$(LEVELS),$(eval NETLIST_$(l) ?= $(BUILD)/$(l)/synth.v))
+
+.PHONY: all lib test test-census test-restrict $(addprefix synth-,$(LEVELS)) $(addprefix census-,$(LEVELS))
+
+all: $(addprefix census-,$(LEVELS))
+
+test: lib
+	@bash tests/run.sh $(LIB_DIR) $(BUILD)/tests
+
+# RESTRICTED VIEWS
+lib:
+	@$(STAGE) --name lib --stamp $(LIB_DIR)/.stamp --log $(LIB_DIR)/restrict.log \
+	  --in scripts/restrict_cells.py $(addprefix --in ,$(KIT_VIEW_FILES)) \
+	  --param "restrict_cells --kit $(KIT)" \
+	  --out $(LIB_DIR)/manifest.json --out $(LIB_DIR)/offlist.txt --out $(LIB_DIR)/dont_use.txt \
+	  --out $(LIB_DIR)/cells.tsv \
+	  -- $(PYTHON) scripts/restrict_cells.py --kit $(KIT) --out $(LIB_DIR) -j $(THREADS)
+
+# SYNTHESIS
+# Inputs: the views (their manifest holds the sum of every file written), the RTL, the SDC with the files
+# it sources, the script, and the command line with the tool's version.
+define synth_rule
+synth-$(1): lib
+	@mkdir -p $(BUILD)/$(1)
+	@$$(STAGE) --name synth-$(1) --stamp $(BUILD)/$(1)/synth.stamp --log $(BUILD)/$(1)/synth.log \
+	  --in $(LIB_DIR)/manifest.json --in tools/synth.tcl \
+	  $$(addprefix --in ,$$(FILES_$(1)) $$(INC_$(1)) $$(wildcard constraints/$(1).*.sdc)) \
+	  --param '$$(call synth_cmd,$(1),$$(TOP_$(1)),$$(FILES_$(1)),$$(INC_$(1)))' \
+	  --param "$$(GATESYN_VERSION)" \
+	  --out $(BUILD)/$(1)/synth.v \
+	  -- $$(call synth_cmd,$(1),$$(TOP_$(1)),$$(FILES_$(1)),$$(INC_$(1)))
+	@$$(call synth_check,$(1))
+endef
+$(foreach l,$(LEVELS),$(eval $(call synth_rule,$(l))))
+
+# CENSUS
+# From the level's netlist: the synthesis result until layout gives a final one (NETLIST_NAME=...).
+define census_rule
+census-$(1): $(if $(filter $(BUILD)/$(1)/synth.v,$(NETLIST_$(1))),synth-$(1),lib)
+	@$$(STAGE) --name census-$(1) --stamp $(BUILD)/$(1)/census.stamp \
+	  --in scripts/census.py --in $(LIB_DIR)/manifest.json --in $(NETLIST_$(1)) \
+	  --param '$$(call census_cmd,$(1),$$(TOP_$(1)),$(NETLIST_$(1)))' \
+	  --out $(BUILD)/$(1)/census.txt \
+	  -- $$(call census_cmd,$(1),$$(TOP_$(1)),$(NETLIST_$(1)))
+endef
+$(foreach l,$(LEVELS),$(eval $(call census_rule,$(l))))
+
+# TESTS
+test-census: lib
+	@bash tests/test_census.sh $(LIB_DIR) $(BUILD)/tests
+
+test-restrict:
+	@$(PYTHON) tests/test_restrict.py

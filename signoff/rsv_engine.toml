@@ -1,0 +1,85 @@
+include = "signoff/rsv_engine.limits.toml"
+design = "designs/rsv_engine.json"
+
+[files]
+synth = "build/rsv_engine/synth.v"
+def = "build/rsv_engine/final.def"
+gds = "build/rsv_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsv_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsv_engine.shift.sdc"]
+
+[[macro]]
+name = "rsv_slice"
+lef = "build/rsv_slice/rsv_slice.lef"
+gds = "build/rsv_slice/final.gds"
+lib = { slow = "build/rsv_slice/rsv_slice_slow.lib", typical = "build/rsv_slice/rsv_slice_typical.lib", fast = "build/rsv_slice/rsv_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous resets, each synchronised into both clock domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test mode holds the reset synchronisers' outputs inactive during scan shift"
+
+# Scan ports: held still by scan_en in func, the tester's budget in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Functional ports keep their budgets in shift mode.
+[[timing.port]]
+name = "rdret_*"
+modes = ["shift"]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "rdreq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "wr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]

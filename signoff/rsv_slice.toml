@@ -1,0 +1,37 @@
+include = "signoff/rsv_slice.limits.toml"
+design = "designs/rsv_slice.json"
+
+[files]
+synth = "build/rsv_slice/synth.v"
+def = "build/rsv_slice/final.def"
+gds = "build/rsv_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsv_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsv_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Slice ports meet a column-stage register in the engine: 300 ps each way, derived in the specification.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,26 @@
+#!/usr/bin/env bash
+# The flow's own tests: restrict_cells.py on a made-up kit, then the census on hand-written netlists
+# against the restricted views of the installed kit. Prints one closing line with the sums.
+#   tests/run.sh VIEWS_DIR OUT_DIR
+set -u
+views=${1:-build/lib}
+out=${2:-build/tests}
+passed=0
+failed=0
+status=0
+for t in "python3 tests/test_restrict.py" "bash tests/test_census.sh $views $out"; do
+    log=$($t 2>&1)
+    rc=$?
+    printf '%s\n' "$log" | sed '$d'
+    last=$(printf '%s\n' "$log" | tail -1)
+    if [[ $last =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+        passed=$((passed + BASH_REMATCH[1]))
+        failed=$((failed + BASH_REMATCH[2]))
+    else
+        printf '%s\n' "$last"
+        failed=$((failed + 1))
+    fi
+    [ "$rc" -eq 0 ] || status=1
+done
+echo "$passed passed, $failed failed"
+[ "$status" -eq 0 ] && [ "$failed" -eq 0 ]
