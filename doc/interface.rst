@@ -452,8 +452,10 @@ produced.
 Slice ports
 -----------
 
-The slice is placed six times, as ``u_slice_0`` to ``u_slice_5``. All its ports are registered inside the slice and
-meet a register of the engine's column stage.
+The slice is placed six times, as ``u_slice_0`` to ``u_slice_5``. Its ports are registered inside the slice and meet
+a register of the engine's column stage, with two exceptions. ``pix_ready`` goes straight to the drain's output
+register enable, since a registered copy would tell the slice a cycle late that a beat had moved. ``test_mode`` goes
+straight to the clock gates, since a register on it would be scrambled during shift.
 
 .. list-table::
    :header-rows: 1
