@@ -65,3 +65,6 @@ test-census: lib
 
 test-restrict:
 	@$(PYTHON) tests/test_restrict.py
+
+# LAYOUT
+include tools/layout.mk

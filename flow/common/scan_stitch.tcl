@@ -1,0 +1,200 @@
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc falling_edge {inst} {
+  string match SDFL* [[$inst getMaster] getName]
+}
+
+proc output_net {inst name} {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $output connect $net
+  }
+  return $net
+}
+
+proc new_cell {master_name name location} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Takes a net from its driver. A driver left with nothing to drive goes too, and so on back through the
+# logic that fed only it: the ties behind a scan_out that the RTL holds low.
+proc free_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      remove_if_unused [$iterm getInst]
+    }
+  }
+}
+
+proc remove_if_unused {inst} {
+  set inputs {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$pin isOutputSignal]} {
+      return
+    }
+    if {[$pin isInputSignal]} {
+      lappend inputs $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set pins [$net getITerms]
+    if {![llength [$net getBTerms]] && [llength $pins] == 1 && [[lindex $pins 0] isOutputSignal]} {
+      set driver [[lindex $pins 0] getInst]
+      odb::dbNet_destroy $net
+      remove_if_unused $driver
+    }
+  }
+}
+
+# Buffer tree from a net to a list of input pins. Pins are taken in the order given, which follows the
+# chains, so that each buffer serves a compact group; a buffer sits at the middle of its group.
+proc buffer_tree {source pins fanout master_name prefix} {
+  set block [ord::get_db_block]
+  set level 0
+  while {[llength $pins] > $fanout} {
+    set drivers {}
+    for {set first 0} {$first < [llength $pins]} {incr first $fanout} {
+      set group [lrange $pins $first [expr {$first + $fanout - 1}]]
+      set x 0
+      set y 0
+      foreach pin $group {
+        lassign [inst_centre [$pin getInst]] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set name "${prefix}_${level}_[llength $drivers]"
+      set buffer [new_cell $master_name $name [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]]
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm Y] connect $net
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $net
+      }
+      lappend drivers [$buffer findITerm A]
+    }
+    set pins $drivers
+    incr level
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $source
+  }
+}
+
+# Swaps the flop at one end of a chain with the nearest one inward that is no synchroniser stage
+proc clear_chain_end {order end step sync_pattern} {
+  set position $end
+  while {[string match $sync_pattern [[lindex $order $position] getName]]} {
+    incr position $step
+    if {$position < 0 || $position >= [llength $order]} {
+      error "scan stitch: a chain holds only synchroniser stages"
+    }
+  }
+  set moved [lindex $order $position]
+  lset order $position [lindex $order $end]
+  lset order $end $moved
+  return $order
+}
+
+proc stitch_scan_chains {chain_file} {
+  global scan_chain_count scan_chain_max_flops scan_in_port scan_out_port scan_enable_port
+  global scan_sync_pattern scan_enable_fanout scan_tree_buffer scan_end_buffer scan_end_inverter
+  set block [ord::get_db_block]
+  set flops [scan_flops]
+  set total [llength $flops]
+  set per_chain [expr {($total + $scan_chain_count - 1) / $scan_chain_count}]
+  if {$per_chain > $scan_chain_max_flops} {
+    error "scan stitch: $total flops need more than $scan_chain_max_flops a chain in $scan_chain_count chains"
+  }
+
+  # CHAIN ORDER
+  # Vertical strips of equal count, west to east, one a chain. A chain runs north along the west half of
+  # its strip and back south along the east half, so both its ends lie near the scan ports on the south
+  # edge. Falling-edge flops go first, so that each flop holds one bit a shift cycle and no chain needs
+  # a lockup latch.
+  set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop {*}[inst_centre $flop]}]]
+  set enable_pins {}
+  set chains {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set strip [lrange $by_x [expr {$chain * $total / $scan_chain_count}] [expr {($chain + 1) * $total / $scan_chain_count - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    set rising {}
+    set falling {}
+    foreach entry [concat $north $south] {
+      set flop [lindex $entry 0]
+      if {[falling_edge $flop]} {
+        lappend falling $flop
+      } else {
+        lappend rising $flop
+      }
+    }
+    set order [concat $falling $rising]
+    set order [clear_chain_end $order 0 1 $scan_sync_pattern]
+    set order [clear_chain_end $order [expr {[llength $order] - 1}] -1 $scan_sync_pattern]
+    lappend chains $order
+  }
+
+  # STITCH
+  # ASAP7's scan flops have QN alone, so each stage inverts: flop k holds the bit that entered at scan_in
+  # inverted k times, as the table says. The end drives scan_out through an inverter when the chain's
+  # length is odd, so that no chain inverts as a whole.
+  set table [open $chain_file w]
+  puts $table "chain\tposition\tinstance\tinverted_from_scan_in"
+  set chain 0
+  foreach order $chains {
+    set previous [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+    set position 0
+    foreach flop $order {
+      set scan_input [$flop findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      lappend enable_pins [$flop findITerm SE]
+      set name [string map {\\ {}} [$flop getName]]
+      puts $table "$chain\t$position\t$name\t[expr {$position % 2}]"
+      set previous [output_net $flop "scan_chain_${chain}_$position"]
+      incr position
+    }
+
+    set scan_out [[$block findBTerm "$scan_out_port\[$chain\]"] getNet]
+    free_net $scan_out
+    set end_master [expr {[llength $order] % 2 ? $scan_end_inverter : $scan_end_buffer}]
+    set end_driver [new_cell $end_master "scan_out_driver_$chain" [inst_centre [lindex $order end]]]
+    [$end_driver findITerm A] connect $previous
+    [$end_driver findITerm Y] connect $scan_out
+    puts "scan stitch: chain $chain, [llength $order] flops, from [[lindex $order 0] getName]\
+      to [[lindex $order end] getName]"
+    incr chain
+  }
+  close $table
+
+  # SCAN ENABLE TREE
+  set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+  buffer_tree $scan_enable $enable_pins $scan_enable_fanout $scan_tree_buffer scan_enable_buffer
+  return $chains
+}

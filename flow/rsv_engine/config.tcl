@@ -1,0 +1,113 @@
+# DESIGN
+set design_name rsv_engine
+set thread_count 8
+
+# PATHS
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+if {[info exists ::env(BUILD)]} {
+  set build_root [file normalize $::env(BUILD)]
+} else {
+  set build_root $flow_root/build
+}
+set build_dir $build_root/$design_name
+set lib_dir $build_root/lib
+set common_dir $flow_root/flow/common
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set netlist $build_dir/synth.v
+set func_sdc $flow_root/constraints/rsv_engine.func.sdc
+
+# LIBRARIES
+# The slices' abstract and timing views come from the slice's placed database.
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set liberty_families {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+set corners {slow SS typical TT fast FF}
+set macro_masters {}
+set slice_master rsv_slice
+set slice_build_dir $build_root/rsv_slice
+set slice_lef $slice_build_dir/rsv_slice.lef
+
+# FLOORPLAN
+# Two rows of three slices with the spine between them. The die width is three slices and two
+# channels; the height follows from the aspect ratio, and the spine is what the slices leave of it.
+set aspect_ratio 1.5
+set channel_width 8.0
+set slice_halo_y 0.54
+set site_name asap7sc7p5t
+set repair_allowance 0.05
+
+# M7 RESERVATION
+# North-south bands from the die's west edge, kept free of every wire and via of the engine.
+set band_width 8.0
+set band_pitch 24.0
+set band_layers {M7 V6 V7}
+
+# POWER
+# Rails and spine straps up to M6; M7 straps sit in the gaps between the bands, one pair a band pitch;
+# M8 and M9 carry the mesh, and the M9 straps are the engine's supply pins.
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 20
+set rail_width 0.018
+set spine_strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
+set spine_strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set strap_m7 {width 0.544 spacing 4.0 pitch 24.0 offset 11.0}
+set strap_m8 {width 1.6 spacing 4.4 pitch 24.0 offset 6.0}
+set strap_m9 {width 1.6 spacing 10.4 pitch 24.0 offset 4.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+# The platform gives M8 and M9 no resistance; these are the extraction rules' values.
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# PINS
+# Fabric ports on M7 along the south edge, between the bands and clear of the M7 straps; register
+# and test ports on M4 along the spine's stretch of the west edge.
+set fabric_pin_layer M7
+set fabric_pin_depth 0.256
+set fabric_pin_clearance 0.096
+set west_pin_layer M4
+set west_pin_depth 0.288
+set west_pin_margin 1.0
+# The broadcast unit turns a returned row of eight fragments into two write beats of four pixels, so
+# fragment i of the read return and pixel i mod 4 of the write stream share a lane. West to east: four
+# lanes with the handshakes, addresses, clock and reset between the second and third.
+set fabric_pin_groups {
+  lane_0 {rdret_data[63:0] wr_data[63:0] rdret_data[319:256]}
+  lane_1 {rdret_data[127:64] wr_data[127:64] rdret_data[383:320]}
+  control {rdreq_valid rdreq_ready rdreq_addr rdreq_shape rdreq_tag clk rst_n
+           rdret_valid rdret_ready rdret_tag wr_valid wr_ready wr_sop wr_eop wr_addr}
+  lane_2 {rdret_data[191:128] wr_data[191:128] rdret_data[447:384]}
+  lane_3 {rdret_data[255:192] wr_data[255:192] rdret_data[511:448]}
+}
+# North to south: the scan ports of the north row's slices, the register port, the engine's own test
+# ports and chains, and the scan ports of the south row's slices.
+set west_pin_groups {
+  north_slices {scan_in[7:0] scan_out[7:0] scan_in[23:16] scan_out[23:16] scan_in[39:32] scan_out[39:32]}
+  register {clk_reg rst_reg_n reg_req reg_ack reg_write reg_addr reg_wdata reg_rdata}
+  test {scan_en test_mode scan_in[71:48] scan_out[71:48]}
+  south_slices {scan_in[15:8] scan_out[15:8] scan_in[31:24] scan_out[31:24] scan_in[47:40] scan_out[47:40]}
+}
+
+# PLACEMENT
+set place_density 0.78
+set corners_placement {slow fast}
+set setup_target -35.0
+
+# SCAN
+# Chains 0..47 belong to the slices; the engine's own start at 48, 23 on clk and the last on clk_reg.
+set scan_first_chain 48
+set scan_domains {clk 23 clk_reg 1}
+set scan_chain_max_flops 1500
+set scan_enable_port scan_en
+set scan_test_mode_port test_mode
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_sync_pattern {*sync_stage*}
+set scan_enable_fanout 24
+set scan_tree_buffer BUFx4_ASAP7_75t_R
+set scan_end_buffer BUFx2_ASAP7_75t_R
+set scan_end_inverter INVx2_ASAP7_75t_R
+set scan_output_inverter INVx1_ASAP7_75t_R
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
