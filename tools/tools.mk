@@ -90,3 +90,4 @@ census_cmd = $(PYTHON) scripts/census.py --netlist $(3) --top $(2) --level $(1) 
 # SDC lines that synthesis could not run are only warnings there (SDC-002): list them after each run.
 synth_check = ! grep -q 'SDC-002.*\.sdc' $(BUILD)/$(1)/synth.log || \
   { echo "synth-$(1): SDC lines that gatesyn could not run (SDC-002):"; grep 'SDC-002.*\.sdc' $(BUILD)/$(1)/synth.log | head -20; }
+SYNTH_VERSION = $(GATESYN_VERSION)
