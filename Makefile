@@ -40,7 +40,7 @@ synth-$(1): lib
 	  --in $(LIB_DIR)/manifest.json --in tools/synth.tcl \
 	  $$(addprefix --in ,$$(FILES_$(1)) $$(INC_$(1)) $$(wildcard constraints/$(1).*.sdc)) \
 	  --param '$$(call synth_cmd,$(1),$$(TOP_$(1)),$$(FILES_$(1)),$$(INC_$(1)))' \
-	  --param "$$(GATESYN_VERSION)" \
+	  --param "$$(SYNTH_VERSION)" \
 	  --out $(BUILD)/$(1)/synth.v \
 	  -- $$(call synth_cmd,$(1),$$(TOP_$(1)),$$(FILES_$(1)),$$(INC_$(1)))
 	@$$(call synth_check,$(1))
