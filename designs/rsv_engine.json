@@ -58,6 +58,9 @@
   "bench": {
     "top": "rsv_engine_tb",
     "files": [
+      "tb/rsv_case_image.sv",
+      "tb/rsv_fabric_model.sv",
+      "tb/rsv_reg_host.sv",
       "tb/rsv_engine_tb.sv"
     ],
     "inc": [],

@@ -34,6 +34,7 @@
   "bench": {
     "top": "rsv_slice_tb",
     "files": [
+      "tb/rsv_case_image.sv",
       "tb/rsv_slice_tb.sv"
     ],
     "inc": [],
@@ -47,6 +48,8 @@
       "+test=alledge",
       "+test=random",
       "+test=config",
+      "+test=backpressure",
+      "+test=reset",
       "+test=workload"
     ]
   },

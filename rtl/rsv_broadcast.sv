@@ -1,0 +1,173 @@
+// Broadcast unit: buffers single-tile row beats and sends each as a two-beat write frame.
+module rsv_broadcast (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  // row beats from the return router
+  input  logic         write_valid,
+  input  logic [4:0]   write_entry,
+  input  logic [511:0] write_data,
+
+  // reservations by the walker
+  input  logic         alloc,
+  output logic [4:0]   alloc_entry,
+  output logic         space,
+  input  logic         tile_push,
+  input  logic [25:0]  tile_idx,
+  output logic         tile_space,
+  input  logic [30:0]  dst_high,
+
+  // write frames
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic         out_sop,
+  output logic         out_eop,
+  output logic [255:0] out_data,
+  output logic [30:0]  out_dst_high,
+  output logic [2:0]   out_row,
+  output logic         out_last
+);
+
+  localparam int ENTRIES = 24;
+  localparam int TILES = 4;
+
+  // ENTRIES
+  // Entries are reserved, filled and sent in one circular order, as the fabric returns in order.
+  logic [511:0] entry_data [ENTRIES];
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic         entry_clk;
+    logic [511:0] row;
+
+    rsv_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_valid && write_entry == 5'(e)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      row <= write_data;
+    end
+
+    assign entry_data[e] = row;
+  end
+
+  // RESERVATIONS
+  logic [4:0] reserved_count;
+  logic [4:0] filled_count;
+  logic       release_entry;
+
+  assign space = (reserved_count < 5'(ENTRIES));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_entry <= '0;
+      reserved_count <= '0;
+      filled_count <= '0;
+    end else begin
+      if (alloc) begin
+        alloc_entry <= (alloc_entry == 5'(ENTRIES - 1)) ? 5'd0 : alloc_entry + 5'd1;
+      end
+      reserved_count <= reserved_count + {4'd0, alloc} - {4'd0, release_entry};
+      filled_count <= filled_count + {4'd0, write_valid} - {4'd0, release_entry};
+    end
+  end
+
+  // TILE ADDRESSES
+  logic [30:0] tile_dst [TILES];
+  logic [1:0]  tile_write_pointer;
+  logic [1:0]  tile_read_pointer;
+  logic [2:0]  tile_count;
+  logic        tile_pop;
+
+  assign tile_space = (tile_count < 3'(TILES));
+
+  always_ff @(posedge clk) begin
+    if (tile_push) begin
+      tile_dst[tile_write_pointer] <= dst_high + {5'd0, tile_idx};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_write_pointer <= '0;
+      tile_read_pointer <= '0;
+      tile_count <= '0;
+    end else begin
+      if (tile_push) begin
+        tile_write_pointer <= tile_write_pointer + 2'd1;
+      end
+      if (tile_pop) begin
+        tile_read_pointer <= tile_read_pointer + 2'd1;
+      end
+      tile_count <= tile_count + {2'd0, tile_push} - {2'd0, tile_pop};
+    end
+  end
+
+  // FRAME OUTPUT
+  logic [ENTRIES-1:0] read_select;
+  logic               read_half;
+  logic [2:0]         read_row;
+  logic               load;
+  logic [255:0]       selected;
+  logic               out_clk;
+
+  assign load = (~out_valid | out_ready) & (filled_count != 5'd0) & (tile_count != 3'd0);
+  assign release_entry = load & read_half;
+  assign tile_pop = release_entry & (read_row == 3'd7);
+
+  always_comb begin
+    selected = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      selected = selected
+               | ({256{read_select[e] & ~read_half}} & entry_data[e][255:0])
+               | ({256{read_select[e] & read_half}} & entry_data[e][511:256]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= ENTRIES'(1);
+      read_half <= 1'b0;
+      read_row <= '0;
+      out_valid <= 1'b0;
+      out_sop <= 1'b0;
+      out_eop <= 1'b0;
+      out_dst_high <= '0;
+      out_row <= '0;
+      out_last <= 1'b0;
+    end else begin
+      if (release_entry) begin
+        read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
+        read_row <= read_row + 3'd1;
+      end
+      if (load) begin
+        read_half <= ~read_half;
+      end
+      if (~out_valid | out_ready) begin
+        out_valid <= load;
+      end
+      if (load) begin
+        out_sop <= ~read_half;
+        out_eop <= read_half;
+        out_dst_high <= tile_dst[tile_read_pointer];
+        out_row <= read_row;
+        out_last <= read_half & (read_row == 3'd7);
+      end
+    end
+  end
+
+  rsv_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (load),
+    .test_mode (test_mode),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= selected;
+  end
+
+endmodule

@@ -1,0 +1,246 @@
+// Column stage: the registers between the spine and the two slices of one column.
+module rsv_column_stage #(
+  parameter int COLUMN = 0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_mode,
+
+  // tile trunk
+  input  logic              trunk_valid,
+  input  logic [2:0]        trunk_slice,
+  input  logic              trunk_sop,
+  input  logic              trunk_eop,
+  input  logic [511:0]      trunk_data,
+
+  // slice tile streams
+  output logic [1:0]        tile_valid,
+  input  logic [1:0]        tile_ready,
+  output logic [1:0]        tile_sop,
+  output logic [1:0]        tile_eop,
+  output logic [1:0][255:0] tile_data,
+
+  // slice pixel streams
+  input  logic [1:0]        pix_valid,
+  output logic [1:0]        pix_ready,
+  input  logic [1:0]        pix_sop,
+  input  logic [1:0]        pix_eop,
+  input  logic [1:0]        pix_slot,
+  input  logic [1:0][255:0] pix_data,
+
+  // column pixel trunk
+  output logic              column_valid,
+  input  logic              column_ready,
+  output logic              column_sop,
+  output logic              column_eop,
+  output logic              column_side,
+  output logic              column_slot,
+  output logic [255:0]      column_data,
+
+  // load reports
+  input  logic [1:0][6:0]   slice_occ_retire,
+  output logic [1:0][6:0]   occ_retire,
+
+  // configuration and reset
+  input  logic              spine_cfg_valid,
+  input  logic [6:0]        spine_cfg_addr,
+  input  logic [31:0]       spine_cfg_data,
+  output logic              cfg_valid,
+  output logic [6:0]        cfg_addr,
+  output logic [31:0]       cfg_data,
+  output logic              slice_rst_n
+);
+
+  // TILE TRUNK REGISTER
+  logic         trunk_take;
+  logic         beat_valid;
+  logic         beat_side;
+  logic         beat_sop;
+  logic         beat_eop;
+  logic [511:0] beat_data;
+  logic         beat_clk;
+
+  assign trunk_take = trunk_valid & (trunk_slice[2:1] == 2'(COLUMN));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_side <= 1'b0;
+      beat_sop <= 1'b0;
+      beat_eop <= 1'b0;
+    end else begin
+      beat_valid <= trunk_take;
+      if (trunk_take) begin
+        beat_side <= trunk_slice[0];
+        beat_sop <= trunk_sop;
+        beat_eop <= trunk_eop;
+      end
+    end
+  end
+
+  rsv_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (trunk_take),
+    .test_mode (test_mode),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= trunk_data;
+  end
+
+  // TILE SPLITTERS
+  // A slice gets at most one trunk beat every two cycles, so its upper half is sent before the next.
+  for (genvar s = 0; s < 2; s++) begin : g_splitter
+    logic         first;
+    logic         second;
+    logic         upper_eop;
+    logic [255:0] upper_data;
+    logic [255:0] slice_data;
+    logic         upper_clk;
+    logic         data_clk;
+
+    assign first = beat_valid & (beat_side == 1'(s));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        second <= 1'b0;
+        upper_eop <= 1'b0;
+        tile_valid[s] <= 1'b0;
+        tile_sop[s] <= 1'b0;
+        tile_eop[s] <= 1'b0;
+      end else begin
+        second <= first;
+        if (first) begin
+          upper_eop <= beat_eop;
+        end
+        tile_valid[s] <= first | second;
+        tile_sop[s] <= first & beat_sop;
+        tile_eop[s] <= second & upper_eop;
+      end
+    end
+
+    rsv_clock_gate u_upper_gate (
+      .clk       (clk),
+      .enable    (first),
+      .test_mode (test_mode),
+      .gated_clk (upper_clk)
+    );
+
+    always_ff @(posedge upper_clk) begin
+      upper_data <= beat_data[511:256];
+    end
+
+    rsv_clock_gate u_data_gate (
+      .clk       (clk),
+      .enable    (first | second),
+      .test_mode (test_mode),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      slice_data <= second ? upper_data : beat_data[255:0];
+    end
+
+    assign tile_data[s] = slice_data;
+
+    // The engine starts a frame only into a reserved slot, so the slice always has room for it.
+    a_tile_room : assert property (@(posedge clk) disable iff (!rst_n)
+      tile_valid[s] && tile_sop[s] |-> tile_ready[s]);
+
+    // The walker never sends two requests of one slice in a row.
+    a_trunk_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+      first |-> !trunk_take || trunk_slice[0] != 1'(s));
+  end
+
+  // PIXEL SKID BUFFERS
+  logic [1:0]        skid_valid;
+  logic [1:0]        skid_ready;
+  logic [1:0][258:0] skid_data;
+
+  for (genvar s = 0; s < 2; s++) begin : g_pixel_skid
+    rsv_skid #(.WIDTH(259)) u_skid (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .in_valid  (pix_valid[s]),
+      .in_ready  (pix_ready[s]),
+      .in_data   ({pix_sop[s], pix_eop[s], pix_slot[s], pix_data[s]}),
+      .out_valid (skid_valid[s]),
+      .out_ready (skid_ready[s]),
+      .out_data  (skid_data[s])
+    );
+  end
+
+  // PIXEL TRUNK
+  logic locked;
+  logic lock_side;
+  logic preferred;
+  logic side;
+  logic trunk_free;
+  logic pixel_take;
+  logic column_clk;
+
+  assign trunk_free = ~column_valid | column_ready;
+  assign side = locked ? lock_side : (skid_valid[preferred] ? preferred : ~preferred);
+  assign pixel_take = trunk_free & skid_valid[side];
+  assign skid_ready[0] = pixel_take & ~side;
+  assign skid_ready[1] = pixel_take & side;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      lock_side <= 1'b0;
+      preferred <= 1'b0;
+      column_valid <= 1'b0;
+      column_sop <= 1'b0;
+      column_eop <= 1'b0;
+      column_side <= 1'b0;
+      column_slot <= 1'b0;
+    end else begin
+      if (trunk_free) begin
+        column_valid <= pixel_take;
+      end
+      if (pixel_take) begin
+        {column_sop, column_eop, column_slot} <= skid_data[side][258:256];
+        column_side <= side;
+        locked <= ~skid_data[side][257];
+        lock_side <= side;
+        if (skid_data[side][257]) begin
+          preferred <= ~side;
+        end
+      end
+    end
+  end
+
+  rsv_clock_gate u_column_gate (
+    .clk       (clk),
+    .enable    (pixel_take),
+    .test_mode (test_mode),
+    .gated_clk (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column_data <= skid_data[side][255:0];
+  end
+
+  // LOAD REPORTS, CONFIGURATION AND SLICE RESET
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occ_retire <= '0;
+      cfg_valid <= 1'b0;
+      cfg_addr <= '0;
+      cfg_data <= '0;
+    end else begin
+      occ_retire <= slice_occ_retire;
+      cfg_valid <= spine_cfg_valid;
+      cfg_addr <= spine_cfg_addr;
+      cfg_data <= spine_cfg_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_rst_n <= rst_n;
+  end
+
+endmodule

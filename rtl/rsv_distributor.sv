@@ -1,0 +1,210 @@
+// Load distributor: per-slice queued taps and slots, and the pick of a slice for each mixed tile.
+module rsv_distributor
+  import rsv_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // mixed-tile queue head
+  input  logic                   mixed_valid,
+  input  logic [25:0]            mixed_idx,
+  input  logic [3:0]             mixed_flags,
+  input  logic [38:0]            mixed_counts,
+  input  logic [6:0]             mixed_pixels,
+  output logic                   mixed_pop,
+
+  // walker channels
+  input  logic [1:0]             channel_busy,
+  input  logic [1:0][2:0]        channel_slice,
+
+  // load reports and finished tiles
+  input  logic [SLICES-1:0][6:0] occ_retire,
+  input  logic                   free_valid,
+  input  logic [2:0]             free_slice,
+  input  logic                   free_slot,
+
+  // pick
+  output logic                   pick_valid,
+  output logic [2:0]             pick_slice,
+  output logic                   pick_slot,
+  output logic [25:0]            pick_idx,
+  output logic [3:0]             pick_flags,
+  output logic [38:0]            pick_counts
+);
+
+  localparam int PICK_GAP = 4;
+
+  logic [SLICES-1:0][12:0] queued_taps;
+  logic [SLICES-1:0][1:0]  slot_busy;
+  logic [SLICES-1:0][6:0]  retire;
+  logic [12:0]             tile_taps;
+  logic [2:0]              rotation;
+  logic [2:0]              gap;
+  logic                    offer;
+  logic                    compare_offer;
+  logic                    order_offer;
+  logic                    win_valid;
+
+  // LOAD REPORTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire <= '0;
+    end else begin
+      retire <= occ_retire;
+    end
+  end
+
+  // CANDIDATES
+  // Only one pick is in the three stages at a time, and the next offer waits until the walker and the
+  // slot and tap counts show the last one.
+  logic [SLICES-1:0]       candidate;
+  logic [SLICES-1:0][13:0] key;
+  logic [SLICES-1:0][2:0]  distance;
+  logic [SLICES-1:0]       compare_candidate;
+  logic [SLICES-1:0][13:0] compare_key;
+  logic [SLICES-1:0][2:0]  compare_distance;
+
+  assign offer = mixed_valid & (channel_busy != 2'b11) & (gap == 3'd0) & ~compare_offer & ~order_offer & ~win_valid;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      candidate[s] = (slot_busy[s] != 2'b11);
+      for (int c = 0; c < 2; c++) begin
+        if (channel_busy[c] && channel_slice[c] == 3'(s)) begin
+          candidate[s] = 1'b0;
+        end
+      end
+      // Fewer queued taps first, then the slice with both slots free.
+      key[s] = {queued_taps[s], slot_busy[s] != 2'b00};
+      distance[s] = (3'(s) >= rotation) ? 3'(s) - rotation : 3'(s) + 3'(SLICES) - rotation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_offer <= 1'b0;
+      compare_candidate <= '0;
+      compare_key <= '0;
+      compare_distance <= '0;
+    end else begin
+      compare_offer <= offer;
+      compare_candidate <= candidate;
+      compare_key <= key;
+      compare_distance <= distance;
+    end
+  end
+
+  // PAIRWISE ORDER
+  logic [SLICES-1:0]             order_candidate;
+  logic [SLICES-1:0][SLICES-1:0] ahead;               // [s][r]: slice r goes before slice s
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_offer <= 1'b0;
+      order_candidate <= '0;
+      ahead <= '0;
+    end else begin
+      order_offer <= compare_offer;
+      order_candidate <= compare_candidate;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int r = 0; r < SLICES; r++) begin
+          ahead[s][r] <= (r != s) & compare_candidate[r]
+                       & ((compare_key[r] < compare_key[s])
+                          | ((compare_key[r] == compare_key[s]) & (compare_distance[r] < compare_distance[s])));
+        end
+      end
+    end
+  end
+
+  // WINNER
+  logic [SLICES-1:0] beats_all;
+  logic [SLICES-1:0] win;
+  logic [2:0]        win_slice;
+  logic              win_slot;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      beats_all[s] = order_candidate[s] & (ahead[s] == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      win_valid <= 1'b0;
+      win <= '0;
+    end else begin
+      win_valid <= order_offer & (order_candidate != '0);
+      win <= beats_all;
+    end
+  end
+
+  always_comb begin
+    win_slice = 3'd0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (win[s]) begin
+        win_slice = 3'(s);
+      end
+    end
+  end
+
+  // lower free slot
+  assign win_slot = slot_busy[win_slice][0];
+  assign mixed_pop = win_valid;
+
+  // PICK
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_slice <= '0;
+      pick_slot <= 1'b0;
+      pick_idx <= '0;
+      pick_flags <= '0;
+      pick_counts <= '0;
+    end else begin
+      pick_valid <= win_valid;
+      if (win_valid) begin
+        pick_slice <= win_slice;
+        pick_slot <= win_slot;
+        pick_idx <= mixed_idx;
+        pick_flags <= mixed_flags;
+        pick_counts <= mixed_counts;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap <= '0;
+      rotation <= '0;
+    end else if (win_valid) begin
+      gap <= 3'(PICK_GAP);
+      rotation <= (win_slice == 3'(SLICES - 1)) ? 3'd0 : win_slice + 3'd1;
+    end else if (gap != 3'd0) begin
+      gap <= gap - 3'd1;
+    end
+  end
+
+  // SLOTS AND QUEUED TAPS
+  always_ff @(posedge clk) begin
+    tile_taps <= {1'b0, mixed_pixels, 5'd0} + {4'd0, mixed_pixels, 2'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy <= '0;
+      queued_taps <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int t = 0; t < 2; t++) begin
+          if (win_valid && win[s] && slot_busy[s][0] == 1'(t)) begin
+            slot_busy[s][t] <= 1'b1;
+          end else if (free_valid && free_slice == 3'(s) && free_slot == 1'(t)) begin
+            slot_busy[s][t] <= 1'b0;
+          end
+        end
+        queued_taps[s] <= queued_taps[s] + ((win_valid && win[s]) ? tile_taps : 13'd0) - {6'd0, retire[s]};
+      end
+    end
+  end
+
+endmodule

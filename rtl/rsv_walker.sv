@@ -1,0 +1,480 @@
+// Read request walker: arbitrates the request sources and builds address, shape and tag.
+module rsv_walker
+  import rsv_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+
+  // frame
+  input  logic [12:0]      tiles_x,
+  input  logic [33:0]      mask_high,
+  input  logic [3:0][30:0] plane_high,
+
+  // classifier requests
+  input  logic             classifier_valid,
+  input  logic             classifier_ring,
+  input  logic [25:0]      classifier_idx,
+  input  logic [3:0]       classifier_flags,
+  output logic             classifier_grant,
+
+  // single-tile queue head
+  input  logic             single_valid,
+  input  logic [25:0]      single_idx,
+  output logic             single_pop,
+
+  // broadcast buffer reservation
+  input  logic             broadcast_space,
+  input  logic [4:0]       broadcast_entry,
+  input  logic             broadcast_tile_space,
+  output logic             broadcast_alloc,
+  output logic             broadcast_tile_push,
+  output logic [25:0]      broadcast_tile_idx,
+
+  // picked mixed tiles
+  input  logic             pick_valid,
+  input  logic [2:0]       pick_slice,
+  input  logic [25:0]      pick_idx,
+  input  logic [3:0]       pick_flags,
+  input  logic [38:0]      pick_counts,
+  output logic [1:0]       channel_busy,
+  output logic [1:0][2:0]  channel_slice,
+
+  // read request port
+  output logic             rdreq_valid,
+  input  logic             rdreq_ready,
+  output logic [39:0]      rdreq_addr,
+  output logic [19:0]      rdreq_shape,
+  output logic [7:0]       rdreq_tag
+);
+
+  localparam int CREDITS = 6;
+  localparam int QUEUE_DEPTH = CREDITS - 2;
+
+  localparam logic [2:0] DELTA_NONE = 3'd0;
+  localparam logic [2:0] DELTA_NORTH = 3'd1;
+  localparam logic [2:0] DELTA_SOUTH = 3'd2;
+  localparam logic [2:0] DELTA_WEST = 3'd3;
+  localparam logic [2:0] DELTA_EAST = 3'd4;
+
+  localparam logic [1:0] PHASE_MASK = 2'd0;
+  localparam logic [1:0] PHASE_RING = 2'd1;
+  localparam logic [1:0] PHASE_SEGMENTS = 2'd2;
+
+  // A spacer is a mask-block read that the return router drops. It goes between two requests of one
+  // slice when nothing else is waiting, since the fabric may return any two requests back to back.
+  localparam logic [7:0] SPACER_TAG = {SINK_CLASSIFIER, 4'b1111, 1'b0};
+
+  localparam int SOURCE_CLASSIFIER = 0;
+  localparam int SOURCE_SINGLE = 1;
+  localparam int SOURCE_CHANNEL0 = 2;
+  localparam int SOURCE_CHANNEL1 = 3;
+
+  // SINGLE TILE
+  logic        single_active;
+  logic [25:0] single_tile_idx;
+  logic [2:0]  single_row;
+  logic        single_request;
+
+  assign single_pop = ~single_active & single_valid;
+  assign single_request = single_active & broadcast_space & ((single_row != 3'd0) | broadcast_tile_space);
+
+  // MIXED CHANNELS
+  logic [1:0][25:0] channel_idx;
+  logic [1:0][3:0]  channel_flags;
+  logic [1:0][38:0] channel_counts;
+  logic [1:0][1:0]  channel_phase;
+  logic [1:0][3:0]  channel_segment;
+  logic [1:0][1:0]  channel_plane;
+  logic [1:0][3:0]  channel_last_segment;
+  logic [1:0][2:0]  channel_planes;        // planes of the current segment
+  logic [1:0][2:0]  channel_next_planes;
+  logic [1:0]       channel_request;
+  logic [1:0]       channel_skip;
+  logic [1:0]       channel_last;
+  logic [1:0]       channel_load;
+  logic [3:0]       pick_last_segment;
+
+  always_comb begin
+    pick_last_segment = 4'd7;
+    for (int j = 8; j < SEGMENTS; j++) begin
+      if (pick_counts[3*j +: 3] != 3'd0) begin
+        pick_last_segment = 4'(j);
+      end
+    end
+  end
+
+  assign channel_load[0] = pick_valid & ~channel_busy[0];
+  assign channel_load[1] = pick_valid & channel_busy[0] & ~channel_busy[1];
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel_state
+    logic in_segments;
+
+    always_comb begin
+      channel_next_planes[c] = 3'd0;
+      for (int j = 1; j < SEGMENTS; j++) begin
+        if (channel_segment[c] == 4'(j - 1)) begin
+          channel_next_planes[c] = channel_counts[c][3*j +: 3];
+        end
+      end
+    end
+
+    assign in_segments = (channel_phase[c] == PHASE_SEGMENTS);
+    assign channel_request[c] = channel_busy[c] & (~in_segments | ({1'b0, channel_plane[c]} < channel_planes[c]));
+    assign channel_skip[c] = channel_busy[c] & in_segments & (channel_planes[c] == 3'd0);
+    assign channel_last[c] = in_segments & (channel_segment[c] == channel_last_segment[c])
+                           & ({1'b0, channel_plane[c]} == channel_planes[c] - 3'd1);
+  end
+
+  // ARBITRATION
+  logic [3:0]      source_valid;
+  logic [3:0][2:0] source_sink;
+  logic [3:0]      source_eligible;
+  logic [3:0]      grant;
+  logic            spacer_grant;
+  logic            spacer_channel;
+  logic            any_grant;
+  logic [1:0]      rotation;
+  logic [2:0]      last_sink;
+  logic [2:0]      outstanding;
+  logic            credit;
+  logic            moved;
+
+  assign credit = (outstanding < 3'(CREDITS));
+  assign source_valid = {channel_request, single_request, classifier_valid};
+  assign source_sink[SOURCE_CLASSIFIER] = SINK_CLASSIFIER;
+  assign source_sink[SOURCE_SINGLE] = SINK_BROADCAST;
+  assign source_sink[SOURCE_CHANNEL0] = SINK_SLICE0 + channel_slice[0];
+  assign source_sink[SOURCE_CHANNEL1] = SINK_SLICE0 + channel_slice[1];
+
+  // The classifier and the broadcast buffer take a beat in every cycle. Holding them to the
+  // alternation as well would stall a frame of single tiles only or of mixed tiles only.
+  for (genvar s = 0; s < 4; s++) begin : g_eligible
+    if (s < SOURCE_CHANNEL0) begin : g_any_order
+      assign source_eligible[s] = source_valid[s] & credit;
+    end else begin : g_alternate
+      assign source_eligible[s] = source_valid[s] & credit & (source_sink[s] != last_sink);
+    end
+  end
+
+  always_comb begin
+    grant = 4'd0;
+    for (int step = 3; step >= 0; step--) begin
+      if (source_eligible[2'(rotation + 2'(step))]) begin
+        grant = 4'd0;
+        grant[2'(rotation + 2'(step))] = 1'b1;
+      end
+    end
+  end
+
+  assign spacer_grant = (grant == 4'd0) & credit & (channel_request != 2'd0);
+  assign spacer_channel = ~channel_request[0];
+  assign any_grant = (grant != 4'd0) | spacer_grant;
+  assign classifier_grant = grant[SOURCE_CLASSIFIER];
+  assign broadcast_alloc = grant[SOURCE_SINGLE];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotation <= 2'd0;
+      last_sink <= SINK_BROADCAST;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (grant[s]) begin
+          rotation <= 2'(s + 1);
+          last_sink <= source_sink[s];
+        end
+      end
+      if (spacer_grant) begin
+        last_sink <= SINK_CLASSIFIER;
+      end
+    end
+  end
+
+  // SOURCE STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      single_active <= 1'b0;
+      single_tile_idx <= '0;
+      single_row <= '0;
+      broadcast_tile_push <= 1'b0;
+      broadcast_tile_idx <= '0;
+    end else begin
+      broadcast_tile_push <= grant[SOURCE_SINGLE] & (single_row == 3'd0);
+      broadcast_tile_idx <= single_tile_idx;
+      if (single_pop) begin
+        single_active <= 1'b1;
+        single_tile_idx <= single_idx;
+        single_row <= 3'd0;
+      end else if (grant[SOURCE_SINGLE]) begin
+        single_row <= single_row + 3'd1;
+        single_active <= (single_row != 3'd7);
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        channel_busy[c] <= 1'b0;
+        channel_slice[c] <= '0;
+        channel_idx[c] <= '0;
+        channel_flags[c] <= '0;
+        channel_counts[c] <= '0;
+        channel_phase[c] <= PHASE_MASK;
+        channel_segment[c] <= '0;
+        channel_plane[c] <= '0;
+        channel_planes[c] <= '0;
+        channel_last_segment[c] <= '0;
+      end else if (channel_load[c]) begin
+        channel_busy[c] <= 1'b1;
+        channel_slice[c] <= pick_slice;
+        channel_idx[c] <= pick_idx;
+        channel_flags[c] <= pick_flags;
+        channel_counts[c] <= pick_counts;
+        channel_phase[c] <= PHASE_MASK;
+        channel_segment[c] <= 4'd0;
+        channel_plane[c] <= 2'd0;
+        channel_planes[c] <= pick_counts[2:0];
+        channel_last_segment[c] <= pick_last_segment;
+      end else if (grant[SOURCE_CHANNEL0 + c]) begin
+        if (channel_phase[c] != PHASE_SEGMENTS) begin
+          channel_phase[c] <= channel_phase[c] + 2'd1;
+        end else if (channel_last[c]) begin
+          channel_busy[c] <= 1'b0;
+        end else if ({1'b0, channel_plane[c]} + 3'd1 < channel_planes[c]) begin
+          channel_plane[c] <= channel_plane[c] + 2'd1;
+        end else begin
+          channel_segment[c] <= channel_segment[c] + 4'd1;
+          channel_plane[c] <= 2'd0;
+          channel_planes[c] <= channel_next_planes[c];
+        end
+      end else if (channel_skip[c]) begin
+        channel_segment[c] <= channel_segment[c] + 4'd1;
+        channel_planes[c] <= channel_next_planes[c];
+      end
+    end
+  end
+
+  // REQUEST FIELDS
+  logic        granted_channel;
+  logic [2:0]  next_kind;
+  logic        next_use_mask;
+  logic [1:0]  next_plane;
+  logic [25:0] next_idx;
+  logic [2:0]  next_delta;
+  logic [8:0]  next_offset;
+  logic [3:0]  next_flags;
+  logic [7:0]  next_tag;
+
+  assign granted_channel = grant[SOURCE_CHANNEL1];
+
+  always_comb begin
+    next_kind = KIND_FRAG_ROW;
+    next_use_mask = 1'b0;
+    next_plane = 2'd0;
+    next_idx = single_tile_idx;
+    next_delta = DELTA_NONE;
+    next_offset = {single_row, 6'd0};
+    next_flags = 4'd0;
+    next_tag = {SINK_BROADCAST, broadcast_entry};
+    if (spacer_grant) begin
+      next_kind = KIND_MASK_BLOCK;
+      next_use_mask = 1'b1;
+      next_idx = channel_idx[spacer_channel];
+      next_tag = SPACER_TAG;
+    end else if (grant[SOURCE_CLASSIFIER]) begin
+      next_kind = classifier_ring ? KIND_RING_MASKS : KIND_MASK_BLOCK;
+      next_use_mask = 1'b1;
+      next_idx = classifier_idx;
+      next_flags = classifier_flags;
+      next_tag = {SINK_CLASSIFIER, classifier_flags, classifier_ring};
+    end else if (grant[SOURCE_CHANNEL0] || grant[SOURCE_CHANNEL1]) begin
+      next_idx = channel_idx[granted_channel];
+      next_flags = channel_flags[granted_channel];
+      next_plane = channel_plane[granted_channel];
+      next_tag = {SINK_SLICE0 + channel_slice[granted_channel], channel_phase[granted_channel] == PHASE_MASK,
+                  channel_last[granted_channel], 3'd0};
+      if (channel_phase[granted_channel] == PHASE_MASK) begin
+        next_kind = KIND_MASK_BLOCK;
+        next_use_mask = 1'b1;
+      end else if (channel_phase[granted_channel] == PHASE_RING) begin
+        next_kind = KIND_RING_MASKS;
+        next_use_mask = 1'b1;
+      end else begin
+        case (channel_segment[granted_channel])
+          4'd8: begin
+            next_delta = DELTA_NORTH;
+            next_offset = 9'd448;
+          end
+          4'd9: begin
+            next_delta = DELTA_SOUTH;
+            next_offset = 9'd0;
+          end
+          4'd10: begin
+            next_kind = KIND_FRAG_COLUMN;
+            next_delta = DELTA_WEST;
+            next_offset = 9'd56;
+          end
+          4'd11: begin
+            next_kind = KIND_FRAG_COLUMN;
+            next_delta = DELTA_EAST;
+            next_offset = 9'd0;
+          end
+          4'd12: begin
+            next_kind = KIND_CORNERS;
+            next_offset = 9'd0;
+          end
+          default: begin
+            next_offset = {channel_segment[granted_channel][2:0], 6'd0};
+          end
+        endcase
+      end
+    end
+  end
+
+  // NEIGHBOUR OFFSET
+  logic [25:0] tiles_x_negative;
+  logic [25:0] next_delta_value;
+
+  always_ff @(posedge clk) begin
+    tiles_x_negative <= -{13'd0, tiles_x};
+  end
+
+  always_comb begin
+    case (next_delta)
+      DELTA_NORTH: next_delta_value = tiles_x_negative;
+      DELTA_SOUTH: next_delta_value = {13'd0, tiles_x};
+      DELTA_WEST: next_delta_value = '1;
+      DELTA_EAST: next_delta_value = 26'd1;
+      default: next_delta_value = '0;
+    endcase
+  end
+
+  // ISSUE STAGE
+  logic        issue_valid;
+  logic [2:0]  issue_kind;
+  logic        issue_use_mask;
+  logic [1:0]  issue_plane;
+  logic [25:0] issue_idx;
+  logic [25:0] issue_delta;
+  logic [8:0]  issue_offset;
+  logic [3:0]  issue_flags;
+  logic [7:0]  issue_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= any_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (any_grant) begin
+      issue_kind <= next_kind;
+      issue_use_mask <= next_use_mask;
+      issue_plane <= next_plane;
+      issue_idx <= next_idx;
+      issue_delta <= next_delta_value;
+      issue_offset <= next_offset;
+      issue_flags <= next_flags;
+      issue_tag <= next_tag;
+    end
+  end
+
+  // TILE STAGE
+  logic        tile_valid;
+  logic [2:0]  tile_kind;
+  logic        tile_use_mask;
+  logic [33:0] tile_base;
+  logic [25:0] tile_idx;
+  logic [8:0]  tile_offset;
+  logic [3:0]  tile_flags;
+  logic [7:0]  tile_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_valid <= 1'b0;
+    end else begin
+      tile_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      tile_kind <= issue_kind;
+      tile_use_mask <= issue_use_mask;
+      tile_base <= issue_use_mask ? mask_high : {3'd0, plane_high[issue_plane]};
+      tile_idx <= issue_idx + issue_delta;
+      tile_offset <= issue_offset;
+      tile_flags <= issue_flags;
+      tile_tag <= issue_tag;
+    end
+  end
+
+  // ADDRESS STAGE
+  logic [33:0] address_sum;
+  logic [67:0] request_entry;
+
+  assign address_sum = tile_base + {8'd0, tile_idx};
+  assign request_entry = {tile_tag, tile_flags, tiles_x, tile_kind,
+                          tile_use_mask ? {address_sum, 6'd0} : {address_sum[30:0], tile_offset}};
+
+  // REQUEST QUEUE AND PORT REGISTER
+  // Each granted request holds a credit until it has left the port, so the queue and the port's two
+  // registers never overflow.
+  logic [67:0] request_queue [QUEUE_DEPTH];
+  logic [1:0]  queue_write_pointer;
+  logic [1:0]  queue_read_pointer;
+  logic [2:0]  queue_count;
+  logic        queue_pop;
+  logic        port_ready;
+
+  assign queue_pop = port_ready & (queue_count != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (tile_valid) begin
+      request_queue[queue_write_pointer] <= request_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write_pointer <= '0;
+      queue_read_pointer <= '0;
+      queue_count <= '0;
+    end else begin
+      if (tile_valid) begin
+        queue_write_pointer <= queue_write_pointer + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read_pointer <= queue_read_pointer + 2'd1;
+      end
+      queue_count <= queue_count + {2'd0, tile_valid} - {2'd0, queue_pop};
+    end
+  end
+
+  rsv_skid #(.WIDTH(68)) u_port (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .in_valid  (queue_count != 3'd0),
+    .in_ready  (port_ready),
+    .in_data   (request_queue[queue_read_pointer]),
+    .out_valid (rdreq_valid),
+    .out_ready (rdreq_ready),
+    .out_data  ({rdreq_tag, rdreq_shape, rdreq_addr})
+  );
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moved <= 1'b0;
+      outstanding <= '0;
+    end else begin
+      moved <= rdreq_valid & rdreq_ready;
+      outstanding <= outstanding + {2'd0, any_grant} - {2'd0, moved};
+    end
+  end
+
+endmodule
