@@ -106,9 +106,14 @@ Service
 A single tile is eight plane-0 row reads, each returned beat turned by the broadcast unit into one write frame. A mixed
 tile waits for a free slot. The distributor then picks a slice, and the walker issues the tile's mask block, its ring
 masks and each segment's planes back to back, so a slot waits one read latency. The walker issues a request only
-against space reserved for its beat: a classifier queue entry, a broadcast buffer entry or the slice slot. It never
-sends two consecutive requests to the same sink, because each sink takes at most one beat every two cycles. Up to two
-mixed tiles, bound for different slices, are served at once, so their requests can fill each other's gaps.
+against space reserved for its beat: a classifier queue entry, a broadcast buffer entry or the slice slot. A slice
+takes at most one 512-bit beat every two cycles, since its tile port is 256 bits wide, while the classifier and the
+broadcast unit take one every cycle. Returns can arrive back to back whatever the spacing of their requests, so the
+walker never issues two consecutive requests to the same slice: another sink's request goes between them, or, when
+there is none, a mask block read of the same tile with a tag that the return router discards. These spacers cost 6
+to 9% more read beats on the reference workload. Up to two mixed tiles, bound for different slices, are served at
+once, so their requests can fill each other's gaps. The classifier keeps at most 16 mask reads in flight, and picks
+come at most one every eight cycles.
 
 Slice
 ~~~~~
@@ -214,7 +219,10 @@ Flops and scan chains of the engine
      - 28,200
 
 At 1,500 flops a chain the core domain needs 19 chains. We give it 23, and the register port one, so the engine has
-24 chains of its own and 72 scan ports with the slices' 48.
+24 chains of its own and 72 scan ports with the slices' 48. The first synthesis gave 33,285 flops: the column stages
+hold 8,733, since each also keeps the upper half of a tile beat for each slice and registers both slices' pixel
+streams in skid buffers, and the classifier 7,686. That is 1,447 flops a chain on 23 chains, within the 1,500 limit
+with 3.5% to spare.
 
 
 Memories
