@@ -14,11 +14,14 @@ $(foreach l,$(LEVELS),$(eval FILES_$(l) := $(call design,$(l),files)))
 $(foreach l,$(LEVELS),$(eval INC_$(l) := $(call design,$(l),inc)))
 $(foreach l,$(LEVELS),$(eval NETLIST_$(l) ?= $(BUILD)/$(l)/synth.v))
 
-.PHONY: all lib test test-census test-restrict $(addprefix synth-,$(LEVELS)) $(addprefix census-,$(LEVELS))
+.PHONY: all lib test test-scripts test-census test-restrict $(addprefix synth-,$(LEVELS)) $(addprefix census-,$(LEVELS))
 
 all: $(addprefix census-,$(LEVELS))
 
-test: lib
+test:
+	@JOBS=$(THREADS) bash tests/ci.sh
+
+test-scripts: lib
 	@bash tests/run.sh $(LIB_DIR) $(BUILD)/tests
 
 # RESTRICTED VIEWS
