@@ -80,7 +80,8 @@
       "+test=reset_both",
       "+test=config",
       "+test=regs"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rsv_model.py",

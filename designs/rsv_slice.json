@@ -47,11 +47,13 @@
       "+test=edges",
       "+test=alledge",
       "+test=random",
+      "+test=band",
+      "+test=workload",
       "+test=config",
       "+test=backpressure",
-      "+test=reset",
-      "+test=workload"
-    ]
+      "+test=reset"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rsv_model.py",

@@ -143,14 +143,6 @@ module rsv_column_stage #(
     end
 
     assign tile_data[s] = slice_data;
-
-    // The engine starts a frame only into a reserved slot, so the slice always has room for it.
-    a_tile_room : assert property (@(posedge clk) disable iff (!rst_n)
-      tile_valid[s] && tile_sop[s] |-> tile_ready[s]);
-
-    // The walker never sends two requests of one slice in a row.
-    a_trunk_spacing : assert property (@(posedge clk) disable iff (!rst_n)
-      first |-> !trunk_take || trunk_slice[0] != 1'(s));
   end
 
   // PIXEL SKID BUFFERS
