@@ -71,3 +71,4 @@ test-restrict:
 
 # LAYOUT
 include tools/layout.mk
+include tools/layout_engine.mk

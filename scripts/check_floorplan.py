@@ -413,6 +413,372 @@ def check_rsv_slice(report, paths):
         report.check(level, "scan_chains", False, f"not checked: {error}")
 
 
+# RSV_ENGINE
+
+ENGINE = {
+    "aspect_ratio": 1.5, "aspect_tolerance": 0.01,
+    "slice_master": "rsv_slice",
+    # u_slice_0, 2, 4 west to east in the north row, upright; 1, 3, 5 in the south row, mirrored
+    "north_row": (("u_slice_0", "N"), ("u_slice_2", "N"), ("u_slice_4", "N")),
+    "south_row": (("u_slice_1", "FS"), ("u_slice_3", "FS"), ("u_slice_5", "FS")),
+    "channel_max": 10.0,
+    "south_prefixes": ("rdreq_", "rdret_", "wr_"), "south_names": ("clk", "rst_n"), "south_layers": {"M7"},
+    "west_prefixes": ("reg_", "scan_in", "scan_out"), "west_names": ("clk_reg", "rst_reg_n", "scan_en", "test_mode"),
+    "west_layers": {"M4", "M6"},
+    "band_layer": "M7", "band_cut_layers": ("V6", "V7"), "band_width": 8.0, "band_pitch": 24.0,
+    "band_share": 1 / 3, "band_share_points": 2.0,
+    "top_layer": "M7", "power_only_layers": ("M8", "M9"), "power_section": "POWER",
+    "first_chain": 48, "chains": 24, "chain_max_flops": 1500, "sync_stage": "sync_stage",
+}
+
+
+def read_def_blockages(text, path, dbu):
+    """Routing blockages as {layer: [box]} and placement blockages as [box], in microns."""
+    _, body = def_section(text, "BLOCKAGES", path)
+    routing, placement = {}, []
+    for entry in body.split(";"):
+        entry = entry.strip()
+        if not entry:
+            continue
+        match = re.match(r"-\s+(LAYER\s+(\S+)|PLACEMENT)\b.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
+                         r"\(\s*(-?\d+)\s+(-?\d+)\s*\)$", entry, re.S)
+        if not match:
+            raise InputError(f"{path}: unparsed blockage: {entry[:80]}")
+        box = tuple(int(v) / dbu for v in match.groups()[2:])
+        if match.group(2):
+            routing.setdefault(match.group(2), []).append(box)
+        else:
+            placement.append(box)
+    return routing, placement
+
+
+def read_def_tracks(text, path, layer, axis, dbu):
+    """Track coordinates of one layer along one axis, in microns."""
+    tracks = []
+    for start, count, step in re.findall(rf"^TRACKS\s+{axis}\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+{layer}\b",
+                                         text, re.M):
+        tracks += [(int(start) + i * int(step)) / dbu for i in range(int(count))]
+    if not tracks:
+        raise InputError(f"{path}: no {axis} tracks on {layer}")
+    return tracks
+
+
+def read_def_via_shapes(text, path, dbu):
+    """The shapes of each via of the VIAS section, as {via: [(layer, box)]} around its origin, in microns."""
+    vias = {}
+    match = re.search(r"^VIAS\s+\d+\s*;(.*?)^END\s+VIAS\b", text, re.S | re.M)
+    if not match:
+        return vias
+    for entry in match.group(1).split(";"):
+        entry = entry.strip()
+        if not entry:
+            continue
+        name = re.match(r"-\s+(\S+)", entry).group(1)
+        shapes = [(layer, tuple(int(v) / dbu for v in box)) for layer, *box in
+                  re.findall(r"\+\s+RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)]
+        rule = re.search(r"\+\s+CUTSIZE\s+(\d+)\s+(\d+).*?\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+).*?"
+                         r"\+\s+CUTSPACING\s+(\d+)\s+(\d+).*?\+\s+ROWCOL\s+(\d+)\s+(\d+)", entry, re.S)
+        if rule:
+            cut_x, cut_y, _, cut, _, space_x, space_y, rows, columns = rule.groups()
+            if re.search(r"\+\s+(ORIGIN|OFFSET)\b", entry):
+                raise InputError(f"{path}: via {name} has an origin or offset, which this check does not read")
+            width = (int(columns) * int(cut_x) + (int(columns) - 1) * int(space_x)) / dbu
+            height = (int(rows) * int(cut_y) + (int(rows) - 1) * int(space_y)) / dbu
+            shapes.append((cut, (-width / 2, -height / 2, width / 2, height / 2)))
+        if not shapes:
+            raise InputError(f"{path}: unparsed via: {entry[:80]}")
+        vias[name] = shapes
+    return vias
+
+
+def read_def_wiring(text, path, section, dbu, vias, layers, default_widths):
+    """Wires and vias of a nets section that touch the given layers, as [(net, layer, box)] in microns."""
+    match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END\s+{section}\b", text, re.S | re.M)
+    if not match:
+        return []
+    found = []
+    for entry in match.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", entry)
+        if not head:
+            continue
+        for statement in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\b", entry)[1:]:
+            tokens = statement.split()
+            if not tokens:
+                continue
+            layer = tokens[0]
+            width = int(tokens[1]) / dbu if len(tokens) > 1 and tokens[1].isdigit() else None
+            points = []
+            via = None
+            for point, name in re.findall(r"\(\s*([-\d*]+\s+[-\d*]+)(?:\s+-?\d+)?\s*\)|(?<=\)\s)([A-Za-z_]\w*)",
+                                          statement):
+                if point:
+                    x, y = point.split()
+                    last = points[-1] if points else (None, None)
+                    points.append((last[0] if x == "*" else int(x) / dbu, last[1] if y == "*" else int(y) / dbu))
+                elif name in vias:
+                    via = name
+            if layer in layers and len(points) >= 2:
+                half = (width if width else default_widths.get(layer, 0.0)) / 2
+                for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                    found.append((head.group(1), layer, (min(x1, x2) - half, min(y1, y2) - half,
+                                                         max(x1, x2) + half, max(y1, y2) + half)))
+            if via and points:
+                x, y = points[-1]
+                for shape_layer, (lx, ly, ux, uy) in vias[via]:
+                    if shape_layer in layers:
+                        found.append((head.group(1), shape_layer, (x + lx, y + ly, x + ux, y + uy)))
+    return found
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_engine_slices(report, level, design, macros):
+    die = design["die"]
+    slices = {n: c for n, c in design["components"].items() if c["master"] == ENGINE["slice_master"]}
+    problems = []
+    boxes = {}
+    for row in ("north_row", "south_row"):
+        for name, orient in ENGINE[row]:
+            comp = slices.get(name)
+            if comp is None or not comp["placed"]:
+                problems.append(f"{name} missing or not placed")
+                continue
+            if comp["orient"] != orient:
+                problems.append(f"{name} {DEF_ORIENT.get(comp['orient'], comp['orient'])}, "
+                                f"not {DEF_ORIENT[orient]}")
+            boxes[name] = component_box(comp, macros)
+            if not inside(boxes[name], die):
+                problems.append(f"{name} outside the die")
+    if len(slices) != 6:
+        problems.append(f"{len(slices)} slices, not 6")
+    channels = []
+    if len(boxes) == 6:
+        north = [boxes[n] for n, _ in ENGINE["north_row"]]
+        south = [boxes[n] for n, _ in ENGINE["south_row"]]
+        for row_name, row in (("north", north), ("south", south)):
+            if len({round(b[1], 3) for b in row}) != 1:
+                problems.append(f"the {row_name} row is not level")
+            for west, east in zip(row, row[1:]):
+                channels.append(east[0] - west[2])
+        if min(b[1] for b in north) < max(b[3] for b in south):
+            problems.append("the north row does not stand above the south row")
+    report.check(level, "slices", not problems,
+                 "two rows of three: " + ", ".join(f"{n} {DEF_ORIENT.get(slices[n]['orient'], '?')}"
+                                                   for n, _ in ENGINE["north_row"] + ENGINE["south_row"] if n in slices)
+                 + (f"; {'; '.join(problems)}" if problems else ""))
+    return boxes, channels
+
+
+def check_engine_channels(report, level, boxes, channels, placement_blockages):
+    problems = []
+    if len(channels) != 4:
+        problems.append("the slices were not found in two rows of three")
+    for width in channels:
+        if width <= 0 or width > ENGINE["channel_max"]:
+            problems.append(f"a channel {width:.3f} um wide")
+    if len(boxes) == 6:
+        for row in ("north_row", "south_row"):
+            row_boxes = [boxes[n] for n, _ in ENGINE[row]]
+            for west, east in zip(row_boxes, row_boxes[1:]):
+                channel = (west[2], max(west[1], east[1]), east[0], min(west[3], east[3]))
+                if channel[2] > channel[0] and not any(inside(channel, b) for b in placement_blockages):
+                    problems.append(f"no placement blockage covers the {row.split('_')[0]} row's channel at "
+                                    f"x {channel[0]:.3f}")
+    report.check(level, "channels", not problems,
+                 "channels " + ", ".join(f"{w:.3f}" for w in channels) + f" um (at most {ENGINE['channel_max']})"
+                 + (f"; {'; '.join(problems)}" if problems else ""))
+
+
+def engine_pin_side(name):
+    if name in ENGINE["south_names"] or name.startswith(ENGINE["south_prefixes"]):
+        return "south"
+    if name in ENGINE["west_names"] or name.startswith(ENGINE["west_prefixes"]):
+        return "west"
+    return None
+
+
+def check_engine_pins(report, level, design, bands):
+    lx, ly, ux, uy = design["die"]
+    signal = [p for p in design["pins"] if p["use"] not in ("POWER", "GROUND") and not p["special"]]
+    counts = {"south": 0, "west": 0}
+    wrong = []
+    for pin in signal:
+        side = engine_pin_side(pin["name"])
+        box = pin["box"]
+        if side is None:
+            wrong.append(f"{pin['name']} (no side for it)")
+            continue
+        if box is None:
+            wrong.append(f"{pin['name']} (not placed)")
+            continue
+        if side == "south":
+            ok = abs(box[1] - ly) < 1e-6 and pin["layer"] in ENGINE["south_layers"]
+            if ok and any(overlaps(box, band) for band in bands):
+                wrong.append(f"{pin['name']} (in a band at x {box[0]:.3f})")
+                continue
+        else:
+            ok = abs(box[0] - lx) < 1e-6 and pin["layer"] in ENGINE["west_layers"]
+        if not ok:
+            wrong.append(f"{pin['name']} ({pin['layer']} at {box[0]:.3f} {box[1]:.3f}, wants {side})")
+            continue
+        counts[side] += 1
+    report.check(level, "pins", bool(signal) and not wrong,
+                 f"{counts['south']} fabric, clock and reset pins on the south edge on M7 outside the bands, "
+                 f"{counts['west']} register and test pins on the west edge on M4/M6"
+                 + (f"; off: {', '.join(wrong[:5])}" + (f" and {len(wrong) - 5} more" if len(wrong) > 5 else "")
+                    if wrong else ""))
+
+
+def check_engine_bands(report, level, design, routing_blockages, tracks, intruders):
+    lx, ly, ux, uy = design["die"]
+    bands = sorted(routing_blockages.get(ENGINE["band_layer"], []))
+    problems = []
+    expected = []
+    x = lx
+    while x < ux - 1e-6:
+        expected.append((x, min(x + ENGINE["band_width"], ux)))
+        x += ENGINE["band_pitch"]
+    found = [(b[0], b[2]) for b in bands]
+    for start, end in expected:
+        if not any(abs(b[0] - start) < 1e-3 and abs(b[2] - end) < 1e-3 and b[1] <= ly + 1e-6 and b[3] >= uy - 1e-6
+                   for b in bands):
+            problems.append(f"no {ENGINE['band_layer']} blockage over the band {start:.3f}..{end:.3f} from "
+                            f"south to north")
+    extra = [f for f in found if not any(abs(f[0] - s) < 1e-3 for s, _ in expected)]
+    if extra:
+        problems.append(f"{len(extra)} {ENGINE['band_layer']} blockages off the band pitch")
+    for cut in ENGINE["band_cut_layers"]:
+        cut_bands = routing_blockages.get(cut, [])
+        if not all(any(inside(b, c) for c in cut_bands) for b in bands):
+            problems.append(f"{cut} is not blocked in every band")
+    reserved = sum(1 for t in tracks if any(b[0] <= t <= b[2] for b in bands))
+    share = reserved / len(tracks)
+    if abs(share - ENGINE["band_share"]) * 100 > ENGINE["band_share_points"]:
+        problems.append(f"the bands hold {100 * share:.1f}% of the tracks")
+    if intruders:
+        net, layer, box = intruders[0]
+        problems.append(f"{len(intruders)} shapes of the engine in the bands, such as {net} on {layer} at "
+                        f"x {box[0]:.3f}..{box[2]:.3f}")
+    report.check(level, "m7_bands", not problems,
+                 f"{len(bands)} bands blocking {reserved} of {len(tracks)} {ENGINE['band_layer']} tracks "
+                 f"({100 * share:.1f}%, target {100 * ENGINE['band_share']:.1f}% within "
+                 f"{ENGINE['band_share_points']} points)" + (f"; {'; '.join(problems)}" if problems else ""))
+
+
+def settings_sections(text):
+    """The settings file's lines by the capitals heading above them."""
+    sections, heading = {}, ""
+    for line in text.splitlines():
+        match = re.match(r"#\s+([A-Z0-9][A-Z0-9 ]+)$", line)
+        if match:
+            heading = match.group(1).strip()
+        sections.setdefault(heading, []).append(line)
+    return sections
+
+
+def check_engine_top_layer(report, level, settings_path, settings_text, settings, design, signal_layers):
+    limit = LAYER_ORDER[ENGINE["top_layer"]]
+    problems = []
+    for name in ("min_routing_layer", "max_routing_layer"):
+        value = settings.get(name)
+        if value is None or value not in LAYER_ORDER:
+            problems.append(f"no layer in {name}")
+        elif LAYER_ORDER[value] > limit:
+            problems.append(f"{name} {value}")
+    for heading, lines in settings_sections(settings_text).items():
+        if heading == ENGINE["power_section"]:
+            continue
+        for line in lines:
+            named = [t for t in re.findall(r"\b(M\d+|Pad)\b", line) if LAYER_ORDER.get(t, 0) > limit]
+            if named and not line.lstrip().startswith("#"):
+                problems.append(f"{', '.join(named)} outside the {ENGINE['power_section']} settings: {line.strip()}")
+    above = sorted({l for l in signal_layers if LAYER_ORDER.get(l, 0) > limit}, key=LAYER_ORDER.get)
+    if above:
+        problems.append(f"signal wires on {', '.join(above)}")
+    pins = sorted({p["layer"] for p in design["pins"]
+                   if p["layer"] and not p["special"] and LAYER_ORDER.get(p["layer"], 0) > limit})
+    if pins:
+        problems.append(f"signal pins on {', '.join(pins)}")
+    report.check(level, "top_layer", not problems,
+                 f"signal routing {settings.get('min_routing_layer')} to {settings.get('max_routing_layer')} in "
+                 f"{display_path(settings_path)}, {'/'.join(ENGINE['power_only_layers'])} named only in its "
+                 f"{ENGINE['power_section']} settings (limit {ENGINE['top_layer']})"
+                 + (f"; {'; '.join(problems[:3])}" if problems else ""))
+
+
+def check_engine_chains(report, level, chains, design):
+    first, count = ENGINE["first_chain"], ENGINE["chains"]
+    lengths = [len(chains[c]) for c in sorted(chains)]
+    scan_flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF")}
+    listed = [f for c in chains.values() for f in c]
+    problems = []
+    if sorted(chains) != list(range(first, first + count)):
+        problems.append(f"chains {min(chains, default='-')}..{max(chains, default='-')} ({len(chains)}), "
+                        f"not {first}..{first + count - 1}")
+    if any(n > ENGINE["chain_max_flops"] for n in lengths):
+        problems.append(f"longest {max(lengths)} flops")
+    if len(listed) != len(set(listed)):
+        problems.append(f"{len(listed) - len(set(listed))} flops listed twice")
+    missing = scan_flops - set(listed)
+    unknown = set(listed) - scan_flops
+    if missing:
+        problems.append(f"{len(missing)} scan flops in no chain, such as {sorted(missing)[0]}")
+    if unknown:
+        problems.append(f"{len(unknown)} listed flops not in the layout, such as {sorted(unknown)[0]}")
+    ends = [f"{c}:{f}" for c in sorted(chains) for f in (chains[c][0], chains[c][-1]) if ENGINE["sync_stage"] in f]
+    if ends:
+        problems.append(f"chains end on synchroniser stages: {', '.join(ends[:3])}")
+    report.check(level, "scan_chains", not problems,
+                 f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops "
+                 f"(target {count} from {first}, at most {ENGINE['chain_max_flops']} each)"
+                 + (f"; {'; '.join(problems)}" if problems else ""))
+
+
+def check_rsv_engine(report, paths):
+    level = "rsv_engine"
+    checks = ("aspect_ratio", "slices", "channels", "pins", "m7_bands", "top_layer", "scan_chains")
+    build = os.path.dirname(paths["lib_dir"])
+    try:
+        design = read_def(paths["def"])
+        text = read_text(paths["def"])
+        dbu = float(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M).group(1))
+        macros, _ = read_lef_sizes([os.path.join(build, "rsv_slice", "rsv_slice.lef")])
+        routing_blockages, placement_blockages = read_def_blockages(text, paths["def"], dbu)
+        tracks = read_def_tracks(text, paths["def"], ENGINE["band_layer"], "X", dbu)
+        vias = read_def_via_shapes(text, paths["def"], dbu)
+        band_layers = (ENGINE["band_layer"],) + ENGINE["band_cut_layers"]
+        wiring = []
+        for section in ("SPECIALNETS", "NETS"):
+            wiring += read_def_wiring(text, paths["def"], section, dbu, vias, band_layers,
+                                      {ENGINE["band_layer"]: 0.032})
+        signal_layers = set()
+        nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS\b", text, re.S | re.M)
+        if not nets:
+            raise InputError(f"{paths['def']}: no NETS section")
+        signal_layers.update(re.findall(r"(?:NEW|ROUTED|FIXED|COVER)\s+(\w+)\s", nets.group(1)))
+        settings_text, settings = read_settings(paths["settings"])
+    except InputError as error:
+        for name in checks:
+            report.check(level, name, False, f"not checked: {error}")
+        return
+
+    bands = [b for b in routing_blockages.get(ENGINE["band_layer"], [])]
+    intruders = [w for w in wiring if any(overlaps(w[2], b) for b in bands)]
+    check_outline(report, level, design, ENGINE["aspect_ratio"], ENGINE["aspect_tolerance"])
+    boxes, channels = check_engine_slices(report, level, design, macros)
+    check_engine_channels(report, level, boxes, channels, placement_blockages)
+    check_engine_pins(report, level, design, bands)
+    check_engine_bands(report, level, design, routing_blockages, tracks, intruders)
+    check_engine_top_layer(report, level, paths["settings"], settings_text, settings, design, signal_layers)
+    try:
+        chains = read_chains(paths["chains"])
+        check_engine_chains(report, level, chains, design)
+    except InputError as error:
+        report.check(level, "scan_chains", False, f"not checked: {error}")
+
+
 # LEVELS
 
 LEVELS = {
@@ -421,6 +787,12 @@ LEVELS = {
         "def": "{build}/rsv_slice/placed.def",
         "settings": "flow/rsv_slice/config.tcl",
         "chains": "{build}/rsv_slice/scan_chains.txt",
+    },
+    "rsv_engine": {
+        "check": check_rsv_engine,
+        "def": "{build}/rsv_engine/placed.def",
+        "settings": "flow/rsv_engine/config.tcl",
+        "chains": "{build}/rsv_engine/scan_chains.txt",
     },
 }
 

@@ -120,44 +120,102 @@ proc clear_chain_end {order end step sync_pattern} {
   return $order
 }
 
-proc stitch_scan_chains {chain_file} {
-  global scan_chain_count scan_chain_max_flops scan_in_port scan_out_port scan_enable_port
-  global scan_sync_pattern scan_enable_fanout scan_tree_buffer scan_end_buffer scan_end_inverter
-  set block [ord::get_db_block]
-  set flops [scan_flops]
-  set total [llength $flops]
-  set per_chain [expr {($total + $scan_chain_count - 1) / $scan_chain_count}]
-  if {$per_chain > $scan_chain_max_flops} {
-    error "scan stitch: $total flops need more than $scan_chain_max_flops a chain in $scan_chain_count chains"
-  }
-
-  # CHAIN ORDER
-  # Vertical strips of equal count, west to east, one a chain. A chain runs north along the west half of
-  # its strip and back south along the east half, so both its ends lie near the scan ports on the south
-  # edge. Falling-edge flops go first, so that each flop holds one bit a shift cycle and no chain needs
-  # a lockup latch.
-  set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop {*}[inst_centre $flop]}]]
-  set enable_pins {}
-  set chains {}
-  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set strip [lrange $by_x [expr {$chain * $total / $scan_chain_count}] [expr {($chain + 1) * $total / $scan_chain_count - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-    set rising {}
-    set falling {}
-    foreach entry [concat $north $south] {
-      set flop [lindex $entry 0]
-      if {[falling_edge $flop]} {
-        lappend falling $flop
-      } else {
-        lappend rising $flop
+# Port that clocks a flop, traced back through buffers, inverters and clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    set order [concat $falling $rising]
-    set order [clear_chain_end $order 0 1 $scan_sync_pattern]
-    set order [clear_chain_end $order [expr {[llength $order] - 1}] -1 $scan_sync_pattern]
-    lappend chains $order
+    if {$driver eq ""} {
+      break
+    }
+    set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    if {[$driver findITerm $input] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm $input] getNet]
+  }
+  error "scan stitch: no clock port found for [$inst getName]"
+}
+
+# Scan flops by clock domain as {flops chain_count ...}. A level with several clocks names them with
+# their chain counts in scan_domains, in the order of their chains; else all flops share
+# scan_chain_count chains.
+proc scan_domain_flops {} {
+  global scan_chain_count
+  if {![info exists ::scan_domains]} {
+    return [list [scan_flops] $scan_chain_count]
+  }
+  set by_port {}
+  foreach flop [scan_flops] {
+    dict lappend by_port [clock_port $flop] $flop
+  }
+  set domains {}
+  foreach {port count} $::scan_domains {
+    if {![dict exists $by_port $port]} {
+      error "scan stitch: no scan flop on $port"
+    }
+    lappend domains [dict get $by_port $port] $count
+    dict unset by_port $port
+  }
+  if {[dict size $by_port]} {
+    error "scan stitch: flops on [dict keys $by_port], which scan_domains does not name"
+  }
+  return $domains
+}
+
+# Chains are numbered from scan_first_chain (default 0), which is also the first scan port bit.
+proc stitch_scan_chains {chain_file} {
+  global scan_chain_max_flops scan_in_port scan_out_port scan_enable_port
+  global scan_sync_pattern scan_enable_fanout scan_tree_buffer scan_end_buffer scan_end_inverter
+  set block [ord::get_db_block]
+  set first_chain [expr {[info exists ::scan_first_chain] ? $::scan_first_chain : 0}]
+
+  # CHAIN ORDER
+  # Strips of equal count, one a chain, cut across the edge that holds the scan ports (scan_port_edge,
+  # south by default, or west). A chain runs away from that edge along one half of its strip and back
+  # along the other, so both its ends lie near the ports. Falling-edge flops go first, so that each
+  # flop holds one bit a shift cycle and no chain needs a lockup latch.
+  set port_edge [expr {[info exists ::scan_port_edge] ? $::scan_port_edge : "south"}]
+  set along [expr {$port_edge eq "west" ? 2 : 1}]
+  set across [expr {3 - $along}]
+  set enable_pins {}
+  set chains {}
+  foreach {flops chain_count} [scan_domain_flops] {
+    set total [llength $flops]
+    set per_chain [expr {($total + $chain_count - 1) / $chain_count}]
+    if {$per_chain > $scan_chain_max_flops} {
+      error "scan stitch: $total flops need more than $scan_chain_max_flops a chain in $chain_count chains"
+    }
+    set ordered [lsort -integer -index $along [lmap flop $flops {list $flop {*}[inst_centre $flop]}]]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      set strip [lrange $ordered [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+      set half [expr {[llength $strip] / 2}]
+      set outward [lsort -integer -index $across [lrange $strip 0 [expr {$half - 1}]]]
+      set back [lsort -integer -decreasing -index $across [lrange $strip $half end]]
+      set rising {}
+      set falling {}
+      foreach entry [concat $outward $back] {
+        set flop [lindex $entry 0]
+        if {[falling_edge $flop]} {
+          lappend falling $flop
+        } else {
+          lappend rising $flop
+        }
+      }
+      set order [concat $falling $rising]
+      set order [clear_chain_end $order 0 1 $scan_sync_pattern]
+      set order [clear_chain_end $order [expr {[llength $order] - 1}] -1 $scan_sync_pattern]
+      lappend chains $order
+    }
   }
 
   # STITCH
@@ -166,7 +224,7 @@ proc stitch_scan_chains {chain_file} {
   # length is odd, so that no chain inverts as a whole.
   set table [open $chain_file w]
   puts $table "chain\tposition\tinstance\tinverted_from_scan_in"
-  set chain 0
+  set chain $first_chain
   foreach order $chains {
     set previous [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
     set position 0

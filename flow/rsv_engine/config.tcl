@@ -42,14 +42,15 @@ set band_pitch 24.0
 set band_layers {M7 V6 V7}
 
 # POWER
-# Rails and spine straps up to M6; M7 straps sit in the gaps between the bands, one pair a band pitch;
-# M8 and M9 carry the mesh, and the M9 straps are the engine's supply pins.
+# Rails and spine straps up to M6; M7 straps sit in the gaps between the bands, two pairs a gap, and
+# cross the slices' M6 straps; M8 and M9 carry the mesh, and the M9 straps are the engine's supply
+# pins. The spine's M5 and M6 straps stand at half the slice's M6 pitch, which halved the early drop.
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 20
 set rail_width 0.018
-set spine_strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
-set spine_strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
-set strap_m7 {width 0.544 spacing 4.0 pitch 24.0 offset 11.0}
+set spine_strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
+set spine_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
+set strap_m7 {width 0.544 spacing 2.4 pitch 24.0 offsets {9.6 16.0}}
 set strap_m8 {width 1.6 spacing 4.4 pitch 24.0 offset 6.0}
 set strap_m9 {width 1.6 spacing 10.4 pitch 24.0 offset 4.0}
 set cut_pitch_m6_m7 0.078
@@ -60,10 +61,13 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # PINS
 # Fabric ports on M7 along the south edge, between the bands and clear of the M7 straps; register
-# and test ports on M4 along the spine's stretch of the west edge.
+# and test ports on M4 along the spine's stretch of the west edge. The fabric ports keep to the middle
+# 240 um, under the fabric end: spread over the whole edge, they drew the broadcast unit's storage
+# out along it, and its read multiplexer missed by 260 ps.
 set fabric_pin_layer M7
 set fabric_pin_depth 0.256
 set fabric_pin_clearance 0.096
+set fabric_pin_span 240.0
 set west_pin_layer M4
 set west_pin_depth 0.288
 set west_pin_margin 1.0
@@ -89,6 +93,7 @@ set west_pin_groups {
 
 # PLACEMENT
 set place_density 0.78
+set port_flop_rows 10
 set corners_placement {slow fast}
 set setup_target -35.0
 
@@ -96,6 +101,7 @@ set setup_target -35.0
 # Chains 0..47 belong to the slices; the engine's own start at 48, 23 on clk and the last on clk_reg.
 set scan_first_chain 48
 set scan_domains {clk 23 clk_reg 1}
+set scan_port_edge west
 set scan_chain_max_flops 1500
 set scan_enable_port scan_en
 set scan_test_mode_port test_mode

@@ -42,10 +42,8 @@ set scan_growth [expr {$scan_growth + ($tree_buffers + $scan_chain_count) * $sca
 set repair_area [expr {$repair_allowance * ($cell_area + $scan_growth)}]
 
 # OUTLINE
-# Three slice columns and two channels set the width, the aspect ratio the height; the height is kept
-# on whole rows and the width on whole sites, which leaves the east column under a site short of the
-# edge. The column pitch is rounded up to 0.144 um, the common step of the M3 and M5 tracks,
-# so that every copy's pins stand on the engine's tracks.
+# The column pitch is rounded up to 0.144 um, the common step of the M3 and M5 tracks, so that every
+# copy's pins stand on the engine's tracks; the width is then rounded up to whole sites.
 set slices [slice_instances]
 if {[llength $slices] != 6} {
   error "expected 6 instances of $slice_master, found [llength $slices]"
@@ -103,8 +101,7 @@ foreach layer {M8 M9 Pad} {
 }
 
 # SLICES
-# North row u_slice_0, 2, 4 upright with their pins on the south edge; south row u_slice_1, 3, 5
-# mirrored about the x axis, pins on the north edge. Both face the spine.
+# Pins face the spine: the north row upright, the south row mirrored about the x axis.
 foreach inst $slices index {0 1 2 3 4 5} {
   set column [expr {$index / 2}]
   set x [expr {$column * $column_pitch}]
@@ -149,7 +146,6 @@ foreach inst $slices {
 close $slice_report
 
 # ROWS
-# Standard cells stand in the spine alone.
 set dbu [$block getDbUnitsPerMicron]
 foreach row [$block getRows] {
   set y [expr {[[$row getBBox] yMin] / $row_height / $dbu}]
@@ -160,7 +156,6 @@ foreach row [$block getRows] {
 }
 
 # CHANNELS
-# Between the slice columns, for routing only.
 foreach column {1 2} {
   set x1 [expr {round(($column * $column_pitch - $channel) * $dbu)}]
   set x2 [expr {round($column * $column_pitch * $dbu)}]

@@ -111,7 +111,8 @@ if {!$band_count} {
 
 set half_width [expr {[microns [$layer getWidth]] / 2}]
 set slots {}
-foreach x [track_positions $fabric_pin_layer x 0 $die_width] {
+set span_low [expr {($die_width - $fabric_pin_span) / 2}]
+foreach x [track_positions $fabric_pin_layer x $span_low [expr {$span_low + $fabric_pin_span}]] {
   set free 1
   foreach span $taken {
     lassign $span x1 x2

@@ -41,10 +41,10 @@ dict with spine_strap_m6 {
 }
 
 # MESH
-# M7 straps stand in the gaps between the reserved bands and cross the slices, whose M6 straps they
-# meet. M8 and M9 span the whole die.
 dict with strap_m7 {
-  add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  foreach offset $offsets {
+    add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
 }
 dict with strap_m8 {
   add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
@@ -53,8 +53,8 @@ dict with strap_m9 {
   add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
-# Default via arrays above M6 break the cut spacing of V6 and V7, and of V8 in the merged layout:
-# the cut pitches are set by hand.
+# Default via arrays above M6 stand closer than V6 and V7 allow (0.032 um cuts, 0.046 um apart) and
+# than the merged layout takes on V8, so the cut pitches are set by hand.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -76,7 +76,6 @@ foreach net {VDD VSS} {
 }
 
 # BANDS
-# No shape of the grid may lie in a reserved band, on M7 or in the cuts next to it.
 set bands [m7_bands $die_width]
 set intruders 0
 foreach net {VDD VSS} {
