@@ -1,19 +1,4 @@
 #!/usr/bin/env python3
-"""Instance census of one Fisher-RSV level from its gate-level netlist.
-
-    census.py --netlist FILE --top T --level NAME --views build/lib [--macro NAME=LEF]...
-              [--block NAME]... [--max-slvt 25] --out FILE
-
-Counts every leaf instance under the top (through any modules that the netlist defines) by cell type
-and class: the standard-cell Vt flavours R, L, SL and SRAM (logic and physical cells apart), the SRAM
-macros, and hardened blocks. The restricted views (scripts/restrict_cells.py) say what is on the list:
-cells.tsv holds every kept cell, offlist.txt every removed one, and the views' LEFs must hold each kept
-cell. It fails (exit 1) on any off-list cell, on a cell found in no view, and on an SLVT share above the
-limit, which is checked against all instances of the level and against its logic cells alone (fill,
-taps and decaps left out); both are reported. The table is written to --out and printed.
-
-Standard library only.
-"""
 
 import argparse
 import collections
@@ -237,7 +222,7 @@ def load_views(folder):
 
 
 def main():
-    ap = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    ap = argparse.ArgumentParser(description='Instance census of one Fisher-RSV level from its gate-level netlist.')
     ap.add_argument("--netlist", required=True)
     ap.add_argument("--top", required=True)
     ap.add_argument("--level", help="name of the level in the table (default: the top)")

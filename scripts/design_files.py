@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Print one field of a level's design JSON for make: top, files or inc (space-separated).
-
-    design_files.py DESIGNS_DIR RTL_DIR NAME FIELD
-
-Reads DESIGNS_DIR/NAME.json (keys "top", "files", "inc", written by the lead). Until that file exists, the
-level's top is NAME and its files are RTL_DIR/*.sv (packages first), with no include folder.
-"""
 
 import glob
 import json

@@ -1,37 +1,4 @@
 #!/usr/bin/env python3
-"""Write the restricted ASAP7 cell views of Fisher-RSV from the installed kit.
-
-The customer's yield list removes three kinds of cell, and nothing else:
-
-  fractional_drive   every logic cell whose drive is below x1, which ASAP7 names
-                     with the drive suffix 'xp' (INVxp33, NAND2xp5, HAxp5, HB1xp67 ...)
-  aoi_oai_3group     every AOI or OAI cell with a three-input group, i.e. whose
-                     group digits contain a 3 (AOI31, AOI33, AOI311, OAI331 ...)
-  slvt_sequential    every SLVT flip-flop, latch and clock gate (the cells of
-                     the SLVT flavour whose Liberty has an ff, latch or
-                     clock_gating_integrated_cell: the SLVT SEQ library)
-
-Fillers, taps, tie cells and decaps are not logic cells and stay whatever
-their name (FILLERxp5 keeps its place).
-
-Inputs (read only): the kit's standard-cell Liberty at every corner (SS, TT,
-FF) and Vt flavour (R, L, SL, SRAM), and its four standard-cell LEFs.
-Outputs, all in the output folder (build/lib/):
-
-  <kit name>.lib[.gz]  each Liberty with the removed cells deleted (a library
-                       that keeps no cell is not written: SEQ at SLVT)
-  <kit name>.lef       each cell LEF with the removed macros deleted
-  offlist.txt          every removed cell and the rule(s) that removed it
-  dont_use.txt         the same cells, one name a line
-  cells.tsv            every kept cell: name, Vt, kind (logic or physical)
-  manifest.json        the views written, by corner and Vt, with sha256 sums
-  summary.txt          what each rule removed (also printed)
-
-It stops with a non-zero exit and a message on a kit file that it cannot
-parse, and on a rule that matches no cell of the kit.
-
-Standard library only.
-"""
 
 import argparse
 import concurrent.futures
@@ -320,7 +287,7 @@ def rules_for(name, vt, sequential):
 
 
 def main():
-    ap = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    ap = argparse.ArgumentParser(description='Write the restricted ASAP7 cell views of Fisher-RSV from the installed kit.')
     ap.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                   "platforms", "asap7"),
                     help="the installed platform (default $FLOW_HOME/platforms/asap7)")

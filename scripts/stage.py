@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Run one build stage only when the content of its inputs has changed.
-
-    stage.py --name NAME --stamp FILE [--in PATH]... [--param TEXT]... [--out PATH]...
-             [--log FILE] -- COMMAND [ARG]...
-
-The stage's digest is a sha256 over its parameters (the command line, tool versions) and over the name
-and content of each input (a folder counts with every file below it). If the stamp file holds the same
-digest and every output exists, nothing runs. Otherwise the command runs (its output also goes to the log);
-on success the stamp is written with the digest and the sum of each input, so the next run can say what
-changed; on failure the stamp is removed and the command's exit code is returned. File dates play no part.
-"""
 
 import argparse
 import hashlib

@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# The flow's own tests: restrict_cells.py on a made-up kit, then the census on hand-written netlists
-# against the restricted views of the installed kit. Prints one closing line with the sums.
-#   tests/run.sh VIEWS_DIR OUT_DIR
 set -u
 views=${1:-build/lib}
 out=${2:-build/tests}

@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Census tests on hand-written netlists (tests/cases): it must refuse off-list cells, cells in no view and
-# an SLVT share over 25%, and pass a clean netlist with fill, taps, a macro and a hardened block.
-#   tests/test_census.sh VIEWS_DIR OUT_DIR
 set -u
 views=${1:-build/lib}
 out=${2:-build/tests}

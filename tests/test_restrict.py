@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Tests of scripts/restrict_cells.py on a small made-up kit (no real kit needed).
-
-The made-up kit has every family at every corner and Vt, with a few cells each: one per rule, cells that
-must stay (x1 drive, AO with a 3, an RVT flop, a filler with 'xp' in its name) and physical cells in the
-LEFs. It checks what is removed and written, and that a damaged Liberty or LEF and a rule that matches
-nothing end the script with an error.
-"""
 
 import gzip
 import os
