@@ -352,8 +352,9 @@ Filter sets
 Each slice holds two filter sets, each of nine weight words and one threshold. ``ACTIVE_SET`` names the set that
 newly picked tiles use, and weight and threshold writes always go to the other set, the inactive one. Each mixed tile
 keeps the set it was picked with until its last pixel has been written. ``COMMIT`` swaps the sets: it sets
-``COMMIT_PENDING``, and the swap takes place at the next pick of a mixed tile, which is the first tile to use the
-new set, or at once if no mixed tile is resident in any slice. A second ``COMMIT`` while one is pending has no further
+``COMMIT_PENDING``, and the swap takes place when the next mixed tile in tile order is claimed for a slice, which is
+the first tile to use the new set, or at once if no mixed tile is resident. A mixed tile is claimed, and takes its
+set, when it leaves the mixed-tile queue, and is resident from then until its last pixel has been written. A second ``COMMIT`` while one is pending has no further
 effect.
 
 A weight or threshold write is held, with ``reg_ack`` low, while a commit is pending or while any resident tile uses

@@ -70,7 +70,8 @@ One slice is hardened and placed six times in the engine. Both levels are signed
      - reads mask blocks and ring masks ahead, sorts tiles into a single-tile and a mixed-tile queue of 64 entries each
    * - engine
      - ``rsv_walker``
-     - read requests against space reserved in their sinks, alternating sinks
+     - read requests against space reserved in their sinks, single-tile rows first, then the two mixed channels,
+       then the classifier
    * - engine
      - ``rsv_distributor``
      - per-slice queued-tap count, slot reservation, picks the slice with the fewest queued taps
@@ -110,8 +111,10 @@ against space reserved for its beat: a classifier queue entry, a broadcast buffe
 takes at most one 512-bit beat every two cycles, since its tile port is 256 bits wide, while the classifier and the
 broadcast unit take one every cycle. Returns can arrive back to back whatever the spacing of their requests, so the
 walker never issues two consecutive requests to the same slice: another sink's request goes between them, or, when
-there is none, a mask block read of the same tile with a tag that the return router discards. These spacers cost 6
-to 9% more read beats on the reference workload. Up to two mixed tiles, bound for different slices, are served at
+there is none, a mask block read of the same tile with a tag that the return router discards. A lone channel waits up
+to two cycles for another read before it spends such a spacer, so spacers cost 5 to 7% more read beats on the
+reference workload. Single-tile rows have the first claim on the request port, then the two mixed channels, then the
+classifier, since the single tiles otherwise set the end of the frame. Up to two mixed tiles, bound for different slices, are served at
 once, so their requests can fill each other's gaps. The classifier keeps at most 16 mask reads in flight, and picks
 come at most one every eight cycles.
 
@@ -142,15 +145,18 @@ The distributor keeps each slice's queued taps itself. At the pick it adds the t
 queued pixel, and the slice reports on ``occ_retire`` the taps it retires or refunds (32 when a pixel tests as not an
 edge). A report passes a slice register, a column stage register and a distributor register, and is subtracted in the
 fourth cycle. Among slices with a free slot the distributor picks the fewest queued taps, then the more free slots,
-then the next in rotation.
+then the next in rotation. A mixed tile with fewer than 16 queued pixels is set aside, up to four at a time, and
+picked once the mixed-tile queue has drained or while a weight write is held, so that the short tiles fill the uneven
+finish of the slices at the end of a frame.
 
 Filter sets
 ~~~~~~~~~~~
 
 Two weight and threshold sets sit in every slice. Writes go to the inactive set, a commit swaps the sets at the next
-pick, and every mixed tile carries the set it was picked with in its frame. The engine counts the resident mixed
-tiles of each set, from the pick to the last pixel beat of the tile, and holds a weight or threshold write while a
-commit is pending or the inactive set has a resident tile. A commit with no mixed tile resident applies at once.
+claim, and every mixed tile carries the set it was claimed with in its frame. A tile is claimed when it leaves the
+mixed-tile queue. The engine counts the resident mixed tiles of each set, from the claim to the last pixel beat of the
+tile, and holds a weight or threshold write while a commit is pending or the inactive set has a resident tile. A
+commit with no mixed tile resident applies at once.
 
 
 Budgets
@@ -221,8 +227,8 @@ Flops and scan chains of the engine
 At 1,500 flops a chain the core domain needs 19 chains. We give it 23, and the register port one, so the engine has
 24 chains of its own and 72 scan ports with the slices' 48. The first synthesis gave 33,285 flops: the column stages
 hold 8,733, since each also keeps the upper half of a tile beat for each slice and registers both slices' pixel
-streams in skid buffers, and the classifier 7,686. That is 1,447 flops a chain on 23 chains, within the 1,500 limit
-with 3.5% to spare.
+streams in skid buffers, and the classifier 7,686. With the tile set-aside store, synthesis gives 33,605 flops,
+1,461 a chain on 23 chains, within the 1,500 limit with 2.6% to spare.
 
 
 Memories

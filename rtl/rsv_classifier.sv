@@ -34,6 +34,7 @@ module rsv_classifier (
   output logic [38:0]  mixed_counts,
   output logic [6:0]   mixed_pixels,
   input  logic         mixed_pop,
+  output logic         mixed_drained,
 
   // progress
   output logic         tile_classified,
@@ -496,6 +497,7 @@ module rsv_classifier (
   end
 
   assign {mixed_pixels, mixed_counts[23:0], mixed_flags, mixed_idx} = mixed_head_a;
+  assign mixed_drained = all_classified & (mixed_count == 7'd0);
   assign mixed_counts[38:24] = mixed_head_b;
 
 endmodule

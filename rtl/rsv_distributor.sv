@@ -11,7 +11,14 @@ module rsv_distributor
   input  logic [3:0]             mixed_flags,
   input  logic [38:0]            mixed_counts,
   input  logic [6:0]             mixed_pixels,
+  input  logic                   mixed_drained,
   output logic                   mixed_pop,
+
+  // filter set of each tile, bound in queue order
+  output logic                   claim_valid,
+  input  logic                   claim_set,
+  input  logic                   write_held,
+  input  logic                   swap_pending,
 
   // walker channels
   input  logic [1:0]             channel_busy,
@@ -25,6 +32,7 @@ module rsv_distributor
 
   // pick
   output logic                   pick_valid,
+  output logic                   pick_set,
   output logic [2:0]             pick_slice,
   output logic                   pick_slot,
   output logic [25:0]            pick_idx,
@@ -33,6 +41,9 @@ module rsv_distributor
 );
 
   localparam int PICK_GAP = 4;
+  localparam int SMALL_PIXELS = 16;
+  localparam int ASIDE = 4;
+  localparam int ASIDE_BITS = $clog2(ASIDE);
 
   logic [SLICES-1:0][12:0] queued_taps;
   logic [SLICES-1:0][1:0]  slot_busy;
@@ -44,6 +55,61 @@ module rsv_distributor
   logic                    compare_offer;
   logic                    order_offer;
   logic                    win_valid;
+  logic                    from_aside;
+  logic                    head_small;
+  logic                    set_aside;
+  logic                    pipeline_idle;
+  logic                    head_offer;
+  logic                    aside_offer;
+
+  // SET-ASIDE TILES
+  // A tile with few queued pixels leaves its slice idle while the next tile fills the other slot. Up to
+  // ASIDE such tiles are held back and picked once the mixed-tile queue has drained at the end of the frame,
+  // or at once while a weight write is held. A tile takes its filter set when it leaves the queue, set
+  // aside or picked, so sets still follow the tile order and a set-aside tile counts as resident. No tile
+  // is set aside while a commit is pending, so that the swap still comes with a pick.
+  logic [ASIDE-1:0][76:0] aside_entry;
+  logic [ASIDE_BITS-1:0]  aside_write_pointer;
+  logic [ASIDE_BITS-1:0]  aside_read_pointer;
+  logic [ASIDE_BITS:0]    aside_count;
+  logic                   aside_space;
+  logic                   aside_open;
+  logic [25:0]            aside_idx;
+  logic [3:0]             aside_flags;
+  logic [38:0]            aside_counts;
+  logic [6:0]             aside_pixels;
+  logic                   aside_set;
+
+  assign aside_space = (aside_count != (ASIDE_BITS + 1)'(ASIDE));
+  assign pipeline_idle = ~compare_offer & ~order_offer & ~win_valid;
+  assign head_small = (mixed_pixels < 7'(SMALL_PIXELS));
+  assign aside_open = aside_space & ~swap_pending & ~write_held;
+  assign set_aside = mixed_valid & head_small & aside_open & pipeline_idle & ~pick_valid;
+  assign head_offer = mixed_valid & ~(head_small & aside_open);
+  assign aside_offer = (aside_count != '0) & (mixed_drained | write_held);
+  assign {aside_set, aside_pixels, aside_counts, aside_flags, aside_idx} = aside_entry[aside_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aside_write_pointer <= '0;
+      aside_read_pointer <= '0;
+      aside_count <= '0;
+    end else begin
+      if (set_aside) begin
+        aside_write_pointer <= aside_write_pointer + 1'b1;
+      end
+      if (win_valid && from_aside) begin
+        aside_read_pointer <= aside_read_pointer + 1'b1;
+      end
+      aside_count <= aside_count + (ASIDE_BITS + 1)'(set_aside) - (ASIDE_BITS + 1)'(win_valid & from_aside);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (set_aside) begin
+      aside_entry[aside_write_pointer] <= {claim_set, mixed_pixels, mixed_counts, mixed_flags, mixed_idx};
+    end
+  end
 
   // LOAD REPORTS
   always_ff @(posedge clk) begin
@@ -64,7 +130,15 @@ module rsv_distributor
   logic [SLICES-1:0][13:0] compare_key;
   logic [SLICES-1:0][2:0]  compare_distance;
 
-  assign offer = mixed_valid & (channel_busy != 2'b11) & (gap == 3'd0) & ~compare_offer & ~order_offer & ~win_valid;
+  assign offer = (head_offer | aside_offer) & (channel_busy != 2'b11) & (gap == 3'd0) & pipeline_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      from_aside <= 1'b0;
+    end else if (offer) begin
+      from_aside <= aside_offer & (write_held | ~head_offer);
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -149,12 +223,20 @@ module rsv_distributor
 
   // lower free slot
   assign win_slot = slot_busy[win_slice][0];
-  assign mixed_pop = win_valid;
+  assign mixed_pop = (win_valid & ~from_aside) | set_aside;
 
   // PICK
+  logic pick_aside;
+  logic pick_aside_set;
+
+  assign pick_set = pick_aside ? pick_aside_set : claim_set;
+  assign claim_valid = (pick_valid & ~pick_aside) | set_aside;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
+      pick_aside <= 1'b0;
+      pick_aside_set <= 1'b0;
       pick_slice <= '0;
       pick_slot <= 1'b0;
       pick_idx <= '0;
@@ -163,11 +245,13 @@ module rsv_distributor
     end else begin
       pick_valid <= win_valid;
       if (win_valid) begin
+        pick_aside <= from_aside;
+        pick_aside_set <= aside_set;
         pick_slice <= win_slice;
         pick_slot <= win_slot;
-        pick_idx <= mixed_idx;
-        pick_flags <= mixed_flags;
-        pick_counts <= mixed_counts;
+        pick_idx <= from_aside ? aside_idx : mixed_idx;
+        pick_flags <= from_aside ? aside_flags : mixed_flags;
+        pick_counts <= from_aside ? aside_counts : mixed_counts;
       end
     end
   end
@@ -186,7 +270,9 @@ module rsv_distributor
 
   // SLOTS AND QUEUED TAPS
   always_ff @(posedge clk) begin
-    tile_taps <= {1'b0, mixed_pixels, 5'd0} + {4'd0, mixed_pixels, 2'd0};
+    logic [6:0] pixels;
+    pixels = from_aside ? aside_pixels : mixed_pixels;
+    tile_taps <= {1'b0, pixels, 5'd0} + {4'd0, pixels, 2'd0};
   end
 
   always_ff @(posedge clk) begin

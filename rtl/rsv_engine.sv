@@ -159,7 +159,10 @@ module rsv_engine
   logic             tile_classified;
   logic             all_classified;
   logic             tile_done;
-  logic             pick_set;
+  logic             claim_valid;
+  logic             claim_set;
+  logic             write_held;
+  logic             swap_pending;
   logic             free_valid;
   logic [2:0]       free_slice;
   logic             free_slot;
@@ -169,6 +172,7 @@ module rsv_engine
   logic [31:0]      spine_cfg_data;
 
   logic        pick_valid;
+  logic        pick_set;
   logic [2:0]  pick_slice;
   logic        pick_slot;
   logic [25:0] pick_idx;
@@ -197,8 +201,10 @@ module rsv_engine
     .tile_classified    (tile_classified),
     .all_classified     (all_classified),
     .tile_done          (tile_done),
-    .pick_valid         (pick_valid),
-    .pick_set           (pick_set),
+    .claim_valid        (claim_valid),
+    .claim_set          (claim_set),
+    .write_held         (write_held),
+    .swap_pending       (swap_pending),
     .finish_valid       (free_valid),
     .finish_set         (free_set),
     .cfg_valid          (spine_cfg_valid),
@@ -259,6 +265,7 @@ module rsv_engine
   logic [38:0] mixed_counts;
   logic [6:0]  mixed_pixels;
   logic        mixed_pop;
+  logic        mixed_drained;
 
   rsv_classifier u_classifier (
     .clk             (clk),
@@ -285,6 +292,7 @@ module rsv_engine
     .mixed_counts    (mixed_counts),
     .mixed_pixels    (mixed_pixels),
     .mixed_pop       (mixed_pop),
+    .mixed_drained   (mixed_drained),
     .tile_classified (tile_classified),
     .all_classified  (all_classified)
   );
@@ -345,7 +353,12 @@ module rsv_engine
     .mixed_flags   (mixed_flags),
     .mixed_counts  (mixed_counts),
     .mixed_pixels  (mixed_pixels),
+    .mixed_drained (mixed_drained),
     .mixed_pop     (mixed_pop),
+    .claim_valid   (claim_valid),
+    .claim_set     (claim_set),
+    .write_held    (write_held),
+    .swap_pending  (swap_pending),
     .channel_busy  (channel_busy),
     .channel_slice (channel_slice),
     .occ_retire    (occ_retire),
@@ -353,6 +366,7 @@ module rsv_engine
     .free_slice    (free_slice),
     .free_slot     (free_slot),
     .pick_valid    (pick_valid),
+    .pick_set      (pick_set),
     .pick_slice    (pick_slice),
     .pick_slot     (pick_slot),
     .pick_idx      (pick_idx),

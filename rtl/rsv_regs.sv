@@ -31,8 +31,10 @@ module rsv_regs (
   input  logic        tile_done,
 
   // filter sets
-  input  logic        pick_valid,
-  output logic        pick_set,
+  input  logic        claim_valid,
+  output logic        claim_set,
+  output logic        write_held,
+  output logic        swap_pending,
   input  logic        finish_valid,
   input  logic        finish_set,
   output logic        cfg_valid,
@@ -258,8 +260,17 @@ module rsv_regs (
   end
 
   // FILTER SETS
-  assign pick_set = active_set ^ commit_pending;
-  assign residents_zero = (resident_0 == 5'd0) & (resident_1 == 5'd0) & ~pick_valid;
+  assign claim_set = active_set ^ commit_pending;
+  assign swap_pending = commit_pending;
+  assign residents_zero = (resident_0 == 5'd0) & (resident_1 == 5'd0) & ~claim_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_held <= 1'b0;
+    end else begin
+      write_held <= request_valid & held;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -268,7 +279,7 @@ module rsv_regs (
     end else if (commit_pending) begin
       // A pending commit also applies once the last resident tile has gone, so a held write never
       // waits for a pick that may not come.
-      if (pick_valid || residents_zero) begin
+      if (claim_valid || residents_zero) begin
         active_set <= ~active_set;
         commit_pending <= 1'b0;
       end
@@ -286,8 +297,8 @@ module rsv_regs (
       resident_0 <= 5'd0;
       resident_1 <= 5'd0;
     end else begin
-      resident_0 <= resident_0 + {4'd0, pick_valid & ~pick_set} - {4'd0, finish_valid & ~finish_set};
-      resident_1 <= resident_1 + {4'd0, pick_valid & pick_set} - {4'd0, finish_valid & finish_set};
+      resident_0 <= resident_0 + {4'd0, claim_valid & ~claim_set} - {4'd0, finish_valid & ~finish_set};
+      resident_1 <= resident_1 + {4'd0, claim_valid & claim_set} - {4'd0, finish_valid & finish_set};
     end
   end
 

@@ -49,6 +49,7 @@ module rsv_walker
 );
 
   localparam int CREDITS = 6;
+  localparam int SPACER_WAIT = 2;
   localparam int QUEUE_DEPTH = CREDITS - 2;
 
   localparam logic [2:0] DELTA_NONE = 3'd0;
@@ -134,7 +135,7 @@ module rsv_walker
   logic            spacer_grant;
   logic            spacer_channel;
   logic            any_grant;
-  logic [1:0]      rotation;
+  logic            channel_turn;
   logic [2:0]      last_sink;
   logic [2:0]      outstanding;
   logic            credit;
@@ -157,17 +158,41 @@ module rsv_walker
     end
   end
 
+  // Single-tile rows go first, since the broadcast buffer paces the single tiles and must stay full.
+  // The two channels come next, channel 1 first after a row read and channel 0 after a mask read, and
+  // the classifier last.
   always_comb begin
     grant = 4'd0;
-    for (int step = 3; step >= 0; step--) begin
-      if (source_eligible[2'(rotation + 2'(step))]) begin
-        grant = 4'd0;
-        grant[2'(rotation + 2'(step))] = 1'b1;
-      end
+    if (source_eligible[SOURCE_SINGLE]) begin
+      grant[SOURCE_SINGLE] = 1'b1;
+    end else if (source_eligible[SOURCE_CHANNEL0] && !(source_eligible[SOURCE_CHANNEL1] && channel_turn)) begin
+      grant[SOURCE_CHANNEL0] = 1'b1;
+    end else if (source_eligible[SOURCE_CHANNEL1]) begin
+      grant[SOURCE_CHANNEL1] = 1'b1;
+    end else if (source_eligible[SOURCE_CLASSIFIER]) begin
+      grant[SOURCE_CLASSIFIER] = 1'b1;
     end
   end
 
-  assign spacer_grant = (grant == 4'd0) & credit & (channel_request != 2'd0);
+  // SPACERS
+  // A lone channel waits up to SPACER_WAIT cycles for a row or mask read to go between two of its
+  // requests, and spends a spacer only then; the broadcast buffer usually frees an entry in that time.
+  logic       spacer_due;
+  logic [1:0] spacer_wait;
+
+  assign spacer_due = (grant == 4'd0) & credit & (channel_request != 2'd0);
+  assign spacer_grant = spacer_due & (spacer_wait == 2'(SPACER_WAIT));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spacer_wait <= '0;
+    end else if (!spacer_due || spacer_grant) begin
+      spacer_wait <= '0;
+    end else begin
+      spacer_wait <= spacer_wait + 2'd1;
+    end
+  end
+
   assign spacer_channel = ~channel_request[0];
   assign any_grant = (grant != 4'd0) | spacer_grant;
   assign classifier_grant = grant[SOURCE_CLASSIFIER];
@@ -175,14 +200,18 @@ module rsv_walker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rotation <= 2'd0;
+      channel_turn <= 1'b0;
       last_sink <= SINK_BROADCAST;
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (grant[s]) begin
-          rotation <= 2'(s + 1);
           last_sink <= source_sink[s];
         end
+      end
+      if (grant[SOURCE_SINGLE] || grant[SOURCE_CHANNEL1]) begin
+        channel_turn <= 1'b1;
+      end else if (grant[SOURCE_CLASSIFIER] || grant[SOURCE_CHANNEL0]) begin
+        channel_turn <= 1'b0;
       end
       if (spacer_grant) begin
         last_sink <= SINK_CLASSIFIER;
