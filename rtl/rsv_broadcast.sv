@@ -55,38 +55,62 @@ module rsv_broadcast (
   end
 
   // RESERVATIONS
+  // The reserved count is lowered a cycle after an entry is sent, from a registered release, which keeps
+  // the frame output out of the walker's space check. The stored beats are the difference of two running
+  // totals, each raised by its own event; modulo 32 they stay apart, since at most 24 beats are stored.
   logic [4:0] reserved_count;
-  logic [4:0] filled_count;
+  logic [4:0] filled_total;
+  logic [4:0] sent_total;
+  logic       stored;
   logic       release_entry;
+  logic       released;
 
   assign space = (reserved_count < 5'(ENTRIES));
+  assign stored = (filled_total != sent_total);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_entry <= '0;
       reserved_count <= '0;
-      filled_count <= '0;
+      filled_total <= '0;
+      sent_total <= '0;
+      released <= 1'b0;
     end else begin
       if (alloc) begin
         alloc_entry <= (alloc_entry == 5'(ENTRIES - 1)) ? 5'd0 : alloc_entry + 5'd1;
       end
-      reserved_count <= reserved_count + {4'd0, alloc} - {4'd0, release_entry};
-      filled_count <= filled_count + {4'd0, write_valid} - {4'd0, release_entry};
+      if (alloc && !released) begin
+        reserved_count <= reserved_count + 5'd1;
+      end else if (!alloc && released) begin
+        reserved_count <= reserved_count - 5'd1;
+      end
+      if (write_valid) begin
+        filled_total <= filled_total + 5'd1;
+      end
+      if (release_entry) begin
+        sent_total <= sent_total + 5'd1;
+      end
+      released <= release_entry;
     end
   end
 
   // TILE ADDRESSES
+  // Pointers carry a wrap bit, so a waiting tile is seen by comparison; the count for the space check is
+  // lowered a cycle late, as the reserved count is.
   logic [30:0] tile_dst [TILES];
-  logic [1:0]  tile_write_pointer;
-  logic [1:0]  tile_read_pointer;
+  logic [2:0]  tile_write_pointer;
+  logic [2:0]  tile_read_pointer;
   logic [2:0]  tile_count;
+  logic        tile_waiting;
   logic        tile_pop;
+  logic        tile_popped;
 
   assign tile_space = (tile_count < 3'(TILES));
+  assign tile_waiting = (tile_write_pointer != tile_read_pointer);
 
   always_ff @(posedge clk) begin
     if (tile_push) begin
-      tile_dst[tile_write_pointer] <= dst_high + {5'd0, tile_idx};
+      tile_dst[tile_write_pointer[1:0]] <= dst_high + {5'd0, tile_idx};
     end
   end
 
@@ -95,26 +119,30 @@ module rsv_broadcast (
       tile_write_pointer <= '0;
       tile_read_pointer <= '0;
       tile_count <= '0;
+      tile_popped <= 1'b0;
     end else begin
       if (tile_push) begin
-        tile_write_pointer <= tile_write_pointer + 2'd1;
+        tile_write_pointer <= tile_write_pointer + 3'd1;
       end
       if (tile_pop) begin
-        tile_read_pointer <= tile_read_pointer + 2'd1;
+        tile_read_pointer <= tile_read_pointer + 3'd1;
       end
-      tile_count <= tile_count + {2'd0, tile_push} - {2'd0, tile_pop};
+      tile_count <= tile_count + {2'd0, tile_push} - {2'd0, tile_popped};
+      tile_popped <= tile_pop;
     end
   end
 
   // FRAME OUTPUT
-  logic [ENTRIES-1:0] read_select;
-  logic               read_half;
-  logic [2:0]         read_row;
-  logic               load;
-  logic [255:0]       selected;
-  logic               out_clk;
+  // Each half of each entry has its own select register, one of 48 hot, so the wide multiplexer along
+  // the spine starts from registers with no shared half select.
+  logic [2*ENTRIES-1:0] read_slot;
+  logic                 read_half;
+  logic [2:0]           read_row;
+  logic                 load;
+  logic [255:0]         selected;
+  logic                 out_clk;
 
-  assign load = (~out_valid | out_ready) & (filled_count != 5'd0) & (tile_count != 3'd0);
+  assign load = (~out_valid | out_ready) & stored & tile_waiting;
   assign release_entry = load & read_half;
   assign tile_pop = release_entry & (read_row == 3'd7);
 
@@ -122,14 +150,14 @@ module rsv_broadcast (
     selected = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       selected = selected
-               | ({256{read_select[e] & ~read_half}} & entry_data[e][255:0])
-               | ({256{read_select[e] & read_half}} & entry_data[e][511:256]);
+               | ({256{read_slot[2*e]}} & entry_data[e][255:0])
+               | ({256{read_slot[2*e+1]}} & entry_data[e][511:256]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_select <= ENTRIES'(1);
+      read_slot <= (2*ENTRIES)'(1);
       read_half <= 1'b0;
       read_row <= '0;
       out_valid <= 1'b0;
@@ -139,12 +167,12 @@ module rsv_broadcast (
       out_row <= '0;
       out_last <= 1'b0;
     end else begin
-      if (release_entry) begin
-        read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
-        read_row <= read_row + 3'd1;
-      end
       if (load) begin
+        read_slot <= {read_slot[2*ENTRIES-2:0], read_slot[2*ENTRIES-1]};
         read_half <= ~read_half;
+      end
+      if (release_entry) begin
+        read_row <= read_row + 3'd1;
       end
       if (~out_valid | out_ready) begin
         out_valid <= load;
@@ -152,7 +180,7 @@ module rsv_broadcast (
       if (load) begin
         out_sop <= ~read_half;
         out_eop <= read_half;
-        out_dst_high <= tile_dst[tile_read_pointer];
+        out_dst_high <= tile_dst[tile_read_pointer[1:0]];
         out_row <= read_row;
         out_last <= read_half & (read_row == 3'd7);
       end

@@ -374,8 +374,16 @@ module rsv_classifier (
       inflight <= '0;
       ring_count <= '0;
     end else begin
-      inflight <= inflight + {4'd0, mask_grant} - {4'd0, decoded_valid & ~decoded_ring};
-      ring_count <= ring_count + {4'd0, ring_push} - {4'd0, ring_grant};
+      if (mask_grant && !(decoded_valid && !decoded_ring)) begin
+        inflight <= inflight + 5'd1;
+      end else if (!mask_grant && decoded_valid && !decoded_ring) begin
+        inflight <= inflight - 5'd1;
+      end
+      if (ring_push && !ring_grant) begin
+        ring_count <= ring_count + 5'd1;
+      end else if (!ring_push && ring_grant) begin
+        ring_count <= ring_count - 5'd1;
+      end
     end
   end
 

@@ -28,13 +28,13 @@ module rsv_column_stage #(
   input  logic [1:0]        pix_slot,
   input  logic [1:0][255:0] pix_data,
 
-  // column pixel trunk
-  output logic              column_valid,
+  // column pixel trunk: the beat register's data, and the control of the beat that it loads next
+  output logic              next_valid,
+  output logic              next_sop,
+  output logic              next_eop,
+  output logic              next_side,
+  output logic              next_slot,
   input  logic              column_ready,
-  output logic              column_sop,
-  output logic              column_eop,
-  output logic              column_side,
-  output logic              column_slot,
   output logic [255:0]      column_data,
 
   // load reports
@@ -165,6 +165,11 @@ module rsv_column_stage #(
   end
 
   // PIXEL TRUNK
+  logic column_valid;
+  logic column_sop;
+  logic column_eop;
+  logic column_side;
+  logic column_slot;
   logic locked;
   logic lock_side;
   logic preferred;
@@ -178,6 +183,11 @@ module rsv_column_stage #(
   assign pixel_take = trunk_free & skid_valid[side];
   assign skid_ready[0] = pixel_take & ~side;
   assign skid_ready[1] = pixel_take & side;
+
+  // The write merge keeps its own copy of the trunk control and loads it from these by the same rule.
+  assign next_valid = skid_valid[side];
+  assign {next_sop, next_eop, next_slot} = skid_data[side][258:256];
+  assign next_side = side;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -409,12 +409,12 @@ module rsv_engine
   );
 
   // COLUMN STAGES AND SLICES
-  logic [COLUMNS-1:0]        column_valid;
+  logic [COLUMNS-1:0]        column_next_valid;
   logic [COLUMNS-1:0]        column_ready;
-  logic [COLUMNS-1:0]        column_sop;
-  logic [COLUMNS-1:0]        column_eop;
-  logic [COLUMNS-1:0]        column_side;
-  logic [COLUMNS-1:0]        column_slot;
+  logic [COLUMNS-1:0]        column_next_sop;
+  logic [COLUMNS-1:0]        column_next_eop;
+  logic [COLUMNS-1:0]        column_next_side;
+  logic [COLUMNS-1:0]        column_next_slot;
   logic [COLUMNS-1:0][255:0] column_data;
 
   logic [SLICES-1:0]        tile_valid;
@@ -455,12 +455,12 @@ module rsv_engine
       .pix_eop          (pix_eop[2*c +: 2]),
       .pix_slot         (pix_slot[2*c +: 2]),
       .pix_data         (pix_data[2*c +: 2]),
-      .column_valid     (column_valid[c]),
+      .next_valid       (column_next_valid[c]),
       .column_ready     (column_ready[c]),
-      .column_sop       (column_sop[c]),
-      .column_eop       (column_eop[c]),
-      .column_side      (column_side[c]),
-      .column_slot      (column_slot[c]),
+      .next_sop         (column_next_sop[c]),
+      .next_eop         (column_next_eop[c]),
+      .next_side        (column_next_side[c]),
+      .next_slot        (column_next_slot[c]),
       .column_data      (column_data[c]),
       .slice_occ_retire (slice_occ_retire[2*c +: 2]),
       .occ_retire       (occ_retire[2*c +: 2]),
@@ -636,12 +636,12 @@ module rsv_engine
     .broadcast_dst_high (broadcast_dst_high),
     .broadcast_row      (broadcast_row),
     .broadcast_last     (broadcast_last),
-    .column_valid       (column_valid),
+    .column_next_valid  (column_next_valid),
     .column_ready       (column_ready),
-    .column_sop         (column_sop),
-    .column_eop         (column_eop),
-    .column_side        (column_side),
-    .column_slot        (column_slot),
+    .column_next_sop    (column_next_sop),
+    .column_next_eop    (column_next_eop),
+    .column_next_side   (column_next_side),
+    .column_next_slot   (column_next_slot),
     .column_data        (column_data),
     .pick_valid         (pick_valid),
     .pick_slice         (pick_slice),

@@ -140,8 +140,10 @@ module rsv_walker
   logic [2:0]      outstanding;
   logic            credit;
   logic            moved;
+  logic            issue_valid;
 
-  assign credit = (outstanding < 3'(CREDITS));
+  // A grant is counted in outstanding from the issue stage on, one cycle late, and until then here.
+  assign credit = issue_valid ? (outstanding < 3'(CREDITS - 1)) : (outstanding < 3'(CREDITS));
   assign source_valid = {channel_request, single_request, classifier_valid};
   assign source_sink[SOURCE_CLASSIFIER] = SINK_CLASSIFIER;
   assign source_sink[SOURCE_SINGLE] = SINK_BROADCAST;
@@ -193,8 +195,10 @@ module rsv_walker
     end
   end
 
+  // Some source is granted exactly when one is eligible, so the issue condition skips the priority chain.
   assign spacer_channel = ~channel_request[0];
-  assign any_grant = (grant != 4'd0) | spacer_grant;
+  assign any_grant = (source_eligible != 4'd0)
+                   | (credit & (channel_request != 2'd0) & (spacer_wait == 2'(SPACER_WAIT)));
   assign classifier_grant = grant[SOURCE_CLASSIFIER];
   assign broadcast_alloc = grant[SOURCE_SINGLE];
 
@@ -380,7 +384,6 @@ module rsv_walker
   end
 
   // ISSUE STAGE
-  logic        issue_valid;
   logic [2:0]  issue_kind;
   logic        issue_use_mask;
   logic [1:0]  issue_plane;
@@ -502,7 +505,11 @@ module rsv_walker
       outstanding <= '0;
     end else begin
       moved <= rdreq_valid & rdreq_ready;
-      outstanding <= outstanding + {2'd0, any_grant} - {2'd0, moved};
+      if (issue_valid && !moved) begin
+        outstanding <= outstanding + 3'd1;
+      end else if (!issue_valid && moved) begin
+        outstanding <= outstanding - 3'd1;
+      end
     end
   end
 

@@ -16,13 +16,13 @@ module rsv_write_merge
   input  logic [2:0]        broadcast_row,
   input  logic              broadcast_last,
 
-  // column pixel trunks
-  input  logic [2:0]        column_valid,
+  // column pixel trunks: control of each column's next beat, data of its beat register
+  input  logic [2:0]        column_next_valid,
   output logic [2:0]        column_ready,
-  input  logic [2:0]        column_sop,
-  input  logic [2:0]        column_eop,
-  input  logic [2:0]        column_side,
-  input  logic [2:0]        column_slot,
+  input  logic [2:0]        column_next_sop,
+  input  logic [2:0]        column_next_eop,
+  input  logic [2:0]        column_next_side,
+  input  logic [2:0]        column_next_slot,
   input  logic [2:0][255:0] column_data,
 
   // tile table
@@ -80,6 +80,37 @@ module rsv_write_merge
   assign source_tile[0] = 4'd0;
   assign source_slice_tile[0] = 1'b0;
 
+  // COLUMN CONTROL COPIES
+  // Each column's beat register lies far from here. Its control is copied by the column stage's own load
+  // rule, from the next beat that the stage offers, so that arbitration starts from local registers.
+  logic [2:0] column_valid;
+  logic [2:0] column_sop;
+  logic [2:0] column_eop;
+  logic [2:0] column_side;
+  logic [2:0] column_slot;
+
+  for (genvar c = 0; c < 3; c++) begin : g_column_copy
+    logic trunk_free;
+
+    assign trunk_free = ~column_valid[c] | column_ready[c];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_valid[c] <= 1'b0;
+        column_sop[c] <= 1'b0;
+        column_eop[c] <= 1'b0;
+        column_side[c] <= 1'b0;
+        column_slot[c] <= 1'b0;
+      end else if (trunk_free) begin
+        column_valid[c] <= column_next_valid[c];
+        column_sop[c] <= column_next_sop[c];
+        column_eop[c] <= column_next_eop[c];
+        column_side[c] <= column_next_side[c];
+        column_slot[c] <= column_next_slot[c];
+      end
+    end
+  end
+
   for (genvar c = 0; c < 3; c++) begin : g_column_source
     logic [3:0] entry;
 
@@ -108,10 +139,17 @@ module rsv_write_merge
   logic [1:0] choose_owner;
   logic       merge_valid;
   logic       skid_ready;
+  logic [3:0] owner_hot;
+  logic       owner_has_valid;
+  logic       owner_has_eop;
+
+  // A one-hot copy of the owner selects the owner's valid and end of frame in one gate level.
+  assign owner_has_valid = |(owner_hot & source_valid);
+  assign owner_has_eop = |(owner_hot & source_eop);
 
   assign advance = ~merge_valid | skid_ready;
-  assign accept = advance & owner_valid & source_valid[owner];
-  assign choose = ~owner_valid | (~started & ~source_valid[owner]) | (accept & source_eop[owner]);
+  assign accept = advance & owner_valid & owner_has_valid;
+  assign choose = ~owner_valid | (~started & ~owner_has_valid) | (accept & owner_has_eop);
   assign broadcast_ready = advance & owner_valid & (owner == 2'd0);
 
   for (genvar c = 0; c < 3; c++) begin : g_column_ready
@@ -133,10 +171,12 @@ module rsv_write_merge
     if (!rst_n) begin
       owner_valid <= 1'b0;
       owner <= '0;
+      owner_hot <= 4'd1;
       started <= 1'b0;
     end else if (choose) begin
       owner_valid <= choose_valid;
       owner <= choose_owner;
+      owner_hot <= 4'd1 << choose_owner;
       started <= 1'b0;
     end else if (accept) begin
       started <= 1'b1;
