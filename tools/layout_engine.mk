@@ -15,17 +15,18 @@ ENGINE_PICTURE = doc/images/rsv_engine_placed.png
 ENGINE_PICTURE_FULL = $(ENGINE_BUILD)/placed_full.png
 ENGINE_PICTURE_MAX_BYTES = 300000
 
-# $(call engine_stage,STAGE,SCRIPT,INPUTS,OUTPUTS)
+# $(call engine_stage,STAGE,SCRIPT,INPUTS,OUTPUTS[,ENVIRONMENT])
 engine_stage = mkdir -p $(ENGINE_BUILD)/logs && \
   $(STAGE) --name rsv_engine-$(1) --stamp $(ENGINE_BUILD)/$(1).stamp --log $(ENGINE_BUILD)/logs/$(1).log \
   $(addprefix --in ,$(ENGINE_BASE_INPUTS) $(ENGINE_FLOW)/$(2) $(3)) \
-  --param "$(LAYPNR_VERSION)" --param "laypnr -threads $(LAYOUT_THREADS) $(2)" \
+  --param "$(LAYPNR_VERSION)" --param "laypnr -threads $(LAYOUT_THREADS) $(strip $(5) $(2))" \
   $(addprefix --out ,$(4)) \
-  -- env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
+  -- env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) $(5) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
      $(ENGINE_FLOW)/$(2)
 
-.PHONY: floorplan-rsv_engine place-rsv_engine picture-rsv_engine check-floorplan-rsv_engine \
-        rsv_engine-2_1_floorplan rsv_engine-2_2_power rsv_engine-3_1_global_place
+.PHONY: floorplan-rsv_engine place-rsv_engine cts-rsv_engine route-rsv_engine eco-rsv_engine final-rsv_engine \
+        gds-rsv_engine picture-rsv_engine check-floorplan-rsv_engine \
+        rsv_engine-2_1_floorplan rsv_engine-2_2_power rsv_engine-3_1_global_place rsv_engine-5_1_grt
 
 # FLOORPLAN
 # Outline, slices, channels, M7 bands and scan swap; then taps and grid; then pins, which take their
@@ -54,6 +55,68 @@ rsv_engine-3_1_global_place: floorplan-rsv_engine
 
 place-rsv_engine: rsv_engine-3_1_global_place
 	@$(call engine_stage,3_place,place.tcl,$(ENGINE_PLACE_IN),$(ENGINE_PLACE_OUT))
+
+# CLOCK TREE
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it (ps, the reserve for routing
+# included); -max_sink_slew holds the register clock pins under the kit's 60 ps. Of its own choice it
+# builds the tree of RVT buffers, 500 ps deep at the slow corner; the LVT ones take a sixth off that.
+# The root gets the largest: left to choose, it took a BUFx4, which met the 118 um of wire from the pin
+# across the south row with 280 ps of slew and spent 166 ps on the first stage alone.
+ENGINE_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+ENGINE_CTS_ARGS = -max_skew 25 -max_sink_slew 60 -buf_list {$(ENGINE_CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L
+ENGINE_CTS_IN = flow/common/clock_tree.tcl flow/common/parasitics.tcl flow/common/timing_report.tcl \
+                $(ENGINE_SDC) $(ENGINE_BUILD)/3_place.odb
+ENGINE_CTS_OUT = $(ENGINE_BUILD)/4_cts.odb $(ENGINE_BUILD)/4_cts.def
+
+cts-rsv_engine: place-rsv_engine
+	@$(call engine_stage,4_cts,cts.tcl,$(ENGINE_CTS_IN),$(ENGINE_CTS_OUT),CTS_ARGS='$(ENGINE_CTS_ARGS)')
+
+# ROUTING
+ENGINE_ROUTE_COMMON = flow/common/clock_tree.tcl flow/common/timing_report.tcl $(ENGINE_SDC)
+ENGINE_GRT_IN = $(ENGINE_ROUTE_COMMON) $(ENGINE_BUILD)/4_cts.odb
+ENGINE_GRT_OUT = $(ENGINE_BUILD)/5_1_grt.odb $(ENGINE_BUILD)/5_1_grt.def
+ENGINE_DRT_IN = $(ENGINE_ROUTE_COMMON) flow/common/parasitics.tcl $(KIT)/rcx_patterns.rules $(ENGINE_BUILD)/5_1_grt.odb
+ENGINE_DRT_OUT = $(ENGINE_BUILD)/5_2_route.odb $(ENGINE_BUILD)/5_2_route.def
+
+rsv_engine-5_1_grt: cts-rsv_engine
+	@$(call engine_stage,5_1_grt,grt.tcl,$(ENGINE_GRT_IN),$(ENGINE_GRT_OUT))
+
+route-rsv_engine: rsv_engine-5_1_grt
+	@$(call engine_stage,5_2_route,route.tcl,$(ENGINE_DRT_IN),$(ENGINE_DRT_OUT))
+
+# ECO
+# Last repairs on the routed engine, only when sign-off asks for them: ENGINE_ECO=1 puts eco.tcl between
+# routing and fill.
+ENGINE_ECO ?= 0
+ENGINE_ROUTED = $(if $(filter 1,$(ENGINE_ECO)),$(ENGINE_BUILD)/5_3_eco.odb,$(ENGINE_BUILD)/5_2_route.odb)
+ENGINE_ECO_IN = $(ENGINE_ROUTE_COMMON) flow/common/parasitics.tcl $(KIT)/rcx_patterns.rules \
+                $(ENGINE_BUILD)/5_2_route.odb
+ENGINE_ECO_OUT = $(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_BUILD)/5_3_eco.def
+
+eco-rsv_engine: route-rsv_engine
+	@$(call engine_stage,5_3_eco,eco.tcl,$(ENGINE_ECO_IN),$(ENGINE_ECO_OUT))
+
+# FINAL
+ENGINE_FINAL_IN = $(ENGINE_ROUTE_COMMON) flow/common/parasitics.tcl $(KIT)/rcx_patterns.rules $(ENGINE_ROUTED)
+ENGINE_FINAL_OUT = $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.v
+
+final-rsv_engine: $(if $(filter 1,$(ENGINE_ECO)),eco-rsv_engine,route-rsv_engine)
+	@$(call engine_stage,6_final,final.tcl,$(ENGINE_FINAL_IN),$(ENGINE_FINAL_OUT),ROUTED_DB=$(ENGINE_ROUTED))
+
+# GDS
+# The slice's own GDS stands in for its abstract, beside the cells' layouts; its SRAMs have none and
+# stay empty inside it, as in the slice's GDS.
+ENGINE_GDS_IN = flow/common/gds_merge.py $(ENGINE_BUILD)/final.def $(KIT)/KLayout/asap7.lyt $(TECH_LEF) \
+                $(RSV_LEFS) $(SLICE_BUILD)/rsv_slice.lef $(SLICE_GDS_CELLS) $(SLICE_BUILD)/final.gds
+ENGINE_GDS_CMD = $(KLAYOUT_PYTHON) flow/common/gds_merge.py --def $(ENGINE_BUILD)/final.def --top rsv_engine \
+  --lyt $(KIT)/KLayout/asap7.lyt --tech-lef $(TECH_LEF) $(addprefix --cell-lef ,$(RSV_LEFS) $(SLICE_BUILD)/rsv_slice.lef) \
+  $(addprefix --gds ,$(SLICE_GDS_CELLS) $(SLICE_BUILD)/final.gds) --out $(ENGINE_BUILD)/final.gds
+
+gds-rsv_engine: final-rsv_engine gds-rsv_slice
+	@$(STAGE) --name rsv_engine-gds --stamp $(ENGINE_BUILD)/gds.stamp --log $(ENGINE_BUILD)/logs/gds.log \
+	  $(addprefix --in ,$(ENGINE_GDS_IN)) \
+	  --param "$(KLAYOUT_VERSION)" --param "$(ENGINE_GDS_CMD)" --out $(ENGINE_BUILD)/final.gds \
+	  -- $(ENGINE_GDS_CMD)
 
 # PICTURE
 # openroad draws the placed engine finely from its DEF; ImageMagick scales it to a small palette picture.
