@@ -1,4 +1,4 @@
-# Picture of a placed level from its DEF: macros, cells and pins, without the supply grid.
+# Picture of a level from its DEF: macros, cells, pins and signal wires, without the supply grid.
 # LEVEL_CONFIG names the level's settings, PICTURE_DEF the layout and PICTURE_IMAGE the picture, drawn
 # at PICTURE_RESOLUTION microns a pixel.
 source $::env(LEVEL_CONFIG)

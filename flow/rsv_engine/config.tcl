@@ -114,6 +114,43 @@ set scan_end_buffer BUFx2_ASAP7_75t_R
 set scan_end_inverter INVx2_ASAP7_75t_R
 set scan_output_inverter INVx1_ASAP7_75t_R
 
+# PORT BUFFERS
+set port_buffer_master BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# Trunks run on M4 to M7 in the spine; wires are priced at M5's resistance, not the platform's mean.
+set min_clock_layer M4
+set clock_wire_layer M5
+set clock_names {clk clk_reg}
+set slice_clock_prefix clock_slice
+set slice_clock_slew 20.0
+set slice_trim_buffer BUFx2_ASAP7_75t_R
+set slice_trim_tolerance 15.0
+set slice_trim_steps 6
+
+# TIMING REPAIR
+# Repair sees func and shift at once: scan enable and test mode are free of their case analysis there,
+# and sign-off holds them in each mode.
+set mode_ports [list $scan_enable_port $scan_test_mode_port]
+set setup_margin 0
+set hold_margin 5
+# The scan chains join neighbours under a 450 ps tree, whose derates leave over 5,000 shift paths short
+# of hold; at the default cap of a fifth of the cells, hold repair stopped with 900 ps of them left.
+set hold_buffer_percent 35
+set cts_setup_target -20
+set route_setup_target -10
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+set global_route_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.15 M6 0.15 M7 0.0}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# FILL
+set filler_masters {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
+set physical_masters [concat $tap_master $filler_masters]

@@ -85,6 +85,46 @@ set scan_end_buffer BUFx2_ASAP7_75t_R
 set scan_end_inverter INVx2_ASAP7_75t_R
 set scan_output_inverter INVx1_ASAP7_75t_R
 
+# PORT BUFFERS
+set port_buffer_master BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# The platform prices every clock wire at one mean of its layers, 51 ohm/um; the tree's trunks run on M4
+# to M6, and M5 has 19.
+set min_clock_layer M4
+set clock_wire_layer M5
+set macro_clock_prefix clock_macro
+# The SRAMs need 50 ps of hold on every input and have some 300 ps of setup slack there, so each takes
+# its clock from the tree at least 15 ps ahead of the registers round it.
+set macro_clock_lead 15
+
+# TIMING REPAIR
+# Repair sees func and shift at once: scan enable and test mode are free of their case analysis there,
+# and sign-off fixes them in each mode. Hold inside the slice reads 4 to 6 ps worse in the engine's flat
+# timing than alone, so repair keeps 8.
+set mode_ports [list $scan_enable_port $scan_test_mode_port]
+set setup_margin 0
+set hold_margin 8
+set cts_setup_target -20
+set route_setup_target -10
+
 # ROUTING
+# With no adjustment the global routes fill 15% of M2, 25% of M3, 32% of M4, 18% of M5 and 25% of M6, and
+# the detailed router closes in a few passes. The tightest gcells, at 26 to 46 um east and 22 to 40 um
+# north, lie over the tile side's OA332, OA331 and AND5 cells and the hold buffers of its scan chains:
+# heavier adjustments (0.4 on M2, 0.25 on M3 and M4) left one or two gcell edges over after the repair
+# on global routes, so the lower layers keep a fifth to a third of their tracks in hand only.
 set min_routing_layer M2
 set max_routing_layer M6
+set global_route_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.15 M6 0.15}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# FILL
+# A gap takes fill of its neighbours' threshold voltage, so each flavour of the netlist has its set.
+set filler_masters {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
+set physical_masters [concat $tap_master $filler_masters]

@@ -36,20 +36,23 @@ set macro_step 2.16
 # BANKS
 # Slot A's banks 0..3 stand in a column on the west edge and slot B's 4..7 on the east edge, both flush
 # with the north edge, bank 0 and bank 4 lowest. Their pins face the multiply-accumulate array between
-# the columns: MY in the west, R0 in the east.
+# the columns: MY in the west, R0 in the east. Banks stand one macro step apart: abutted, a bank's lowest
+# pin (rd_out[0], 0.048 um above its edge) breaks the M4 spacing to the obstruction of the bank below,
+# which no route can mend.
 set banks [instances_of $bank_master]
 if {[llength $banks] != 8} {
   error "expected 8 instances of $bank_master, found [llength $banks]"
 }
 lassign [master_size $bank_master] bank_width bank_height
-set column_y [expr {floor(($core_uy - 4 * $bank_height) / $macro_step) * $macro_step}]
+set bank_pitch [expr {$bank_height + $macro_step}]
+set column_y [expr {floor(($core_uy - 4 * $bank_pitch + $macro_step) / $macro_step) * $macro_step}]
 foreach bank [lrange $banks 0 3] row {0 1 2 3} {
   place_macro -macro_name $bank -orientation MY -exact \
-    -location [list $core_lx [expr {$column_y + $row * $bank_height}]]
+    -location [list $core_lx [expr {$column_y + $row * $bank_pitch}]]
 }
 foreach bank [lrange $banks 4 7] row {0 1 2 3} {
   place_macro -macro_name $bank -orientation R0 -exact \
-    -location [list [expr {$core_ux - $bank_width}] [expr {$column_y + $row * $bank_height}]]
+    -location [list [expr {$core_ux - $bank_width}] [expr {$column_y + $row * $bank_pitch}]]
 }
 
 # QUEUES

@@ -1,12 +1,13 @@
 source [file join [file dirname [info script]] config.tcl]
 source $common_dir/load.tcl
+source $common_dir/parasitics.tcl
 set_thread_count $thread_count
 
 # One corner a session (VIEW_CORNER): with several loaded, every view would take the slow corner's
 # clock-to-output and hide hold at the engine.
 set corner $::env(VIEW_CORNER)
 load_libraries [list $corner]
-read_db $build_dir/3_place.odb
+read_db $build_dir/final.odb
 
 # CONSTRAINTS WITHOUT DRIVERS
 # The timing model would count the ports' driving cell into every arc, so the views are written from
@@ -34,9 +35,11 @@ foreach sdc [glob [file dirname $func_sdc]/$design_name.*.sdc] {
   puts -nonewline $copy [join $kept \n]
   close $copy
 }
-read_sdc $view_sdc_dir/[file tail $func_sdc]
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_extracted_parasitics $extraction_rules $build_dir/${design_name}_$corner.spef [list $corner]
+set ::clock_tree_built 1
+read_sdc $view_sdc_dir/[file tail $func_sdc]
+set_propagated_clock [all_clocks]
 
 # TIMING VIEW
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
@@ -44,8 +47,8 @@ write_timing_model -library_name ${design_name}_$corner -cell_name $design_name 
 
 # ABSTRACT
 # Written once, from the slow session. Every layer of the slice, M1 to M6, is closed over the whole
-# outline, since the slice will use all of them once it is routed: a cover on each layer is made in
-# this session alone, and the abstract blocks each occupied layer.
+# outline, since the routed slice uses all of them: a cover on each layer is made in this session alone,
+# and the abstract blocks each occupied layer.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]

@@ -1,0 +1,136 @@
+source [file join [file dirname [info script]] config.tcl]
+source $common_dir/load.tcl
+source $common_dir/clock_tree.tcl
+source $common_dir/parasitics.tcl
+source $common_dir/timing_report.tcl
+source [file join [file dirname [info script]] load_engine.tcl]
+set_thread_count $thread_count
+
+load_engine_views $corners_placement
+load_stage $build_dir/3_place.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_wire_layer
+
+# NET NAMES
+# The scan enable tree names each buffer and its output net alike.
+separate_net_names net
+
+# PORT BUFFERS
+# A port that meets logic, a slice or an inverter gets a buffer of its own by the pin, as sign-off asks.
+# Registers and buffers already stand between the other ports and the logic.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc needs_port_buffer {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return 1
+  }
+  set cell [sta::db_to_sta_inst $inst]
+  expr {![get_property $cell is_sequential] && ![get_property $cell is_buffer]}
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || $name in $clock_names} {
+    continue
+  }
+  set direction [$bterm getIoType]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set facing [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$facing && [needs_port_buffer $iterm]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
+  set y [expr {double([$pin yMin] + [$pin yMax]) / 2 / $dbu}]
+  set suffix [expr {$direction eq "INPUT" ? "input" : "output"}]
+  set buffer_name [regsub -all {[][]} "${name}_${suffix}_buffer" _]
+  insert_buffer -buffer_cell $port_buffer_master -net [$net getName] \
+    -buffer_name $buffer_name -net_name [regsub -all {[][]} "${name}_$suffix" _] -location [list $x $y]
+  puts "port buffer: $name"
+}
+
+# TREE
+# Left on the clock, the slices get a branch of their own that reaches them 330 ps after the pin, and the
+# tree builder then holds every spine register back to meet their registers, another 250 ps further on:
+# 620 ps of latency at the slow corner, and ten thousand hold misses from the derates on it. So the slices
+# leave the clock while the register tree is built, and then hang on it as far ahead of the registers
+# round them as their own trees take, at the slow corner by their Liberty view. The tree builder's limits
+# and cells come from CTS_ARGS.
+set slice_clocks [detach_macro_clocks]
+clock_tree_synthesis {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+
+# The slices climb the tree no higher than its first buffer. The port's own net is driven by the weak
+# outside cell of the SDC, and the slices' stubs on it held every register back by 300 ps.
+set port_loads [[[$block findBTerm clk] getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  error "clock tree: the clk port drives [llength $port_loads] pins, not the tree's first buffer alone"
+}
+foreach iterm [[[lindex $port_loads 0] getInst] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set trunk [$iterm getNet]
+  }
+}
+set slice_clocks [lmap {iterm net} $slice_clocks {list $iterm $trunk}]
+set slice_clocks [concat {*}$slice_clocks]
+set slice_lead [expr {[tcl::mathop::+ {*}[slice_tree_delay slow $slice_clock_slew]] / 2}]
+puts [format "slice clock: hung %.1f ps ahead of the registers round each slice" $slice_lead]
+set twins [hang_macro_clocks $slice_clocks $slice_clock_prefix $slice_lead]
+
+# The climb goes a whole buffer at a time, so a slice may stand up to a buffer's delay early; delay
+# buffers in front of its twin take up the rest.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [spine_clock_mean slow]
+foreach twin $twins inst [lmap {iterm net} $slice_clocks {$iterm getInst}] {
+  for {set step 0} {$step < $slice_trim_steps} {incr step} {
+    set offset [lindex [slice_clock_offset $inst slow $mean] end]
+    if {$offset > -$slice_trim_tolerance} {
+      break
+    }
+    set input [input_iterm $twin]
+    lassign [$twin getLocation] x y
+    insert_buffer -buffer_cell $slice_trim_buffer -load_pins [get_pins [$twin getName]/[[$input getMTerm] getName]] \
+      -buffer_name "[$twin getName]_trim" -net_name "[$twin getName]_trim" \
+      -location [list [microns $x] [microns $y]]
+    estimate_parasitics -placement
+  }
+  puts [format "slice clock: %s %+.1f ps from the spine's mean after %d delay buffers" [$inst getName] \
+    [lindex [slice_clock_offset $inst slow $mean] end] $step]
+}
+set_propagated_clock [all_clocks]
+detailed_placement
+global_connect
+save_stage 4_1_cts
+
+# CONSTRAINTS BEHIND THE TREE
+estimate_parasitics -placement
+read_constraints_behind_tree $mode_ports
+report_slice_clocks $build_dir/reports/4_1_cts $corners_placement
+report_stage_timing $build_dir/reports/4_1_cts $cts_setup_target
+
+# REPAIR
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_connect
+save_stage 4_2_cts_repaired
+
+# DETAILED PLACEMENT
+# The port flops are FIRM and stay where the floorplan put them.
+detailed_placement
+check_placement -verbose
+save_stage 4_cts
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_timing $build_dir/reports/4_cts $cts_setup_target
+foreach clock $clock_names {
+  report_clock_tree $build_dir/reports/4_cts_$clock $clock $corners_placement
+}
+report_slice_clocks $build_dir/reports/4_cts $corners_placement
+report_design_area
+report_mode_timing $build_dir/reports/4_cts
