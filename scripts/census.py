@@ -177,6 +177,29 @@ def skip_parens(tokens, j, end, path, line):
     raise NetlistError(f"{path}:{line(j)}: unbalanced '('")
 
 
+def parse_def(path):
+    """[(cell, instance)] of the COMPONENTS section of a DEF, physical cells included."""
+    found = []
+    inside = False
+    try:
+        with open(path, encoding="utf-8", errors="replace") as f:
+            for raw in f:
+                words = raw.split()
+                if not words:
+                    continue
+                if words[0] == "COMPONENTS":
+                    inside = True
+                elif words[:2] == ["END", "COMPONENTS"]:
+                    return found
+                elif inside and words[0] == "-":
+                    if len(words) < 3:
+                        raise NetlistError(f"{path}: component line without a master: {raw.strip()}")
+                    found.append((words[2], words[1]))
+    except OSError as e:
+        raise NetlistError(f"{path}: {e}")
+    raise NetlistError(f"{path}: no complete COMPONENTS section")
+
+
 def lef_macros(path):
     names = set()
     try:
@@ -224,6 +247,7 @@ def load_views(folder):
 def main():
     ap = argparse.ArgumentParser(description='Instance census of one Fisher-RSV level from its gate-level netlist.')
     ap.add_argument("--netlist", required=True)
+    ap.add_argument("--def", dest="def_file", help="count the placed layout's components instead, fill and taps included")
     ap.add_argument("--top", required=True)
     ap.add_argument("--level", help="name of the level in the table (default: the top)")
     ap.add_argument("--views", required=True, help="folder of the restricted views (build/lib)")
@@ -243,7 +267,10 @@ def main():
             if lef and name not in lef_macros(lef):
                 raise NetlistError(f"{lef}: no MACRO {name}")
             macros[name] = lef
-        modules = parse_netlist(args.netlist)
+        if args.def_file:
+            modules = {args.top: parse_def(args.def_file)}
+        else:
+            modules = parse_netlist(args.netlist)
     except NetlistError as e:
         sys.exit(f"census: {e}")
     if args.top not in modules:
@@ -304,7 +331,7 @@ def main():
         problems.append(f"SLVT {slvt_logic:.2f}% of the logic cells, above {args.max_slvt:g}%")
 
     out = []
-    out.append(f"census of {level} (top {args.top}) from {args.netlist}")
+    out.append(f"census of {level} (top {args.top}) from {args.def_file or args.netlist}")
     out.append(f"views: {os.path.abspath(args.views)}")
     out.append("")
     out.append(f"{'class':<22}{'instances':>10}{'share':>9}")

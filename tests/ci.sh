@@ -4,6 +4,7 @@ set -u
 out=build/ci
 mkdir -p "$out"
 jobs=${JOBS:-8}
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 
 step() {  # step NAME COMMAND...
     local name=$1
@@ -31,10 +32,15 @@ function_lane() {
 flow_lane() {
     step lib make lib JOBS="$jobs"
     step scripts bash tests/run.sh build/lib build/tests
-    step flow-rsv_slice make place-rsv_slice JOBS="$jobs"
-    step floorplan-rsv_slice make check-floorplan JOBS="$jobs"
+    step flow-rsv_slice make gds-rsv_slice views-rsv_slice JOBS="$jobs"
+    step census-rsv_slice python3 scripts/census.py --netlist build/rsv_slice/final.v --def build/rsv_slice/final.def \
+        --top rsv_slice --views build/lib --macro fakeram7_128x64=$kit/lef/fakeram7_128x64.lef \
+        --macro fakeram7_256x32=$kit/lef/fakeram7_256x32.lef --out "$out/census-rsv_slice.txt"
     step early-rsv_slice signoff run signoff/rsv_slice.toml --early build/rsv_slice/placed.def --out "$out/rsv_slice-early"
     step flow-rsv_engine make place-rsv_engine JOBS="$jobs"
+    step floorplan make check-floorplan JOBS="$jobs"
+    step census-rsv_engine python3 scripts/census.py --netlist build/rsv_engine/synth.v --def build/rsv_engine/placed.def \
+        --top rsv_engine --views build/lib --block rsv_slice --out "$out/census-rsv_engine.txt"
     step early-rsv_engine signoff run signoff/rsv_engine.toml --early build/rsv_engine/placed.def --out "$out/rsv_engine-early"
 }
 

@@ -27,3 +27,11 @@ read_constraints_behind_tree
 report_stage_timing $build_dir/reports/6_final $route_setup_target
 report_clock_tree $build_dir/reports/6_final clk $corners_placement
 report_design_area
+
+# SLACK GATE
+set setup_worst [sta::worst_slack -max]
+set hold_worst [sta::worst_slack -min]
+puts "final: worst setup slack $setup_worst, worst hold slack $hold_worst"
+if {$setup_worst < 0 || $hold_worst < 0} {
+  error "final layout has negative slack: setup $setup_worst, hold $hold_worst"
+}

@@ -16,6 +16,9 @@ detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -verbose 1 \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations left"
+if {$violations > 0} {
+  error "detailed route left $violations violations, see $build_dir/reports/5_2_route_drc.rpt"
+}
 check_antennas -report_file $build_dir/reports/5_2_route_antennas.txt
 save_stage 5_2_route
 
