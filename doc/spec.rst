@@ -286,3 +286,56 @@ Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` ar
 chains of at most 1,500 flops that never leave their partition and never start or end on a synchroniser stage: 8 chains
 per slice and 24 in the engine (one on ``clk_reg``), 72 in all. Clock gates are ``rsv_clock_gate`` on ICG cells, with
 their test pin on ``test_mode``.
+
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice's outline is 1.2:1, width to height, sized for 63% utilization counted as standard cells, taps and macros
+over the core. The area comes from the synthesized netlist, plus the scan swap and its enable tree counted from the
+cell views, a 1.7% allowance for placement repair, and the taps. For the routed slice that gave a die of 142.9 x
+119.1 um (run slice-route-1).
+
+* Slot A's banks 0 to 3 stand in a column on the west edge, mirrored (MY) so their pins face east into the
+  multiply-accumulate array, and slot B's banks 4 to 7 on the east edge (R0), pins facing west. Both columns are
+  flush with the north edge, with 2.16 um between stacked banks, since touching banks put each upper bank's lowest
+  pin within M4 spacing of the bank below.
+* The two queue RAMs stand on the south edge either side of the middle, near the fill and drain logic.
+* Every signal pin is on the south edge, which faces the spine in the north row, alternating M3 and M5 at 0.144 um:
+  the tile stream to the west, the pixel stream to the east, configuration, clock, reset, test and load report
+  between them.
+* The grid has M1 and M2 rails, M5 straps at 5.4 um and M6 straps at 10.8 um, which are the slice's supply pins, and an
+  M5 grid over each SRAM's M4 pins. Nothing of the slice lies above M6.
+
+Engine
+~~~~~~
+
+The engine is 1.5:1. The six slices stand in two rows of three either side of a spine that runs east to west through
+the middle: the north row (``u_slice_0``, ``u_slice_2``, ``u_slice_4`` from west to east) in R0 with its pins on its
+south edge, the south row (``u_slice_1``, ``u_slice_3``, ``u_slice_5``) mirrored (MX) with its pins on its north edge.
+The columns are 8.03 um apart, plain channels with hard placement blockages. The width is three slices and two
+channels, 444.7 um, the height a third less, 296.5 um, and the spine what remains between the rows, 58.3 um, which
+holds the engine's cells at 64% (run engine-place-1).
+
+* The fabric ports are on the south edge on M7, in the middle 240 um and outside the reserved bands. They cross the
+  south row on M7 to one register each at the spine's south side, placed there and fixed.
+* The register port, ``clk_reg``, ``rst_reg_n`` and the test ports are on the west edge on M4, where the register
+  port and its FIFOs sit.
+* A third of the M7 tracks over the whole outline is reserved for the GPU's colour buses: 19 north-south bands, 8 um
+  wide at a pitch of 24 um from the west edge, blocking M7, V6 and V7 (34.2% of the tracks).
+* The grid adds M5 and M6 straps in the spine, two pairs of M7 straps in each gap between bands that land on the
+  slices' M6 pins, and an M8 and M9 mesh whose M9 straps are the engine's supply pins.
+
+Clock trees
+~~~~~~~~~~~
+
+In the slice, ``clk`` enters on the south edge and the tree builder balances every register, the clock gates'
+branches included, within 20 ps, with the tree on M4 to M6. The SRAMs are taken off the clock while the tree is
+built, then each is driven from a tree net at least 15 ps ahead of its registers, since an SRAM input has about 300
+ps of setup slack and needs 50 ps of hold. In the engine the slices' clock pins are hung on the register tree ahead of
+the spine's registers by the slice's own tree delay, read from its timing view (250 ps at the slow corner), so the
+slices' registers meet the column stages near the spine's mean arrival. ``clk_reg`` has its own small tree at the
+west end.

@@ -26,3 +26,43 @@ One row for each run that decided something. Figures are from the run's own repo
      - -
      - -
      - 9,443
+   * - slice-place-1
+     - rsv_slice
+     - 5f55b56
+     - placement
+     - -5.4
+     - -9.1
+     - -6.2 (ideal clocks)
+     - -
+     - -
+     - 17,193 core
+   * - slice-route-1
+     - rsv_slice
+     - 7e25cbe
+     - GDS, sign-off timing, layout, decks
+     - +16.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 16,731 core
+   * - engine-place-1
+     - rsv_engine
+     - 7f491a2
+     - placement
+     - -84.9
+     - -1,179
+     - +3.9 (ideal clocks)
+     - -
+     - -
+     - 131,848 die
+   * - engine-cts-1
+     - rsv_engine
+     - 3023bb3
+     - global route (overflow)
+     - -83.6
+     - -294
+     - +6.5
+     - 175 edges
+     - -
+     - 131,848 die
