@@ -79,7 +79,8 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=config",
-      "+test=regs"
+      "+test=regs",
+      "+test=split"
     ],
     "timescale": "1ns/1ps"
   },

@@ -51,7 +51,8 @@
       "+test=workload",
       "+test=config",
       "+test=backpressure",
-      "+test=reset"
+      "+test=reset",
+      "+test=split"
     ],
     "timescale": "1ns/1ps"
   },
