@@ -27,8 +27,8 @@ item stands in `signoff/pending` with its figure.
 | M7 kept free for the GPU's buses | a third of the tracks | 34.2% (19 bands of 8 um at 24 um) | engine-place-1, 7f491a2 |
 | Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,280; engine 23 of 1,438 on `clk` and 1 of 233 on `clk_reg` | slice-route-1; engine-place-1 |
 | Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice not run; engine 2.12% estimate on the placed grid | engine-place-1 |
-| Bench, mutants | pass; 26 of 30 and 14 of 20 caught | both levels pass | CI, 3023bb3 |
-| Coverage | 90% lines and branches | not yet measured | |
+| Bench, mutants | pass; 26 of 30 and 14 of 20 caught | slice 29 and 19, engine 27 and 17 | sign-off mutants group, 1e40c83 |
+| Coverage | 90% lines and branches | slice 99.7% lines, 99.6% branches; engine 99.9%, 99.7% | sign-off coverage group, 1e40c83 |
 
 The cell counts come from the sizing run (`runs/sizing.rst`): 37,969 cells a slice at 4 taps, below the 46,000 the
 requirements estimate, so `TAPS` stays at 4. Runs and their records are in `runs/`.
