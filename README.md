@@ -19,18 +19,18 @@ item stands in `signoff/pending` with its figure.
 |---|---|---|---|
 | Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.076 on the RTL (one-band frame 1.916); not yet on the netlist | engine bench `workload`, 3023bb3 |
 | Core clock, setup at SS | 690 ps | slice routed +16.8 ps; engine placed -178.6 ps, after the trees -83.6 ps | slice-route-1, 7e25cbe; engine-cts-1, 3023bb3 |
-| Hold at FF | met | slice routed +7.5 ps; engine after the trees +6.5 ps | same |
+| Hold at FF | met | slice routed +7.5 ps; engine after the trees +6.5 ps | slice-route-1, 7e25cbe; engine-cts-1, 3023bb3 |
 | Off-list cells, every level | 0 | slice 0 of 90,957 (fill and taps included); engine 0 of 74,956 placed | census, 5ca812d |
 | SLVT share, every level | at most 25% | slice 7.9%; engine 4.1% | census, 5ca812d |
 | Slice floorplan | 1.2:1 at 63% | 1.200, 62.9% placed, 65.5% routed | slice-route-1, 7e25cbe |
 | Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 8.03 um channels | engine-place-1, 7f491a2 |
 | M7 kept free for the GPU's buses | a third of the tracks | 34.2% (19 bands of 8 um at 24 um) | engine-place-1, 7f491a2 |
-| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,280; engine 23 of 1,438 on `clk` and 1 of 233 on `clk_reg` | slice-route-1; engine-place-1 |
-| Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice not run; engine 2.12% estimate on the placed grid | engine-place-1 |
+| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,280; engine 23 of 1,438 on `clk` and 1 of 233 on `clk_reg` | slice-route-1, 7e25cbe; engine-place-1, 7f491a2 |
+| Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice not run; engine 2.12% estimate on the placed grid | engine-place-1, 7f491a2 |
 | Bench, mutants | pass; 26 of 30 and 14 of 20 caught | slice 29 and 19, engine 27 and 17 | sign-off mutants group, 1e40c83 |
 | Coverage | 90% lines and branches | slice 99.7% lines, 99.6% branches; engine 99.9%, 99.7% | sign-off coverage group, 1e40c83 |
 
-The cell counts come from the sizing run (`runs/sizing.rst`): 37,969 cells a slice at 4 taps, below the 46,000 the
+The cell counts come from the sizing run (`runs/sizing.rst`, commit d2cda69): 37,969 cells a slice at 4 taps, below the 46,000 the
 requirements estimate, so `TAPS` stays at 4. Runs and their records are in `runs/`.
 
 ## Using it
