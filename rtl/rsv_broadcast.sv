@@ -133,33 +133,108 @@ module rsv_broadcast (
   end
 
   // FRAME OUTPUT
-  // Each half of each entry has its own select register, one of 48 hot, so the wide multiplexer along
-  // the spine starts from registers with no shared half select.
-  logic [2*ENTRIES-1:0] read_slot;
+  // The read is two register stages. The first selects within each group of entries, one of 24 halves
+  // hot, and a group that holds no selected half loads zero, so the second stage is a plain OR of the
+  // group words. Both stages stall together on out_ready.
+  localparam int GROUPS = 2;
+  localparam int GROUP_HALVES = 2 * ENTRIES / GROUPS;
+
+  logic [2*ENTRIES-1:0] read_slot;         // selects bits 127:0 of the output word
+  logic [2*ENTRIES-1:0] read_slot_upper;   // a copy for bits 255:128, to halve each bit's fanout
   logic                 read_half;
   logic [2:0]           read_row;
   logic                 load;
-  logic [255:0]         selected;
+  logic                 advance;
+  logic                 pick_advance;
+  logic                 pick_valid;
+  logic                 pick_sop;
+  logic                 pick_eop;
+  logic [30:0]          pick_dst_high;
+  logic [2:0]           pick_row;
+  logic                 pick_last;
+  logic [255:0]         group_data [GROUPS];
+  logic [255:0]         merged;
   logic                 out_clk;
 
-  assign load = (~out_valid | out_ready) & stored & tile_waiting;
+  assign advance = ~out_valid | out_ready;
+  assign pick_advance = ~pick_valid | advance;
+  assign load = pick_advance & stored & tile_waiting;
   assign release_entry = load & read_half;
   assign tile_pop = release_entry & (read_row == 3'd7);
 
-  always_comb begin
-    selected = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      selected = selected
-               | ({256{read_slot[2*e]}} & entry_data[e][255:0])
-               | ({256{read_slot[2*e+1]}} & entry_data[e][511:256]);
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic         group_clk;
+    logic [255:0] selected;
+
+    always_comb begin
+      selected = '0;
+      for (int h = 0; h < GROUP_HALVES; h++) begin
+        selected[127:0] = selected[127:0]
+                        | ({128{read_slot[g*GROUP_HALVES+h]}}
+                           & entry_data[(g*GROUP_HALVES+h)/2][256*(h%2) +: 128]);
+        selected[255:128] = selected[255:128]
+                          | ({128{read_slot_upper[g*GROUP_HALVES+h]}}
+                             & entry_data[(g*GROUP_HALVES+h)/2][256*(h%2)+128 +: 128]);
+      end
+    end
+
+    rsv_clock_gate u_group_gate (
+      .clk       (clk),
+      .enable    (load),
+      .test_mode (test_mode),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_data[g] <= selected;
     end
   end
 
+  always_comb begin
+    merged = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      merged = merged | group_data[g];
+    end
+  end
+
+  // select stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_slot <= (2*ENTRIES)'(1);
+      read_slot_upper <= (2*ENTRIES)'(1);
       read_half <= 1'b0;
       read_row <= '0;
+      pick_valid <= 1'b0;
+      pick_sop <= 1'b0;
+      pick_eop <= 1'b0;
+      pick_dst_high <= '0;
+      pick_row <= '0;
+      pick_last <= 1'b0;
+    end else begin
+      if (load) begin
+        read_slot <= {read_slot[2*ENTRIES-2:0], read_slot[2*ENTRIES-1]};
+        read_slot_upper <= {read_slot_upper[2*ENTRIES-2:0], read_slot_upper[2*ENTRIES-1]};
+        read_half <= ~read_half;
+      end
+      if (release_entry) begin
+        read_row <= read_row + 3'd1;
+      end
+      if (pick_advance) begin
+        pick_valid <= load;
+      end
+      if (load) begin
+        pick_sop <= ~read_half;
+        pick_eop <= read_half;
+        pick_dst_high <= tile_dst[tile_read_pointer[1:0]];
+        pick_row <= read_row;
+        pick_last <= read_half & (read_row == 3'd7);
+      end
+    end
+  end
+
+  // output stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       out_valid <= 1'b0;
       out_sop <= 1'b0;
       out_eop <= 1'b0;
@@ -167,35 +242,28 @@ module rsv_broadcast (
       out_row <= '0;
       out_last <= 1'b0;
     end else begin
-      if (load) begin
-        read_slot <= {read_slot[2*ENTRIES-2:0], read_slot[2*ENTRIES-1]};
-        read_half <= ~read_half;
+      if (advance) begin
+        out_valid <= pick_valid;
       end
-      if (release_entry) begin
-        read_row <= read_row + 3'd1;
-      end
-      if (~out_valid | out_ready) begin
-        out_valid <= load;
-      end
-      if (load) begin
-        out_sop <= ~read_half;
-        out_eop <= read_half;
-        out_dst_high <= tile_dst[tile_read_pointer[1:0]];
-        out_row <= read_row;
-        out_last <= read_half & (read_row == 3'd7);
+      if (advance && pick_valid) begin
+        out_sop <= pick_sop;
+        out_eop <= pick_eop;
+        out_dst_high <= pick_dst_high;
+        out_row <= pick_row;
+        out_last <= pick_last;
       end
     end
   end
 
   rsv_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (advance & pick_valid),
     .test_mode (test_mode),
     .gated_clk (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= selected;
+    out_data <= merged;
   end
 
 endmodule

@@ -42,6 +42,7 @@ module rsv_classifier (
 );
 
   localparam int QUEUE_DEPTH = 64;
+  localparam int GROUPS = QUEUE_DEPTH / 16;
   localparam int RING_DEPTH = 16;
 
   function automatic logic [1:0] mask_high(input logic [7:0] mask);
@@ -440,6 +441,7 @@ module rsv_classifier (
   logic [5:0]  mixed_ring_pointer;
   logic [5:0]  mixed_read_pointer;
   logic [6:0]  mixed_ready_count;
+  logic        mixed_ready;
   logic [60:0] mixed_head_a;
   logic [14:0] mixed_head_b;
 
@@ -482,6 +484,7 @@ module rsv_classifier (
       mixed_read_pointer <= '0;
       mixed_count <= '0;
       mixed_ready_count <= '0;
+      mixed_ready <= 1'b0;
       mixed_valid <= 1'b0;
     end else begin
       if (mixed_push) begin
@@ -495,13 +498,26 @@ module rsv_classifier (
       end
       mixed_count <= mixed_count + {6'd0, mixed_push} - {6'd0, mixed_pop};
       mixed_ready_count <= mixed_ready_count + {6'd0, mixed_complete} - {6'd0, mixed_pop};
-      mixed_valid <= (mixed_ready_count != 7'd0) & ~mixed_pop;
+      mixed_ready <= (mixed_ready_count != 7'd0) & ~mixed_pop;
+      mixed_valid <= mixed_ready & ~mixed_pop;
     end
   end
 
+  // MIXED HEAD
+  // The head is read in two register stages, an entry of each group of sixteen and then the group, since
+  // the queue spreads along the spine. The valid flag passes mixed_ready to wait the extra cycle.
+  logic [60:0] mixed_group_a [GROUPS];
+  logic [14:0] mixed_group_b [GROUPS];
+  logic [1:0]  mixed_group_pick;
+
   always_ff @(posedge clk) begin
-    mixed_head_a <= mixed_entry_a[mixed_read_pointer];
-    mixed_head_b <= mixed_entry_b[mixed_read_pointer];
+    for (int g = 0; g < GROUPS; g++) begin
+      mixed_group_a[g] <= mixed_entry_a[{2'(g), mixed_read_pointer[3:0]}];
+      mixed_group_b[g] <= mixed_entry_b[{2'(g), mixed_read_pointer[3:0]}];
+    end
+    mixed_group_pick <= mixed_read_pointer[5:4];
+    mixed_head_a <= mixed_group_a[mixed_group_pick];
+    mixed_head_b <= mixed_group_b[mixed_group_pick];
   end
 
   assign {mixed_pixels, mixed_counts[23:0], mixed_flags, mixed_idx} = mixed_head_a;

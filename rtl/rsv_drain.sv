@@ -139,6 +139,7 @@ module rsv_drain (
       pix_valid <= 1'b0;
       pix_sop <= 1'b0;
       pix_eop <= 1'b0;
+      pix_slot <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 2'(read_valid2);
       read_pointer <= read_pointer + 2'(load);
@@ -147,6 +148,9 @@ module rsv_drain (
         pix_valid <= fifo_count != 3'd0;
         pix_sop <= (fifo_count != 3'd0) && !fifo_eop[read_pointer];
         pix_eop <= (fifo_count != 3'd0) && fifo_eop[read_pointer];
+      end
+      if (load) begin
+        pix_slot <= fifo_slot[read_pointer];
       end
     end
   end
@@ -163,7 +167,6 @@ module rsv_drain (
 
   always_ff @(posedge output_clock) begin
     pix_data <= fifo_data[read_pointer];
-    pix_slot <= fifo_slot[read_pointer];
   end
 
 endmodule

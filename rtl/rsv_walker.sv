@@ -365,30 +365,12 @@ module rsv_walker
     end
   end
 
-  // NEIGHBOUR OFFSET
-  logic [25:0] tiles_x_negative;
-  logic [25:0] next_delta_value;
-
-  always_ff @(posedge clk) begin
-    tiles_x_negative <= -{13'd0, tiles_x};
-  end
-
-  always_comb begin
-    case (next_delta)
-      DELTA_NORTH: next_delta_value = tiles_x_negative;
-      DELTA_SOUTH: next_delta_value = {13'd0, tiles_x};
-      DELTA_WEST: next_delta_value = '1;
-      DELTA_EAST: next_delta_value = 26'd1;
-      default: next_delta_value = '0;
-    endcase
-  end
-
   // ISSUE STAGE
   logic [2:0]  issue_kind;
   logic        issue_use_mask;
   logic [1:0]  issue_plane;
   logic [25:0] issue_idx;
-  logic [25:0] issue_delta;
+  logic [2:0]  issue_delta;
   logic [8:0]  issue_offset;
   logic [3:0]  issue_flags;
   logic [7:0]  issue_tag;
@@ -407,11 +389,31 @@ module rsv_walker
       issue_use_mask <= next_use_mask;
       issue_plane <= next_plane;
       issue_idx <= next_idx;
-      issue_delta <= next_delta_value;
+      issue_delta <= next_delta;
       issue_offset <= next_offset;
       issue_flags <= next_flags;
       issue_tag <= next_tag;
     end
+  end
+
+  // NEIGHBOUR OFFSET
+  // The issue stage keeps the direction alone, and the offset is chosen behind it: the grant leaves no
+  // time to fan the choice out over 26 bits.
+  logic [25:0] tiles_x_negative;
+  logic [25:0] issue_delta_value;
+
+  always_ff @(posedge clk) begin
+    tiles_x_negative <= -{13'd0, tiles_x};
+  end
+
+  always_comb begin
+    case (issue_delta)
+      DELTA_NORTH: issue_delta_value = tiles_x_negative;
+      DELTA_SOUTH: issue_delta_value = {13'd0, tiles_x};
+      DELTA_WEST: issue_delta_value = '1;
+      DELTA_EAST: issue_delta_value = 26'd1;
+      default: issue_delta_value = '0;
+    endcase
   end
 
   // TILE STAGE
@@ -437,7 +439,7 @@ module rsv_walker
       tile_kind <= issue_kind;
       tile_use_mask <= issue_use_mask;
       tile_base <= issue_use_mask ? mask_high : {3'd0, plane_high[issue_plane]};
-      tile_idx <= issue_idx + issue_delta;
+      tile_idx <= issue_idx + issue_delta_value;
       tile_offset <= issue_offset;
       tile_flags <= issue_flags;
       tile_tag <= issue_tag;
