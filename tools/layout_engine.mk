@@ -65,8 +65,8 @@ place-rsv_engine: rsv_engine-3_1_global_place
 ENGINE_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 ENGINE_CTS_ARGS = -max_skew 25 -max_sink_slew 60 -buf_list {$(ENGINE_CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L
 ENGINE_CTS_IN = flow/common/clock_tree.tcl flow/common/parasitics.tcl flow/common/timing_report.tcl \
-                $(ENGINE_SDC) $(ENGINE_BUILD)/3_place.odb
-ENGINE_CTS_OUT = $(ENGINE_BUILD)/4_cts.odb $(ENGINE_BUILD)/4_cts.def
+                flow/common/scan_stitch.tcl $(ENGINE_SDC) $(ENGINE_BUILD)/3_place.odb $(ENGINE_BUILD)/scan_chains.txt
+ENGINE_CTS_OUT = $(ENGINE_BUILD)/4_cts.odb $(ENGINE_BUILD)/4_cts.def $(ENGINE_BUILD)/scan_chains_cts.txt
 
 cts-rsv_engine: place-rsv_engine
 	@$(call engine_stage,4_cts,cts.tcl,$(ENGINE_CTS_IN),$(ENGINE_CTS_OUT),CTS_ARGS='$(ENGINE_CTS_ARGS)')

@@ -3,17 +3,19 @@
 #   gatesyn tools/synth.tcl -top T -out DIR -views DIR -libs {L..} -tech_lef F -lefs {F..} -sdc F -files {F..}
 #       [-inc {D..}] [-macro_libs {L..}] [-blackbox {M..}] [-dont_use {P..}] [-sdc_dir D] [-rc F]
 #       [-clock_gate CELL] [-tie_high {CELL PIN}] [-tie_low {CELL PIN}] [-threads N] [-effort E]
-#       [-figures {NAME VALUE ..}]
+#       [-figures {NAME VALUE ..}] [-stages D] [-gating_except {PATTERN ..}]
 #
 # tools/tools.mk builds the command line. Every standard-cell Liberty and LEF must lie in -views (the
 # restricted views of scripts/restrict_cells.py); only the macros' Liberty and the technology LEF come from
 # elsewhere. Writes DIR/synth.v, DIR/synth_cells.txt (cell report), DIR/synth_results.txt,
-# DIR/synth_paths.txt, DIR/synth_estimate.txt and DIR/synth_registers.tsv.
+# DIR/synth_paths.txt, DIR/synth_estimate.txt and DIR/synth_registers.tsv; with -stages, the inner stages
+# and hints.lec in D for eqcheck.
 
 set required {-top -out -views -libs -tech_lef -lefs -sdc -files}
 array set opt {
     -inc {} -macro_libs {} -blackbox {} -dont_use {} -sdc_dir {} -rc {} -clock_gate {}
     -tie_high {TIEHIx1_ASAP7_75t_R H} -tie_low {TIELOx1_ASAP7_75t_R L} -threads 1 -effort {} -figures {}
+    -stages {} -gating_except {}
 }
 if {[llength $argv] % 2} { error "synth.tcl: options come in pairs: $argv" }
 foreach {key value} $argv {
@@ -55,7 +57,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Clock gates: the RTL's own (rsv_clock_gate) stay; enables are inferred as gates on the named cell.
-if {$opt(-clock_gate) ne ""} { set_clock_gating -cells $opt(-clock_gate) }
+# Registers named by -gating_except keep their enable multiplexer: their enable comes late from a port.
+if {$opt(-clock_gate) ne ""} {
+    set gating [list -cells $opt(-clock_gate)]
+    if {[llength $opt(-gating_except)]} { lappend gating -except $opt(-gating_except) }
+    set_clock_gating {*}$gating
+}
 
 set rtl [list -top $opt(-top)]
 foreach d $opt(-inc) { lappend rtl -include $d }
@@ -75,7 +82,16 @@ if {[llength $icgs]} {
     puts "synth.tcl: [llength $icgs] instantiated clock gate(s) kept"
 }
 
-if {$opt(-effort) ne ""} { synthesize -effort $opt(-effort) } else { synthesize }
+# Stages and hints guide the equivalence check and leave the netlist as it is. The folder is emptied
+# first, so that no stage of an earlier run is left beside the new ladder.
+set build {}
+if {$opt(-effort) ne ""} { lappend build -effort $opt(-effort) }
+if {$opt(-stages) ne ""} {
+    file delete -force $opt(-stages)
+    lappend build -stages $opt(-stages)
+}
+synthesize {*}$build
+if {$opt(-stages) ne ""} { write_hints $opt(-stages) }
 
 write_netlist $opt(-out)/synth.v
 report_cell_usage > $opt(-out)/synth_cells.txt

@@ -67,6 +67,10 @@ SYNTH_SDC_rsv_slice  ?= constraints/rsv_slice.func.sdc
 SYNTH_SDC_rsv_engine ?= constraints/rsv_engine.func.sdc
 BLACKBOX_rsv_slice   ?= $(MACROS)
 BLACKBOX_rsv_engine  ?= rsv_slice $(MACROS)
+# Registers that get no inferred clock gate. The engine's port skid buffers load their main word on
+# wr_ready and rdreq_ready, which arrive 310 ps into the cycle: as a gate enable that missed by 74 ps.
+GATING_EXCEPT_rsv_slice  ?=
+GATING_EXCEPT_rsv_engine ?= u_write_merge.u_port.* u_walker.u_port.*
 
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 
@@ -77,7 +81,8 @@ synth_cmd = $(GATESYN) tools/synth.tcl \
   -views $(LIB_DIR) -libs "$(strip $(RSV_LIBS_SS))" -macro_libs "$(strip $(MACRO_LIBS))" \
   -tech_lef $(TECH_LEF) -lefs "$(strip $(RSV_LEFS))" -rc $(RC_TCL) \
   -dont_use "$(strip $(SYNTH_DONT_USE))" -clock_gate "$(CLOCK_GATE_CELL)" \
-  -threads $(THREADS) -effort "$(SYNTH_EFFORT)" -figures "$(SYNTH_FIGURES)"
+  -threads $(THREADS) -effort "$(SYNTH_EFFORT)" -figures "$(SYNTH_FIGURES)" \
+  $(if $(strip $(GATING_EXCEPT_$(1))),-gating_except "$(strip $(GATING_EXCEPT_$(1)))") -stages $(BUILD)/$(1)/stages
 
 # The census of one level: $(call census_cmd,NAME,TOP,NETLIST)
 CENSUS_BLOCKS_rsv_slice  ?=
