@@ -185,6 +185,9 @@ proc stitch_scan_chains {chain_file} {
   # along the other, so both its ends lie near the ports. Falling-edge flops go first, so that each
   # flop holds one bit a shift cycle and no chain needs a lockup latch.
   set port_edge [expr {[info exists ::scan_port_edge] ? $::scan_port_edge : "south"}]
+  if {[info exists ::scan_strip_edge]} {
+    set port_edge $::scan_strip_edge
+  }
   set along [expr {$port_edge eq "west" ? 2 : 1}]
   set across [expr {3 - $along}]
   set enable_pins {}
@@ -255,4 +258,136 @@ proc stitch_scan_chains {chain_file} {
   set scan_enable [[$block findBTerm $scan_enable_port] getNet]
   buffer_tree $scan_enable $enable_pins $scan_enable_fanout $scan_tree_buffer scan_enable_buffer
   return $chains
+}
+
+# Net that a buffer or nothing else now drives: the net goes, and the buffer with it
+proc drop_dead_net {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [driver_iterm $net]
+  odb::dbNet_destroy $net
+  if {$driver ne "" && [repeater_kind [$driver getInst]] eq "buffer"} {
+    set input [[input_iterm [$driver getInst]] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    drop_dead_net $input
+  }
+}
+
+# Pin on a chain's last net that leads to its scan-out port, through buffers and inverters that timing
+# repair may have put there or taken away: an input pin, or the port itself.
+proc chain_end_load {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [repeater_kind [$iterm getInst]] eq ""} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        if {[chain_end_load [$output getNet] $port] ne ""} {
+          return $iterm
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# REORDER BY CLOCK LEAF
+# Once the tree stands, each chain is put in order of its flops' clock leaves, latest leaf first, and by
+# location within a leaf. Neighbours then share a leaf, where the common path covers all but the last
+# wire, or the next flop is clocked earlier than the one before it, so shift hold needs no buffers.
+# Chains keep their flops, ends and count of inversions. Needs propagated clocks and parasitics.
+proc reorder_scan_chains_by_clock {chain_file new_chain_file} {
+  global scan_sync_pattern scan_out_port
+  set block [ord::get_db_block]
+  set by_name {}
+  foreach flop [scan_flops] {
+    dict set by_name [string map {\\ {}} [$flop getName]] $flop
+  }
+  set chains {}
+  set source [open $chain_file]
+  gets $source
+  while {[gets $source line] >= 0} {
+    lassign [split $line \t] chain position name
+    dict lappend chains $chain [dict get $by_name $name]
+  }
+  close $source
+
+  set table [open $new_chain_file w]
+  puts $table "chain\tposition\tinstance\tinverted_from_scan_in"
+  dict for {chain flops} $chains {
+    set head [[[lindex $flops 0] findITerm SI] getNet]
+    set tail_net [output_net [lindex $flops end] "scan_chain_${chain}_end"]
+    set end_load [chain_end_load $tail_net "$scan_out_port\[$chain\]"]
+    if {$end_load eq ""} {
+      error "scan reorder: chain $chain does not reach $scan_out_port\[$chain\]"
+    }
+
+    # leaves, latest first
+    set leaves {}
+    set arrival {}
+    set falling {}
+    foreach flop $flops {
+      if {[falling_edge $flop]} {
+        lappend falling $flop
+        continue
+      }
+      set clock_pin [$flop findITerm CLK]
+      set leaf [[$clock_pin getNet] getName]
+      dict lappend leaves $leaf $flop
+      set time [late_arrival $clock_pin]
+      if {![dict exists $arrival $leaf] || $time > [dict get $arrival $leaf]} {
+        dict set arrival $leaf $time
+      }
+    }
+    set order [lsort -real -decreasing -index 1 [lmap leaf [dict keys $leaves] {list $leaf [dict get $arrival $leaf]}]]
+    set rising {}
+    foreach entry $order {
+      set members [lmap flop [dict get $leaves [lindex $entry 0]] {list $flop {*}[inst_centre $flop]}]
+      foreach member [lsort -integer -index 2 [lsort -integer -index 1 $members]] {
+        lappend rising [lindex $member 0]
+      }
+    }
+    set order [concat $falling $rising]
+    set order [clear_chain_end $order 0 1 $scan_sync_pattern]
+    set order [clear_chain_end $order [expr {[llength $order] - 1}] -1 $scan_sync_pattern]
+
+    # rewire
+    set old_nets {}
+    foreach flop $order {
+      set scan_input [$flop findITerm SI]
+      set old [$scan_input getNet]
+      $scan_input disconnect
+      if {$old ne $head} {
+        dict set old_nets [$old getName] $old
+      }
+    }
+    set previous $head
+    set position 0
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set name [string map {\\ {}} [$flop getName]]
+      puts $table "$chain\t$position\t$name\t[expr {$position % 2}]"
+      set previous [output_net $flop "scan_chain_${chain}_$position"]
+      incr position
+    }
+    $end_load disconnect
+    $end_load connect $previous
+    dict for {name net} $old_nets {
+      if {[$block findNet $name] ne "NULL"} {
+        drop_dead_net $net
+      }
+    }
+  }
+  close $table
 }

@@ -30,8 +30,13 @@ set slice_lef $slice_build_dir/rsv_slice.lef
 # Two rows of three slices with the spine between them. The die width is three slices and two
 # channels; the height follows from the aspect ratio, and the spine is what the slices leave of it.
 set aspect_ratio 1.5
-set channel_width 8.0
+# The widest channel allowed: its 2.5 um of extra spine height are routing tracks the spine lacked at 8 um.
+set channel_width 9.9
 set slice_halo_y 0.54
+# A margin at each end widens the die, and with the ratio held the spine grows by two thirds of the
+# added width. At no margin the spine (59.8 um) routed east-west traffic at the edge of its capacity, and
+# global route overflowed by 20 to 14,000 tracks from one placement to the next.
+set end_margin 7.2
 set site_name asap7sc7p5t
 set repair_allowance 0.05
 
@@ -50,7 +55,10 @@ set tap_distance 20
 set rail_width 0.018
 set spine_strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
 set spine_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
-set strap_m7 {width 0.544 spacing 2.4 pitch 24.0 offsets {9.6 16.0}}
+# The two pairs stand at the two ends of each gap between bands, so that no point of a slice lies more
+# than about 6 um from a strap of either net: at 9.6 and 16.0 um the gap across a band was 17.6 um,
+# and the slice's banks by it dropped 2.4% on VSS.
+set strap_m7 {width 0.544 spacing 2.4 pitch 24.0 offsets {8.6 20.5}}
 set strap_m8 {width 1.6 spacing 4.4 pitch 24.0 offset 6.0}
 set strap_m9 {width 1.6 spacing 10.4 pitch 24.0 offset 4.0}
 set cut_pitch_m6_m7 0.078
@@ -92,7 +100,16 @@ set west_pin_groups {
 }
 
 # PLACEMENT
-set place_density 0.78
+set place_density 0.68
+# Registers seeded under the pins of their write lane, by the bit index that the pattern captures.
+set lane_registers {
+  {^u_broadcast\.g_entry\[\d+\]\.row\[(\d+)\]}
+  {^u_broadcast\.group_data\[\d+\]\[(\d+)\]}
+  {^u_broadcast\.out_data\[(\d+)\]}
+  {^u_return_router\.beat_data\[(\d+)\]}
+}
+# Stretches of the spine (x in um) where the classifier and the rest of the broadcast unit start.
+set spine_stretches {u_classifier {10 105} u_broadcast {120 340}}
 set port_flop_rows 10
 set corners_placement {slow fast}
 set setup_target -35.0
@@ -102,6 +119,9 @@ set setup_target -35.0
 set scan_first_chain 48
 set scan_domains {clk 23 clk_reg 1}
 set scan_port_edge west
+# Chains are cut in columns across the spine, 19 um wide, not in strips along it, so that each takes its
+# flops from a few dozen clock leaves and can be put in leaf order after the tree without long jumps.
+set scan_strip_edge south
 set scan_chain_max_flops 1500
 set scan_enable_port scan_en
 set scan_test_mode_port test_mode
@@ -133,7 +153,9 @@ set slice_trim_steps 6
 # and sign-off holds them in each mode.
 set mode_ports [list $scan_enable_port $scan_test_mode_port]
 set setup_margin 0
-set hold_margin 5
+# Timed flat, hold into the column stages from the slices read up to 15 ps worse than through the
+# slices' timing views, so the engine keeps more in hand.
+set hold_margin 10
 # The scan chains join neighbours under a 450 ps tree, whose derates leave over 5,000 shift paths short
 # of hold; at the default cap of a fifth of the cells, hold repair stopped with 900 ps of them left.
 set hold_buffer_percent 35
@@ -143,7 +165,8 @@ set route_setup_target -10
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
-set global_route_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.15 M6 0.15 M7 0.0}
+# M4 and M6 carry no cell pins, and the spine's east-west traffic needs them nearly whole.
+set global_route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.15 M6 0.1 M7 0.0}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # FILL

@@ -58,7 +58,8 @@ set pin_step 0.144
 
 set column_pitch [expr {ceil(($slice_width + $channel_width) / $pin_step - 1e-9) * $pin_step}]
 set channel [expr {$column_pitch - $slice_width}]
-set die_width [expr {ceil((2 * $column_pitch + $slice_width) / $site_width - 1e-9) * $site_width}]
+set margin [expr {round($end_margin / $pin_step) * $pin_step}]
+set die_width [expr {ceil((2 * $margin + 2 * $column_pitch + $slice_width) / $site_width - 1e-9) * $site_width}]
 set die_height [expr {round($die_width / $aspect_ratio / $row_height) * $row_height}]
 set spine_bottom [expr {$slice_height + $slice_halo_y}]
 set spine_top [expr {$die_height - $slice_height - $slice_halo_y}]
@@ -74,6 +75,7 @@ set spine_utilization [expr {($cell_area + $scan_growth + $repair_area + $tap_ar
 set budget [open $build_dir/reports/2_1_floorplan_budget.txt w]
 puts $budget [format "slice                           %9.3f x %.3f um" $slice_width $slice_height]
 puts $budget [format "column pitch                    %9.3f um  (channel %.3f um)" $column_pitch $channel]
+puts $budget [format "margin at each end              %9.3f um" $margin]
 puts $budget [format "die                             %9.3f x %.3f um  (ratio %.4f)" \
   $die_width $die_height [expr {$die_width / $die_height}]]
 puts $budget [format "spine                           %9.3f um high, %d rows, %.1f um2" \
@@ -104,7 +106,7 @@ foreach layer {M8 M9 Pad} {
 # Pins face the spine: the north row upright, the south row mirrored about the x axis.
 foreach inst $slices index {0 1 2 3 4 5} {
   set column [expr {$index / 2}]
-  set x [expr {$column * $column_pitch}]
+  set x [expr {$margin + $column * $column_pitch}]
   if {$index % 2 == 0} {
     place_macro -macro_name [$inst getName] -orientation R0 -location [list $x [expr {$die_height - $slice_height}]]
   } else {
@@ -157,8 +159,8 @@ foreach row [$block getRows] {
 
 # CHANNELS
 foreach column {1 2} {
-  set x1 [expr {round(($column * $column_pitch - $channel) * $dbu)}]
-  set x2 [expr {round($column * $column_pitch * $dbu)}]
+  set x1 [expr {round(($margin + $column * $column_pitch - $channel) * $dbu)}]
+  set x2 [expr {round(($margin + $column * $column_pitch) * $dbu)}]
   foreach {y1 y2} [list 0 [$slice getHeight] [expr {round(($die_height - $slice_height) * $dbu)}] \
                      [expr {round($die_height * $dbu)}]] {
     odb::dbBlockage_create $block $x1 $y1 $x2 $y2

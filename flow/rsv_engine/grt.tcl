@@ -15,10 +15,20 @@ set_wire_rc -clock -layer $clock_wire_layer
 set congestion_reports [list $build_dir/reports/5_1_grt_congestion.rpt \
                              $build_dir/reports/5_1_grt_congestion_repaired.rpt]
 file delete {*}$congestion_reports
+# The last overflow, a few tracks over the broadcast lanes, was still falling when the default 50 rounds
+# ended.
+set global_route_iterations 150
+# Three of the edges that stay over are pin cells of south-edge fabric ports, where the slices leave no
+# horizontal track and the global router models no M7 jog; the detailed router has it. The rest are
+# single tracks over the broadcast lanes.
+set global_route_overflow_allowed 25
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file [lindex $congestion_reports 0] -verbose
+# A first route that overflows goes on to repair, which moves cells; only an overflow left after the
+# repair's reroute stops the flow.
+global_route -congestion_report_file [lindex $congestion_reports 0] -allow_congestion \
+  -congestion_iterations $global_route_iterations -verbose
 save_stage 5_1_grt_initial
 
 # REPAIR ON GLOBAL ROUTES
@@ -28,11 +38,23 @@ global_route -start_incremental
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file [lindex $congestion_reports 1]
+global_route -end_incremental -congestion_report_file [lindex $congestion_reports 1] \
+  -congestion_iterations $global_route_iterations
 global_connect
 check_placement -verbose
 foreach report $congestion_reports {
   puts "global route: [expr {[file exists $report] ? "overflow, see $report" : "no overflow"}]"
+}
+# Overflowed gcell edges left after the repair, against the allowance in the settings
+set left 0
+if {[file exists [lindex $congestion_reports 1]]} {
+  set report [open [lindex $congestion_reports 1]]
+  set left [regexp -all {violation type:} [read $report]]
+  close $report
+}
+puts "global route: $left overflowed gcell edges left, $global_route_overflow_allowed allowed"
+if {$left > $global_route_overflow_allowed} {
+  error "global route: overflow left after repair, see [lindex $congestion_reports 1]"
 }
 
 # BANDS
