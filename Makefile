@@ -72,3 +72,33 @@ test-restrict:
 # LAYOUT
 include tools/layout.mk
 include tools/layout_engine.mk
+
+# SLICE SUPPLY FEED
+# The slice's IR run is fed only where the engine's M7 straps cross its M6 straps; the points are written
+# into the slice's sign-off configuration, and committed with it.
+.PHONY: slice-sources
+slice-sources: rsv_engine-2_2_power final-rsv_slice
+	$(PYTHON) scripts/slice_power_sources.py --engine-def $(BUILD)/rsv_engine/2_2_power.def \
+	  --slice-def $(BUILD)/rsv_slice/final.def --out signoff/rsv_slice.sources.toml
+include tools/equiv.mk
+include tools/sim.mk
+include tools/signoff_own.mk
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command at each level (the slice first, since the engine's run reads
+# the slice's), and the project's own checks with the final netlists. It runs outside CI; every miss is
+# listed at the end and fails the target.
+OWN_CHECKS = equiv-rsv_slice equiv-rsv_engine scan-flush-rsv_slice scan-flush-rsv_engine \
+             four-state-rsv_slice four-state-rsv_engine flat-timing level-figures
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) gds-rsv_slice views-rsv_slice gds-rsv_engine || failed="$$failed layout"; \
+	$(SIGNOFF) run signoff/rsv_slice.toml || failed="$$failed signoff-rsv_slice"; \
+	$(SIGNOFF) run signoff/rsv_engine.toml || failed="$$failed signoff-rsv_engine"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	for level in $(LEVELS); do \
+	  $(MAKE) census-$$level NETLIST_$$level=$(BUILD)/$$level/final.v || failed="$$failed census-$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"

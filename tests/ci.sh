@@ -37,11 +37,19 @@ flow_lane() {
         --top rsv_slice --views build/lib --macro fakeram7_128x64=$kit/lef/fakeram7_128x64.lef \
         --macro fakeram7_256x32=$kit/lef/fakeram7_256x32.lef --out "$out/census-rsv_slice.txt"
     step early-rsv_slice signoff run signoff/rsv_slice.toml --early build/rsv_slice/placed.def --out "$out/rsv_slice-early"
-    step flow-rsv_engine make place-rsv_engine JOBS="$jobs"
+    step equiv-rsv_slice make equiv-rsv_slice JOBS="$jobs"
+    step sim-rsv_slice make scan-flush-rsv_slice four-state-rsv_slice
+    step flow-rsv_engine make cts-rsv_engine JOBS="$jobs"
     step floorplan make check-floorplan JOBS="$jobs"
     step census-rsv_engine python3 scripts/census.py --netlist build/rsv_engine/synth.v --def build/rsv_engine/placed.def \
         --top rsv_engine --views build/lib --block rsv_slice --out "$out/census-rsv_engine.txt"
     step early-rsv_engine signoff run signoff/rsv_engine.toml --early build/rsv_engine/placed.def --out "$out/rsv_engine-early"
+    # The engine does not route yet, so its last netlist is the one after the clock tree.
+    step netlist-rsv_engine make sim-netlist-rsv_engine SIM_DEF_rsv_engine=build/rsv_engine/4_cts.def
+    step equiv-rsv_engine make equiv-rsv_engine EQUIV_NETLIST_rsv_engine=build/rsv_engine/sim_netlist.v
+    step sim-rsv_engine make scan-flush-rsv_engine four-state-rsv_engine SIM_NETLIST_rsv_engine=build/rsv_engine/sim_netlist.v
+    step tests-equiv bash tests/test_equiv.sh build build/tests
+    step tests-levels bash tests/test_level_checks.sh build build/tests
 }
 
 function_lane &
