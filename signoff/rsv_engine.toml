@@ -29,10 +29,10 @@ name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; the swap also puts test_mode on the test enable of the clock gates that synthesis inferred, whose enable it ties low"
 
 [[crossing]]
 scheme = "reset"

@@ -1,4 +1,4 @@
-include = "signoff/rsv_slice.limits.toml"
+include = ["signoff/rsv_slice.limits.toml", "signoff/rsv_slice.sources.toml"]
 design = "designs/rsv_slice.json"
 
 [files]
@@ -23,10 +23,10 @@ name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; the swap also puts test_mode on the test enable of the clock gates that synthesis inferred, whose enable it ties low"
 
 # Slice ports meet a column-stage register in the engine: 300 ps each way, derived in the specification.
 [[timing.port]]
