@@ -85,9 +85,9 @@ route-rsv_engine: rsv_engine-5_1_grt
 	@$(call engine_stage,5_2_route,route.tcl,$(ENGINE_DRT_IN),$(ENGINE_DRT_OUT))
 
 # ECO
-# Last repairs on the routed engine, only when sign-off asks for them: ENGINE_ECO=1 puts eco.tcl between
-# routing and fill.
-ENGINE_ECO ?= 0
+# Last repairs on the routed engine: eco.tcl stands between routing and fill. The first route of the
+# engine left 19 ps of setup and 7 ps of hold to mend; ENGINE_ECO=0 leaves the stage out.
+ENGINE_ECO ?= 1
 ENGINE_ROUTED = $(if $(filter 1,$(ENGINE_ECO)),$(ENGINE_BUILD)/5_3_eco.odb,$(ENGINE_BUILD)/5_2_route.odb)
 ENGINE_ECO_IN = $(ENGINE_ROUTE_COMMON) flow/common/parasitics.tcl $(KIT)/rcx_patterns.rules \
                 $(ENGINE_BUILD)/5_2_route.odb
