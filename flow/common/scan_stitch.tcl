@@ -279,34 +279,11 @@ proc drop_dead_net {net} {
   }
 }
 
-# Pin on a chain's last net that leads to its scan-out port, through buffers and inverters that timing
-# repair may have put there or taken away: an input pin, or the port itself.
-proc chain_end_load {net port} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port} {
-      return $bterm
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [repeater_kind [$iterm getInst]] eq ""} {
-      continue
-    }
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        if {[chain_end_load [$output getNet] $port] ne ""} {
-          return $iterm
-        }
-      }
-    }
-  }
-  return ""
-}
-
 # REORDER BY CLOCK LEAF
 # Once the tree stands, each chain is put in order of its flops' clock leaves, latest leaf first, and by
 # location within a leaf. Neighbours then share a leaf, where the common path covers all but the last
 # wire, or the next flop is clocked earlier than the one before it, so shift hold needs no buffers.
-# Chains keep their flops, ends and count of inversions. Needs propagated clocks and parasitics.
+# Chains keep their flops, both ends and count of inversions. Needs propagated clocks and parasitics.
 proc reorder_scan_chains_by_clock {chain_file new_chain_file} {
   global scan_sync_pattern scan_out_port
   set block [ord::get_db_block]
@@ -326,12 +303,11 @@ proc reorder_scan_chains_by_clock {chain_file new_chain_file} {
   set table [open $new_chain_file w]
   puts $table "chain\tposition\tinstance\tinverted_from_scan_in"
   dict for {chain flops} $chains {
+    # The last flop stays last: repair may have shared the buffers between its output and the scan-out
+    # port with its functional loads, so the path to the port is left as it is.
     set head [[[lindex $flops 0] findITerm SI] getNet]
-    set tail_net [output_net [lindex $flops end] "scan_chain_${chain}_end"]
-    set end_load [chain_end_load $tail_net "$scan_out_port\[$chain\]"]
-    if {$end_load eq ""} {
-      error "scan reorder: chain $chain does not reach $scan_out_port\[$chain\]"
-    }
+    set tail [lindex $flops end]
+    set flops [lrange $flops 0 end-1]
 
     # leaves, latest first
     set leaves {}
@@ -360,7 +336,7 @@ proc reorder_scan_chains_by_clock {chain_file new_chain_file} {
     }
     set order [concat $falling $rising]
     set order [clear_chain_end $order 0 1 $scan_sync_pattern]
-    set order [clear_chain_end $order [expr {[llength $order] - 1}] -1 $scan_sync_pattern]
+    lappend order $tail
 
     # rewire
     set old_nets {}
@@ -381,8 +357,6 @@ proc reorder_scan_chains_by_clock {chain_file new_chain_file} {
       set previous [output_net $flop "scan_chain_${chain}_$position"]
       incr position
     }
-    $end_load disconnect
-    $end_load connect $previous
     dict for {name net} $old_nets {
       if {[$block findNet $name] ne "NULL"} {
         drop_dead_net $net

@@ -61,11 +61,12 @@ set pin_group_ports {
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 20
 set rail_width 0.018
-# The slice is fed only where the engine's M7 straps cross its M6 straps, up to 17.6 um apart, and each
-# bank draws 1.5 mW: with 0.288 um M6 and 0.12 um M5 over the banks the east banks dropped 4.1% (VDD)
-# against the slice's 1.0%. The M6 straps are widened to 1.152 um and the banks' M5 to 0.312 um.
+# The slice is fed only where the engine's straps above cross its M6 straps, up to 17.6 um apart, and each
+# bank draws 1.5 mW: with 0.288 um M6 at 10.8 um and 0.12 um M5 over the banks the east banks dropped
+# 4.1% (VDD) against the slice's 1.0%. M6 may be 0.64 um wide at most, so the M6 straps are 0.576 um at
+# half the pitch, and the banks' M5 0.312 um.
 set core_strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
-set core_strap_m6 {width 1.152 spacing 0.096 pitch 10.8 offset 5.4}
+set core_strap_m6 {width 0.576 spacing 0.096 pitch 5.4 offset 2.7}
 set sram_strap_m5 {width 0.312 spacing 0.072 pitch 4.0 offset 1.0}
 set sram_grid_halo 0.5
 
