@@ -22,11 +22,11 @@ Placement in the GPU top
   edge.
 * A third of the M7 tracks over the whole outline is kept free of every wire and via of the engine, power included,
   for the render back-ends' colour buses. The bands run north to south, 8 um wide at a pitch of 24 um, starting at
-  the west edge of the die: 19 bands, 2,375 of the 6,949 M7 tracks (34.2%, a little over a third because the die
-  ends 4.7 um past the last band). Each band blocks M7, V6 and V7. The engine's own M7 (fabric pins, signal wires
+  the west edge of the die: 20 bands, 2,483 of the 7,233 M7 tracks (34.3%, a little over a third because the last
+  band is cut short by the die's east edge). Each band blocks M7, V6 and V7. The engine's own M7 (fabric pins, signal wires
   over the slices, power straps) stays between them.
 * The fabric pins take the middle 240 um of the south edge, the register and test pins the spine's part of the west
-  edge (y 122 to 178 um).
+  edge, beside the spine.
 * M8 and M9 carry power only. The engine's power pins are its M9 straps.
 
 Clocks and resets

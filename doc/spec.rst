@@ -307,8 +307,10 @@ cell views, a 1.7% allowance for placement repair, and the taps. For the routed 
 * Every signal pin is on the south edge, which faces the spine in the north row, alternating M3 and M5 at 0.144 um:
   the tile stream to the west, the pixel stream to the east, configuration, clock, reset, test and load report
   between them.
-* The grid has M1 and M2 rails, M5 straps at 5.4 um and M6 straps at 10.8 um, which are the slice's supply pins, and an
-  M5 grid over each SRAM's M4 pins. Nothing of the slice lies above M6.
+* The grid has M1 and M2 rails, M5 straps at 5.4 um and M6 straps 0.576 um wide at 5.4 um, which are the slice's
+  supply pins, and an M5 grid of 0.312 um straps over each SRAM's M4 pins. The slice is fed only where the
+  engine's M7 straps cross its M6 straps, so the M6 straps carry a bank's 1.5 mW from a crossing up to 12 um
+  away. M6 may be at most 0.64 um wide. Nothing of the slice lies above M6.
 
 Engine
 ~~~~~~
@@ -316,18 +318,26 @@ Engine
 The engine is 1.5:1. The six slices stand in two rows of three either side of a spine that runs east to west through
 the middle: the north row (``u_slice_0``, ``u_slice_2``, ``u_slice_4`` from west to east) in R0 with its pins on its
 south edge, the south row (``u_slice_1``, ``u_slice_3``, ``u_slice_5``) mirrored (MX) with its pins on its north edge.
-The columns are 8.03 um apart, plain channels with hard placement blockages. The width is three slices and two
-channels, 444.7 um, the height a third less, 296.5 um, and the spine what remains between the rows, 58.3 um, which
-holds the engine's cells at 64% (run engine-place-1).
+The columns are 9.9 um apart, plain channels with hard placement blockages, and a margin of 7.2 um at each end
+widens the die. The width is three slices, two channels and the two margins, 462.9 um, the height a third less,
+308.6 um, and the spine what remains between the rows, 69.4 um, which holds the engine's cells at 54% (run
+engine-route-1). At 8 um channels and no margin the spine was 58.3 um tall and 64% full, and its east-west traffic
+overflowed global routing.
 
 * The fabric ports are on the south edge on M7, in the middle 240 um and outside the reserved bands. They cross the
   south row on M7 to one register each at the spine's south side, placed there and fixed.
 * The register port, ``clk_reg``, ``rst_reg_n`` and the test ports are on the west edge on M4, where the register
   port and its FIFOs sit.
-* A third of the M7 tracks over the whole outline is reserved for the GPU's colour buses: 19 north-south bands, 8 um
-  wide at a pitch of 24 um from the west edge, blocking M7, V6 and V7 (34.2% of the tracks).
-* The grid adds M5 and M6 straps in the spine, two pairs of M7 straps in each gap between bands that land on the
-  slices' M6 pins, and an M8 and M9 mesh whose M9 straps are the engine's supply pins.
+* A third of the M7 tracks over the whole outline is reserved for the GPU's colour buses: 20 north-south bands, 8 um
+  wide at a pitch of 24 um from the west edge, blocking M7, V6 and V7 (34.3% of the tracks).
+* The grid adds M5 and M6 straps in the spine, a pair of M7 straps at each end of every gap between bands that land
+  on the slices' M6 pins, and an M8 and M9 mesh whose M9 straps are the engine's supply pins.
+* Placement starts from seeded places. Write-stream lane k carries pixel k of each beat, and the return beats'
+  fragments k and k + 4 come in on the same lane's pins, so the broadcast unit's rows and the return router's beat
+  register start under the pins of their lane, and their traffic stays in it. The classifier starts west of the
+  fabric end, and every other cell at the mean of the seeded cells it meets.
+* The scan chains are columns of the spine, each put in the order of its flops' clock leaves once the tree is
+  built, latest leaf first, so that a shift path never runs from an early leaf to a late one.
 
 Clock trees
 ~~~~~~~~~~~

@@ -66,3 +66,23 @@ One row for each run that decided something. Figures are from the run's own repo
      - 175 edges
      - -
      - 131,848 die
+   * - slice-route-2
+     - rsv_slice
+     - this record's commit
+     - GDS, whole sign-off run: every check passes
+     - +14.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 16,731 core
+   * - engine-route-1
+     - rsv_engine
+     - this record's commit
+     - GDS after the ECO stage (0 router violations; -9.8 ps, TNS -34 ps before it)
+     - -6.4
+     - -12
+     - +12.5
+     - 73 edges allowed
+     - 0
+     - 142,852 die

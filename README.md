@@ -9,34 +9,58 @@ Both are implemented on ASAP7 with the restricted cell list at 1.45 GHz (690 ps)
 
 ![The engine after placement: six slices in two rows either side of the spine, the reserved M7 bands dark](doc/images/rsv_engine_placed.png)
 
-**The design is not signed off.** The slice is routed to GDS and passes the sign-off command's timing, layout and
-deck groups. The engine is placed, but its global route overflows after hold repair, and its timing misses. Every open
-item stands in `signoff/pending` with its figure.
+**The design is not signed off.** The slice is routed to GDS and its whole sign-off run gives SIGNOFF PASS
+(run slice-route-2, flow of commit e8526a0). The engine is routed to GDS with no router violation (run engine-route-1), but its whole sign-off run has not
+been made, and after the ECO stage its routed timing still misses setup by 6.4 ps. Every open item stands in
+`signoff/pending` with its figure. RTL freeze has not been declared.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.076 on the RTL (one-band frame 1.916); not yet on the netlist | engine bench `workload`, 3023bb3 |
-| Core clock, setup at SS | 690 ps | slice routed +16.8 ps; engine placed -178.6 ps, after the trees -83.6 ps | slice-route-1, 7e25cbe; engine-cts-1, 3023bb3 |
-| Hold at FF | met | slice routed +7.5 ps; engine after the trees +6.5 ps | slice-route-1, 7e25cbe; engine-cts-1, 3023bb3 |
-| Off-list cells, every level | 0 | slice 0 of 90,957 (fill and taps included); engine 0 of 74,956 placed | census, 5ca812d |
-| SLVT share, every level | at most 25% | slice 7.9%; engine 4.1% | census, 5ca812d |
-| Slice floorplan | 1.2:1 at 63% | 1.200, 62.9% placed, 65.5% routed | slice-route-1, 7e25cbe |
-| Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 8.03 um channels | engine-place-1, 7f491a2 |
-| M7 kept free for the GPU's buses | a third of the tracks | 34.2% (19 bands of 8 um at 24 um) | engine-place-1, 7f491a2 |
-| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,280; engine 23 of 1,438 on `clk` and 1 of 233 on `clk_reg` | slice-route-1, 7e25cbe; engine-place-1, 7f491a2 |
-| Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice not run; engine 2.12% estimate on the placed grid | engine-place-1, 7f491a2 |
-| Bench, mutants | pass; 26 of 30 and 14 of 20 caught | slice 29 and 19, engine 27 and 17 | sign-off mutants group, 1e40c83 |
-| Coverage | 90% lines and branches | slice 99.7% lines, 99.6% branches; engine 99.9%, 99.7% | sign-off coverage group, 1e40c83 |
+| Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.075 on the RTL (one-band frame 1.906); the slice's bench passes on its final netlist; the engine's netlist not yet simulated | engine bench `workload`, 3d77217; slice-route-2 |
+| Core clock, setup at SS | 690 ps | slice +14.9 ps signed off; engine -6.4 ps after the ECO stage (-9.8 ps before it), flow's own extraction | slice-route-2; engine-route-1 |
+| Hold at FF | met | slice +8.9 ps signed off; engine +12.5 ps after the ECO stage, flow's own extraction | slice-route-2; engine-route-1 |
+| Off-list cells, every level | 0 | slice 0 of 90,704 routed; engine 0 of 79,051 placed | census in CI, a2d9cd2 |
+| SLVT share, every level | at most 25% | slice 6.6%; engine 1.9% | census in CI, a2d9cd2 |
+| Slice floorplan | 1.2:1 at 63% | 1.200, 63.0% placed, 65.4% routed | slice-route-2 |
+| Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 9.9 um channels, 7.2 um end margins, spine 69.4 um | engine-route-1 |
+| M7 kept free for the GPU's buses | a third of the tracks | 34.3% (20 bands of 8 um at 24 um), no engine shape in a band | level figures, engine-route-1 after the tree |
+| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,250; engine 23 of 1,491 to 1,492 on `clk`, 1 of 233 on `clk_reg`; every chain flushes at gate level | slice-route-2; engine-route-1 |
+| Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice 0.55%, fed only at the engine's M7 crossings; engine not run | slice-route-2 |
+| Power, slice workload | (reported) | 73.7 mW a slice, 55.0 of it the SRAMs' stated figure | slice-route-2 |
+| Equivalence, last netlist to RTL | proved | slice routed netlist proved; engine clock-tree and final netlists proved once the scan reorder kept each chain's last flop | CI, a2d9cd2; engine-route-1 |
+| Bench, mutants | pass; 85% and 70% caught | slice 96.7% and 100% of control mutants; engine passes | slice-route-2; sign-off mutants group |
+| Coverage | 90% lines and branches | slice and engine pass the coverage check | slice-route-2; CI |
 
-The cell counts come from the sizing run (`runs/sizing.rst`, commit d2cda69): 37,969 cells a slice at 4 taps, below the 46,000 the
-requirements estimate, so `TAPS` stays at 4. Runs and their records are in `runs/`.
+The slice's figures are those of its whole sign-off run (`runs/signoff.csv`). The cell counts come from the sizing
+run (`runs/sizing.rst`, commit d2cda69): 37,969 cells a slice at 4 taps, below the 46,000 the requirements
+estimate, so `TAPS` stays at 4. Runs and their records are in `runs/`.
+
+The locked limits state 92,000 planned cells for the slice and 58,000 for the engine, twice the requirements'
+estimates of 46,000 and 29,000. Both levels are within 1.5 times either figure (37,822 and 66,600), so the size
+check passes and no pending row stands for it.
+
+## Own checks
+
+These cover what the sign-off command does not, and each is shown failing on a bad input by its test in `tests/`.
+
+| Check | Entry | Last result |
+|---|---|---|
+| Equivalence of the last layout netlist with the RTL, function mode (scan held off) | `make equiv-rsv_slice`, `make equiv-rsv_engine` | both equal, the engine's final netlist included |
+| Scan flush through every chain, gate level, the engine with the slices' netlists | `make scan-flush-NAME` | 8 of 8 and 72 of 72 chains |
+| Four-state run from X: every control output known after reset | `make four-state-NAME` | pass at both levels |
+| Flat timing of the engine with its six slices | `make flat-timing` | not yet on a routed engine (see `signoff/pending`) |
+| Utilization and M7 reservation from the layouts | `make level-figures` | pass |
+| Census of every level | `make census-NAME` | pass |
+| Floorplan and scan targets | `make check-floorplan` | pass |
 
 ## Using it
 
 ```
-make test            # what CI runs: model, benches with mutants, the flow (slice to GDS, engine to placement), early sign-off
+make test            # what CI runs: model, benches with mutants, the flow (slice to GDS, engine to its clock tree),
+                     # early sign-off, equivalence, scan flush and the script tests
+make signoff         # both levels to GDS, the sign-off command at each level and the own checks (outside CI)
 make gds-rsv_slice   # one level's layout; stages rerun only when their inputs' content changes
 make place-rsv_engine
 ```
