@@ -11,7 +11,7 @@ Both are implemented on ASAP7 with the restricted cell list at 1.45 GHz (690 ps)
 
 **The design is not signed off.** The slice is routed to GDS and its whole sign-off run gives SIGNOFF PASS
 (run slice-route-2, flow of commit e8526a0). The engine is routed to GDS with no router violation (run engine-route-1), but its whole sign-off run has not
-been made, and after the ECO stage its routed timing still misses setup by 6.4 ps. Every open item stands in
+been made, and the sign-off command's timing of the final layout misses setup on one endpoint by 0.3 ps. Every open item stands in
 `signoff/pending` with its figure. RTL freeze has not been declared.
 
 ## Targets and results
@@ -19,7 +19,7 @@ been made, and after the ECO stage its routed timing still misses setup by 6.4 p
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.075 on the RTL (one-band frame 1.906); the slice's bench passes on its final netlist; the engine's netlist not yet simulated | engine bench `workload`, 3d77217; slice-route-2 |
-| Core clock, setup at SS | 690 ps | slice +14.9 ps signed off; engine -6.4 ps after the ECO stage (-9.8 ps before it), flow's own extraction | slice-route-2; engine-route-1 |
+| Core clock, setup at SS | 690 ps | slice +14.9 ps signed off; engine -0.3 ps on one endpoint (rst_n into a synchroniser) by the sign-off command's timing of the final layout; -6.4 ps by the flow's own extraction | slice-route-2; engine-route-1 |
 | Hold at FF | met | slice +8.9 ps signed off; engine +12.5 ps after the ECO stage, flow's own extraction | slice-route-2; engine-route-1 |
 | Off-list cells, every level | 0 | slice 0 of 90,704 routed; engine 0 of 79,051 placed | census in CI, a2d9cd2 |
 | SLVT share, every level | at most 25% | slice 6.6%; engine 1.9% | census in CI, a2d9cd2 |
