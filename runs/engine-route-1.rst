@@ -2,7 +2,7 @@ Engine, first route
 ===================
 
 Run ``engine-route-1`` took the engine through placement, the clock trees, global and detailed routing and the
-ECO stage, with the RTL of commit 3d77217 and the flow of the commit that lands this record. It follows
+ECO stage, with the RTL of commit 3d77217 and the flow of commit e8526a0. It follows
 ``engine-cts-1``, whose global route overflowed after hold repair had added 20,895 buffers.
 
 Hold and scan

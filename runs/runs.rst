@@ -68,7 +68,7 @@ One row for each run that decided something. Figures are from the run's own repo
      - 131,848 die
    * - slice-route-2
      - rsv_slice
-     - this record's commit
+     - e8526a0
      - GDS, whole sign-off run: every check passes
      - +14.9
      - 0
@@ -78,7 +78,7 @@ One row for each run that decided something. Figures are from the run's own repo
      - 16,731 core
    * - engine-route-1
      - rsv_engine
-     - this record's commit
+     - e8526a0
      - GDS after the ECO stage (0 router violations; -9.8 ps, TNS -34 ps before it)
      - -6.4
      - -12

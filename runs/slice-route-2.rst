@@ -1,7 +1,7 @@
 Slice, first whole sign-off run
 ===============================
 
-Run ``slice-route-2`` is the slice of the commit that lands this record, taken to GDS and through the whole
+Run ``slice-route-2`` is the slice of commit e8526a0, taken to GDS and through the whole
 sign-off command. Every check passes; the figures are in ``runs/signoff.csv``.
 
 Four runs came before it, each of which failed something:
