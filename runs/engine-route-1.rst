@@ -102,6 +102,6 @@ Results
 The ECO stage on the final route added 997 cells and rerouted 2,413 nets with no router violation: func setup
 -6.4 ps (TNS -12 ps), shift setup -0.5 ps, hold +12.5 ps. The final netlist proves equal to the RTL. The sign-off command's timing, electrical and clock groups on the
 final layout: one endpoint of 71,686 misses setup by 0.285 ps in both modes (``rst_n`` into the first stage of
-``u_reset_port_core``, against its 690 ps bound); hold and the electrical checks pass. Not run on
+``u_reset_port_core``, against its 690 ps bound); hold (+13.0 ps), the electrical and the clock checks pass. Not run on
 this layout: the whole sign-off
 command at the engine level, the flat timing of both levels and the engine's IR drop.

@@ -20,7 +20,7 @@ been made, and the sign-off command's timing of the final layout misses setup on
 |---|---|---|---|
 | Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.075 on the RTL (one-band frame 1.906); the slice's bench passes on its final netlist; the engine's netlist not yet simulated | engine bench `workload`, 3d77217; slice-route-2 |
 | Core clock, setup at SS | 690 ps | slice +14.9 ps signed off; engine -0.3 ps on one endpoint (rst_n into a synchroniser) by the sign-off command's timing of the final layout; -6.4 ps by the flow's own extraction | slice-route-2; engine-route-1 |
-| Hold at FF | met | slice +8.9 ps signed off; engine +12.5 ps after the ECO stage, flow's own extraction | slice-route-2; engine-route-1 |
+| Hold at FF | met | slice +8.9 ps signed off; engine +13.0 ps by the sign-off command's timing of the final layout | slice-route-2; engine-route-1 |
 | Off-list cells, every level | 0 | slice 0 of 90,704 routed; engine 0 of 79,051 placed | census in CI, a2d9cd2 |
 | SLVT share, every level | at most 25% | slice 6.6%; engine 1.9% | census in CI, a2d9cd2 |
 | Slice floorplan | 1.2:1 at 63% | 1.200, 63.0% placed, 65.4% routed | slice-route-2 |
