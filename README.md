@@ -18,20 +18,20 @@ been made, and the sign-off command's timing of the final layout misses setup on
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.075 on the RTL (one-band frame 1.906); the slice's bench passes on its final netlist; the engine's netlist not yet simulated | engine bench `workload`, 3d77217; slice-route-2 |
-| Core clock, setup at SS | 690 ps | slice +14.9 ps signed off; engine -0.3 ps on one endpoint (rst_n into a synchroniser) by the sign-off command's timing of the final layout; -6.4 ps by the flow's own extraction | slice-route-2; engine-route-1 |
-| Hold at FF | met | slice +8.9 ps signed off; engine +13.0 ps by the sign-off command's timing of the final layout | slice-route-2; engine-route-1 |
+| Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.075 on the RTL (one-band frame 1.906); the slice's bench passes on its final netlist; the engine's netlist not yet simulated | engine bench `workload`, 3d77217; slice-route-2 (e8526a0) |
+| Core clock, setup at SS | 690 ps | slice +14.9 ps signed off; engine -0.3 ps on one endpoint (rst_n into a synchroniser) by the sign-off command's timing of the final layout; -6.4 ps by the flow's own extraction | slice-route-2 (e8526a0); engine-route-1 (RTL 3d77217, flow e8526a0) |
+| Hold at FF | met | slice +8.9 ps signed off; engine +13.0 ps by the sign-off command's timing of the final layout | slice-route-2 (e8526a0); engine-route-1 (RTL 3d77217, flow e8526a0) |
 | Off-list cells, every level | 0 | slice 0 of 90,704 routed; engine 0 of 79,051 placed | census in CI, a2d9cd2 |
 | SLVT share, every level | at most 25% | slice 6.6%; engine 1.9% | census in CI, a2d9cd2 |
-| Slice floorplan | 1.2:1 at 63% | 1.200, 63.0% placed, 65.4% routed | slice-route-2 |
-| Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 9.9 um channels, 7.2 um end margins, spine 69.4 um | engine-route-1 |
-| M7 kept free for the GPU's buses | a third of the tracks | 34.3% (20 bands of 8 um at 24 um), no engine shape in a band | level figures, engine-route-1 after the tree |
-| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,250; engine 23 of 1,491 to 1,492 on `clk`, 1 of 233 on `clk_reg`; every chain flushes at gate level | slice-route-2; engine-route-1 |
-| Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice 0.55%, fed only at the engine's M7 crossings; engine not run | slice-route-2 |
-| Power, slice workload | (reported) | 73.7 mW a slice, 55.0 of it the SRAMs' stated figure | slice-route-2 |
-| Equivalence, last netlist to RTL | proved | slice routed netlist proved; engine clock-tree and final netlists proved once the scan reorder kept each chain's last flop | CI, a2d9cd2; engine-route-1 |
-| Bench, mutants | pass; 85% and 70% caught | slice 96.7% and 100% of control mutants; engine passes | slice-route-2; sign-off mutants group |
-| Coverage | 90% lines and branches | slice and engine pass the coverage check | slice-route-2; CI |
+| Slice floorplan | 1.2:1 at 63% | 1.200, 63.0% placed, 65.4% routed | slice-route-2 (e8526a0) |
+| Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 9.9 um channels, 7.2 um end margins, spine 69.4 um | engine-route-1 (RTL 3d77217, flow e8526a0) |
+| M7 kept free for the GPU's buses | a third of the tracks | 34.3% (20 bands of 8 um at 24 um), no engine shape in a band | level figures, engine-route-1 (RTL 3d77217, flow e8526a0) after the tree |
+| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,250; engine 23 of 1,491 to 1,492 on `clk`, 1 of 233 on `clk_reg`; every chain flushes at gate level | slice-route-2 (e8526a0); engine-route-1 (RTL 3d77217, flow e8526a0) |
+| Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice 0.55%, fed only at the engine's M7 crossings; engine not run | slice-route-2 (e8526a0) |
+| Power, slice workload | (reported) | 73.7 mW a slice, 55.0 of it the SRAMs' stated figure | slice-route-2 (e8526a0) |
+| Equivalence, last netlist to RTL | proved | slice routed netlist proved; engine clock-tree and final netlists proved once the scan reorder kept each chain's last flop | CI, a2d9cd2; engine-route-1 (RTL 3d77217, flow e8526a0) |
+| Bench, mutants | pass; 85% and 70% caught | slice 96.7% and 100% of control mutants; engine passes | slice-route-2 (e8526a0); engine in CI, 4401abe |
+| Coverage | 90% lines and branches | slice passes; engine passed on the RTL before the broadcast's second select copy, not rerun since | slice-route-2 (e8526a0); engine coverage group on the working tree before 3d77217 |
 
 The slice's figures are those of its whole sign-off run (`runs/signoff.csv`). The cell counts come from the sizing
 run (`runs/sizing.rst`, commit d2cda69): 37,969 cells a slice at 4 taps, below the 46,000 the requirements
