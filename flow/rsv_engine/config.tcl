@@ -161,6 +161,12 @@ set hold_margin 10
 set hold_buffer_percent 35
 set cts_setup_target -20
 set route_setup_target -10
+# The ECO stage aims past zero: the flow's extraction and sign-off's disagreed by up to 7 ps on the
+# routed engine (engine-route-1), either way round.
+set eco_setup_margin 5
+# Asynchronous reset inputs whose paths to the synchronisers the ECO stage shortens (eco.tcl): rst_n,
+# which crosses a slice. rst_reg_n enters at the west end beside its synchronisers, 180 ps inside its bound.
+set reset_ports {rst_n}
 
 # ROUTING
 set min_routing_layer M2

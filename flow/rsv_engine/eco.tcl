@@ -22,13 +22,78 @@ proc cell_states {} {
   return $states
 }
 
+# Names of the nets on each instance's pins, so that the nets of a cell the repair takes out are found
+proc cell_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set names {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
+    dict set nets [$inst getName] $names
+  }
+  return $nets
+}
+
+# RESET INPUTS
+# rst_n enters on the south edge and crosses about 120 um of M7 over a slice to the first stages of its
+# synchronisers on the spine. Repair left a second buffer behind the port buffer there; in the sign-off
+# timing of engine-route-1 that path missed its 690 ps bound by 0.3 ps, 19 ps of it in the second buffer.
+# Where a port's buffer feeds one more buffer alone, that buffer goes and the port buffer drives its
+# loads. Returns the name of the buffer taken out, or nothing.
+proc drop_second_port_buffer {port_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port_name"
+  }
+  set sinks [[$bterm getNet] getITerms]
+  if {[llength $sinks] != 1 || [repeater_kind [[lindex $sinks 0] getInst]] ne "buffer"} {
+    puts "eco: $port_name has no port buffer of its own, left as it is"
+    return ""
+  }
+  set port_buffer [[lindex $sinks 0] getInst]
+  set loads {}
+  foreach iterm [$port_buffer getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  if {[llength $loads] != 1 || [repeater_kind [[lindex $loads 0] getInst]] ne "buffer"} {
+    puts "eco: $port_name's port buffer [$port_buffer getName] feeds no lone buffer, left as it is"
+    return ""
+  }
+  set second [[[lindex $loads 0] getInst] getName]
+  # An empty or unmatched argument would take out every buffer: the name is checked first.
+  if {$second eq "" || [$block findInst $second] eq "NULL"} {
+    error "eco: no buffer to take out behind $port_name"
+  }
+  remove_buffers $second
+  if {[$block findInst $second] ne "NULL"} {
+    error "eco: $second behind $port_name is still there"
+  }
+  puts "eco: $second taken out behind $port_name's port buffer [$port_buffer getName]"
+  return $second
+}
+
 # REPAIR
 # Only new and resized cells move; the rest, the port flops among them, is locked while they are
 # legalized.
 set before [cell_states]
+set before_nets [cell_nets]
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+foreach port $reset_ports {
+  drop_second_port_buffer $port
+}
+repair_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -47,6 +112,16 @@ foreach inst $locked {
 # The wires of every net on a new, resized or moved cell go, so that the router lays them afresh.
 set after [cell_states]
 set touched {}
+dict for {name nets} $before_nets {
+  if {![dict exists $after $name]} {
+    foreach net_name $nets {
+      set net [[ord::get_db_block] findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set touched $net_name $net
+      }
+    }
+  }
+}
 dict for {name state} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $state} {
     foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
