@@ -135,7 +135,9 @@ module rsv_broadcast (
   // FRAME OUTPUT
   // The read is two register stages. The first selects within each group of entries, one of 24 halves
   // hot, and a group that holds no selected half loads zero, so the second stage is a plain OR of the
-  // group words. Both stages stall together on out_ready.
+  // group words. Both stages stall together on out_ready. Each group's word is a register of its own
+  // block: written as one array from the groups' gated clocks, it read as a memory with a write port on
+  // each clock, which the sign-off RTL reader could not map.
   localparam int GROUPS = 2;
   localparam int GROUP_HALVES = 2 * ENTRIES / GROUPS;
 
@@ -152,7 +154,7 @@ module rsv_broadcast (
   logic [30:0]          pick_dst_high;
   logic [2:0]           pick_row;
   logic                 pick_last;
-  logic [255:0]         group_data [GROUPS];
+  logic [255:0]         group_data [GROUPS];   // the groups' registers, as wires
   logic [255:0]         merged;
   logic                 out_clk;
 
@@ -185,9 +187,13 @@ module rsv_broadcast (
       .gated_clk (group_clk)
     );
 
+    logic [255:0] word;
+
     always_ff @(posedge group_clk) begin
-      group_data[g] <= selected;
+      word <= selected;
     end
+
+    assign group_data[g] = word;
   end
 
   always_comb begin
