@@ -40,11 +40,29 @@ from = ["rst_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous resets, each synchronised into both clock domains"
 
+# Shift mode has no crossing: there the sign-off run finds none to list.
+
+# The register port's crossings between clk_reg and clk (rsv_cdc_fifo, rsv_reg_port, rsv_regs)
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "test mode holds the reset synchronisers' outputs inactive during scan shift"
+scheme = "synchroniser"
+from = ["u_reg_port.fifo_reset_ack", "u_regs.asking", "u_request_fifo.read_gray", "u_request_fifo.write_gray",
+        "u_response_fifo.read_gray", "u_response_fifo.write_gray"]
+modes = ["func"]
+reason = "Gray-coded FIFO pointers, each bit through a two-stage synchroniser; the FIFO reset request and its acknowledge, single bits through two-stage synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.mem"]
+to = ["u_regs.request_addr", "u_regs.request_wdata", "u_regs.request_write"]
+modes = ["func"]
+reason = "FIFO words written on clk_reg, read on clk only once the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_response_fifo.mem"]
+to = ["u_reg_port.reg_rdata"]
+modes = ["func"]
+reason = "FIFO words written on clk, read on clk_reg only once the synchronised write pointer shows them written"
 
 # Scan ports: held still by scan_en in func, the tester's budget in shift.
 [[timing.port]]
