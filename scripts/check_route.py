@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Result of a level's routed layout, for CI: fails on a net without wiring, a router DRC violation or
-negative slack that the pending list does not name.
+negative slack that the pending list does not name (a row LEVEL:slack, or route:LEVEL where the flow's own
+extraction reads a miss that sign-off's does not).
 
 Inputs are the level's final DEF, the router's DRC reports (one for each detailed route the layout went
 through) and the final stage's timing reports as the flow writes them:
@@ -32,7 +33,8 @@ def read_text(path, problems):
 
 
 def pending_checks(path, level, problems):
-    """The checks of LEVEL that the pending list names (rows 'LEVEL:check reason')."""
+    """The checks of LEVEL that the pending list names: rows 'LEVEL:check reason', and 'route:LEVEL reason'
+    for the flow's own slack, which the sign-off command reads as another configuration's row."""
     text = read_text(path, problems)
     checks = set()
     if text is None:
@@ -46,6 +48,8 @@ def pending_checks(path, level, problems):
         row_level, check = name.split(":", 1)
         if row_level == level:
             checks.add(check)
+        elif row_level == "route" and check == level:
+            checks.add("route")
     return checks
 
 
@@ -138,14 +142,14 @@ def main():
     for path, mode, corner, check, worst, total in rows:
         if worst < 0:
             text = f"{mode} {corner} {check} {worst:+.1f} ps (total {total:.1f} ps) in {path}"
-            (listed if "slack" in pending else misses).append(text)
+            (listed if pending & {"slack", "route"} else misses).append(text)
 
     print(f"route check of {args.level}")
     print(f"  nets without wiring: {'unread' if unrouted is None else len(unrouted)}")
     print(f"  router DRC violations: {violations} in {len(args.drc_report)} reports")
     print(f"  slack lines read: {len(rows)}")
     for text in listed:
-        print(f"  listed in pending ({args.level}:slack): {text}")
+        print(f"  listed in pending: {text}")
     for text in misses:
         print(f"  MISS: {text}")
     for text in problems:

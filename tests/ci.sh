@@ -24,8 +24,8 @@ rm -f "$out"/*.result
 function_lane() {
     step model python3 -m unittest discover -s model -q
     step cases python3 model/rsv_model.py
-    step function-rsv_slice signoff run signoff/rsv_slice.toml --only lock,design,bench,mutants --out "$out/rsv_slice-function"
-    step function-rsv_engine signoff run signoff/rsv_engine.toml --only lock,design,bench,mutants --out "$out/rsv_engine-function"
+    step function-rsv_slice signoff run signoff/rsv_slice.toml --only lock,design,bench,coverage,mutants --out "$out/rsv_slice-function"
+    step function-rsv_engine signoff run signoff/rsv_engine.toml --only lock,design,bench,coverage,mutants --out "$out/rsv_engine-function"
 }
 
 # FLOW
@@ -37,17 +37,23 @@ flow_lane() {
         --top rsv_slice --views build/lib --macro fakeram7_128x64=$kit/lef/fakeram7_128x64.lef \
         --macro fakeram7_256x32=$kit/lef/fakeram7_256x32.lef --out "$out/census-rsv_slice.txt"
     step early-rsv_slice signoff run signoff/rsv_slice.toml --early build/rsv_slice/placed.def --out "$out/rsv_slice-early"
+    step route-rsv_slice python3 scripts/check_route.py --level rsv_slice --def build/rsv_slice/final.def \
+        --drc-report build/rsv_slice/reports/5_2_route_drc.rpt --drc-report build/rsv_slice/reports/5_3_eco_drc.rpt \
+        --timing-report build/rsv_slice/reports/6_final_timing.txt --pending signoff/pending
     step equiv-rsv_slice make equiv-rsv_slice JOBS="$jobs"
     step sim-rsv_slice make scan-flush-rsv_slice four-state-rsv_slice
-    step flow-rsv_engine make cts-rsv_engine JOBS="$jobs"
+    # The engine through detailed routing, the ECO stage and fill
+    step flow-rsv_engine make final-rsv_engine JOBS="$jobs"
     step floorplan make check-floorplan JOBS="$jobs"
-    step census-rsv_engine python3 scripts/census.py --netlist build/rsv_engine/synth.v --def build/rsv_engine/placed.def \
+    step census-rsv_engine python3 scripts/census.py --netlist build/rsv_engine/final.v --def build/rsv_engine/final.def \
         --top rsv_engine --views build/lib --block rsv_slice --out "$out/census-rsv_engine.txt"
     step early-rsv_engine signoff run signoff/rsv_engine.toml --early build/rsv_engine/placed.def --out "$out/rsv_engine-early"
-    # The engine does not route yet, so its last netlist is the one after the clock tree.
-    step netlist-rsv_engine make sim-netlist-rsv_engine SIM_DEF_rsv_engine=build/rsv_engine/4_cts.def
-    step equiv-rsv_engine make equiv-rsv_engine EQUIV_NETLIST_rsv_engine=build/rsv_engine/sim_netlist.v
-    step sim-rsv_engine make scan-flush-rsv_engine four-state-rsv_engine SIM_NETLIST_rsv_engine=build/rsv_engine/sim_netlist.v
+    step route-rsv_engine python3 scripts/check_route.py --level rsv_engine --def build/rsv_engine/final.def \
+        --drc-report build/rsv_engine/reports/5_2_route_drc.rpt --drc-report build/rsv_engine/reports/5_3_eco_drc.rpt \
+        --timing-report build/rsv_engine/reports/6_final_timing.txt --timing-report build/rsv_engine/reports/6_final_modes.txt \
+        --pending signoff/pending
+    step equiv-rsv_engine make equiv-rsv_engine
+    step sim-rsv_engine make scan-flush-rsv_engine four-state-rsv_engine
     step tests-equiv bash tests/test_equiv.sh build build/tests
     step tests-levels bash tests/test_level_checks.sh build build/tests
 }

@@ -49,8 +49,10 @@ check garbled_drc 1 "no violation could be read" --def $cases/routed.def --drc-r
     --pending $cases/pending_other.txt --timing-report $cases/met_timing.txt
 check negative_unlisted 1 "MISS: func slow setup -6.8 ps" --def $cases/routed.def $base \
     --timing-report $cases/met_timing.txt --timing-report $cases/missed_modes.txt
-check negative_listed 0 "listed in pending (tiny:slack): func slow setup -6.8 ps" --def $cases/routed.def \
+check negative_listed 0 "listed in pending: func slow setup -6.8 ps" --def $cases/routed.def \
     --drc-report $cases/clean_drc.rpt --pending $cases/pending_slack.txt --timing-report $cases/missed_modes.txt
+check negative_route_row 0 "listed in pending: func slow setup -6.8 ps" --def $cases/routed.def \
+    --drc-report $cases/clean_drc.rpt --pending $cases/pending_route.txt --timing-report $cases/missed_modes.txt
 check garbled_timing 1 "unparsed line 'fast   hold  worst      n/a'" --def $cases/routed.def $base \
     --timing-report $cases/garbled_timing.txt
 check empty_timing 1 "no slack line" --def $cases/routed.def $base --timing-report $cases/clean_drc.rpt
