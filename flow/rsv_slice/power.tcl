@@ -42,6 +42,56 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# SRAM VIA PADS
+# The SRAMs' M4 supply pins are 0.096 um tall, four times M4's width, and the grid builder gives each
+# via onto them an M4 pad of that height, which breaks the rule that no M4 shape be an even multiple of
+# its width tall (M4.W.3, 1,395 markers in the engine's sign-off run engine-whole-1). Each such via is
+# replaced by one with the same cuts and M5 pad, and an M4 pad of M4's width round the cuts.
+proc narrow_m4_pads {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set m4 [$tech findLayer M4]
+  set width [$m4 getWidth]
+  set replaced 0
+  foreach via [$block getVias] {
+    set m4_boxes [lmap box [$via getBoxes] {expr {[[$box getTechLayer] getName] eq "M4" ? $box : [continue]}}]
+    if {[llength $m4_boxes] != 1} {
+      continue
+    }
+    set pad [lindex $m4_boxes 0]
+    set height [expr {[$pad yMax] - [$pad yMin]}]
+    if {$height <= $width || ($height / $width) % 2 || $height % $width} {
+      continue
+    }
+    set narrow [odb::dbVia_create $block "[$via getName]_m4w"]
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer eq $m4} {
+        odb::dbBox_create $narrow $layer [$box xMin] [expr {-$width / 2}] [$box xMax] [expr {$width / 2}]
+      } else {
+        odb::dbBox_create $narrow $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia] || [$sbox getBlockVia] ne $via} {
+            continue
+          }
+          lassign [$sbox getViaXY] x y
+          set shape [$sbox getWireShapeType]
+          odb::dbSBox_destroy $sbox
+          odb::dbSBox_create $swire $narrow $x $y $shape
+          incr replaced
+        }
+      }
+    }
+  }
+  puts "sram via pads: $replaced vias given an M4 pad of M4's width"
+  return $replaced
+}
+narrow_m4_pads
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
