@@ -349,3 +349,10 @@ ps of setup slack and needs 50 ps of hold. In the engine the slices' clock pins 
 the spine's registers by the slice's own tree delay, read from its timing view (250 ps at the slow corner), so the
 slices' registers meet the column stages near the spine's mean arrival. ``clk_reg`` has its own small tree at the
 west end.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0ab2328. Its last changes came from the engine's first whole sign-off run (run
+engine-whole-1): the broadcast unit's group words became registers of their own, so that the sign-off RTL reader
+maps them. After freeze every RTL change names its reason: a report, a review item or a failing test.
