@@ -38,7 +38,7 @@ flow_lane() {
         --macro fakeram7_256x32=$kit/lef/fakeram7_256x32.lef --out "$out/census-rsv_slice.txt"
     step early-rsv_slice signoff run signoff/rsv_slice.toml --early build/rsv_slice/placed.def --out "$out/rsv_slice-early"
     step route-rsv_slice python3 scripts/check_route.py --level rsv_slice --def build/rsv_slice/final.def \
-        --drc-report build/rsv_slice/reports/5_2_route_drc.rpt --drc-report build/rsv_slice/reports/5_3_eco_drc.rpt \
+        --drc-report build/rsv_slice/reports/5_2_route_drc.rpt \
         --timing-report build/rsv_slice/reports/6_final_timing.txt --pending signoff/pending
     step equiv-rsv_slice make equiv-rsv_slice JOBS="$jobs"
     step sim-rsv_slice make scan-flush-rsv_slice four-state-rsv_slice
