@@ -7,16 +7,16 @@
 # FLAT TIMING
 # The engine with every slice copy timed through the slice's routed netlist and SPEF, one laypnr session
 # for each mode and corner (laypnr's hierarchical link reads a SPEF under an instance path in seconds,
-# where sta took minutes). A % in a SPEF path stands for the corner. With FLAT_ENGINE_SPEF empty the
-# engine's nets are estimated from FLAT_ENGINE_DEF, its netlist written from the same DEF, and the report
-# says so.
+# where sta took minutes). A % in a SPEF path stands for the corner. The engine is read with its final
+# netlist and SPEF by default; with FLAT_ENGINE_SPEF empty its nets are estimated from FLAT_ENGINE_DEF,
+# its netlist written from the same DEF, and the report says so.
 FLAT_MODES          ?= func shift
 FLAT_CORNERS        ?= slow fast
 FLAT_SLICE_NETLIST  ?= $(BUILD)/rsv_slice/final.v
 FLAT_SLICE_SPEF     ?= $(BUILD)/rsv_slice/rsv_slice_%.spef
 FLAT_SLICE_LEF      ?= $(BUILD)/rsv_slice/rsv_slice.lef
 FLAT_ENGINE_NETLIST ?= $(BUILD)/rsv_engine/final.v
-FLAT_ENGINE_SPEF    ?=
+FLAT_ENGINE_SPEF    ?= $(BUILD)/rsv_engine/final.spef
 FLAT_ENGINE_DEF     ?= $(BUILD)/rsv_engine/4_cts.def
 FLAT_SDC_DIR        ?= constraints
 FLAT_SLICE_COUNT    ?= 6
