@@ -89,7 +89,7 @@ summary timing-missing 2 "can't read $out/no_such.txt" $records/clean_record.txt
 summary timing-twice 2 "a mode and corner recorded twice" $records/clean_record.txt $records/clean_record.txt
 
 # FLAT TIMING ON THE LAYOUTS
-# The routed slice and the engine after placement or its clock tree, one session each.
+# The routed slice and the engine after placement or its clock tree (its nets estimated), one session each.
 engine_def=$build/rsv_engine/4_cts.def
 [ -f "$engine_def" ] || engine_def=$build/rsv_engine/placed.def
 flat() {  # flat NAME MODE_CORNER_LOG_PATTERN REPORT_PATTERN [make variables]
@@ -100,7 +100,7 @@ flat() {  # flat NAME MODE_CORNER_LOG_PATTERN REPORT_PATTERN [make variables]
     ln -sfn "$(cd "$build/lib" 2>/dev/null && pwd)" "$run/lib"
     make -s flat-timing BUILD="$run" FLAT_MODES=func FLAT_CORNERS=slow \
         FLAT_SLICE_NETLIST="$build/rsv_slice/final.v" FLAT_SLICE_SPEF="$build/rsv_slice/rsv_slice_%.spef" \
-        FLAT_SLICE_LEF="$build/rsv_slice/rsv_slice.lef" FLAT_ENGINE_DEF="$engine_def" "$@" >"$out/$name.log" 2>&1
+        FLAT_SLICE_LEF="$build/rsv_slice/rsv_slice.lef" FLAT_ENGINE_SPEF= FLAT_ENGINE_DEF="$engine_def" "$@" >"$out/$name.log" 2>&1
     local got=$?
     if [ "$got" -ne 0 ] && grep -qF -- "$pattern" "$run/rsv_engine/flat_timing.txt" 2>/dev/null \
         && { [ -z "$log_pattern" ] || grep -qF -- "$log_pattern" "$run/rsv_engine/flat/func-slow.log"; }; then
