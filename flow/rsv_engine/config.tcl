@@ -58,13 +58,7 @@ set spine_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
 # The two pairs stand at the two ends of each gap between bands, so that no point of a slice lies more
 # than about 6 um from a strap of either net: at 9.6 and 16.0 um the gap across a band was 17.6 um,
 # and the slice's banks by it dropped 2.4% on VSS.
-# Sign-off's drop analysis draws each slice's current at the middle of each of its M6 supply pins; it read
-# 3.35% on VDD and 3.42% on VSS in engine-whole-1, against 2.0%. The same analysis of the grid with the
-# slices' power alone read 3.27% and 3.30% for this grid, 1.71% and 1.64% with M8 and M9 every 8 um at
-# their 2.0 um maximum width, and 1.05% and 1.36% with the M7 pairs also moved next to the bands. Both
-# layouts that followed placed differently: one missed setup by 68 ps after the ECO stage, the other by
-# 64 ps at global route,
-# so this grid stays until the placement is steadied (signoff/pending, rsv_engine:ir).
+# M8 and M9 here repeat every 24 um; the straps between them come after placement (mesh.tcl).
 set strap_m7 {width 0.544 spacing 2.4 pitch 24.0 offsets {8.6 20.5}}
 set strap_m8 {width 1.6 spacing 4.4 pitch 24.0 offset 6.0}
 set strap_m9 {width 1.6 spacing 10.4 pitch 24.0 offset 4.0}

@@ -3,12 +3,15 @@ source $common_dir/load.tcl
 source $common_dir/clock_tree.tcl
 source $common_dir/timing_report.tcl
 source [file join [file dirname [info script]] load_engine.tcl]
+source [file join [file dirname [info script]] mesh.tcl]
 set_thread_count $thread_count
 
 load_engine_views $corners_placement
 load_stage $build_dir/4_cts.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
+
+add_upper_mesh
 
 # GLOBAL ROUTE
 # The router writes a congestion report only where a route overflows, so an old one goes first.
