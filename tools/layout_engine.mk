@@ -73,7 +73,7 @@ cts-rsv_engine: place-rsv_engine
 
 # ROUTING
 ENGINE_ROUTE_COMMON = flow/common/clock_tree.tcl flow/common/timing_report.tcl $(ENGINE_SDC)
-ENGINE_GRT_IN = $(ENGINE_ROUTE_COMMON) $(ENGINE_BUILD)/4_cts.odb
+ENGINE_GRT_IN = $(ENGINE_ROUTE_COMMON) $(ENGINE_FLOW)/mesh.tcl $(ENGINE_BUILD)/4_cts.odb
 ENGINE_GRT_OUT = $(ENGINE_BUILD)/5_1_grt.odb $(ENGINE_BUILD)/5_1_grt.def
 ENGINE_DRT_IN = $(ENGINE_ROUTE_COMMON) flow/common/parasitics.tcl $(KIT)/rcx_patterns.rules $(ENGINE_BUILD)/5_1_grt.odb
 ENGINE_DRT_OUT = $(ENGINE_BUILD)/5_2_route.odb $(ENGINE_BUILD)/5_2_route.def
