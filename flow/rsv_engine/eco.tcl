@@ -83,9 +83,66 @@ proc drop_second_port_buffer {port_name} {
   return $second
 }
 
-# REPAIR
+# REROUTE
 # Only new and resized cells move; the rest, the port flops among them, is locked while they are
-# legalized.
+# legalized. The wires of every net on a new, resized or moved cell then go, so that the router lays
+# them afresh.
+proc eco_reroute {before before_nets} {
+  global build_dir min_routing_layer max_routing_layer
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set after [cell_states]
+  set touched {}
+  dict for {name nets} $before_nets {
+    if {![dict exists $after $name]} {
+      foreach net_name $nets {
+        set net [[ord::get_db_block] findNet $net_name]
+        if {$net ne "NULL"} {
+          dict set touched $net_name $net
+        }
+      }
+    }
+  }
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [expr {[dict size $after] - [dict size $before]}] cells more, [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1 \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  puts "detailed route: [detailed_route_num_drvs] violations left"
+  set wire_intruders [band_intruders wires]
+  if {$wire_intruders} {
+    error "eco: $wire_intruders wires and vias inside the M7 bands"
+  }
+}
+
+# FIRST ROUND: design rules, the reset inputs, setup and hold
 set before [cell_states]
 set before_nets [cell_nets]
 global_route -start_incremental
@@ -94,59 +151,29 @@ foreach port $reset_ports {
   drop_second_port_buffer $port
 }
 repair_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_reroute $before $before_nets
 
-# REROUTE
-# The wires of every net on a new, resized or moved cell go, so that the router lays them afresh.
-set after [cell_states]
-set touched {}
-dict for {name nets} $before_nets {
-  if {![dict exists $after $name]} {
-    foreach net_name $nets {
-      set net [[ord::get_db_block] findNet $net_name]
-      if {$net ne "NULL"} {
-        dict set touched $net_name $net
-      }
-    }
+# LATER ROUNDS: setup alone, on extracted wires
+# A round's repair judges the nets that it changes by their global routes. In the engine of commit
+# 31981d7 the first round ended its repair at -3.9 ps of setup and read -14.0 ps once its nets were
+# routed and extracted, on a path through hold buffers that it had just put in. A further round repairs
+# setup on the extracted layout and reroutes what it changed, until setup is met or the rounds run out;
+# each round's hold is reported.
+set eco_rounds 3
+for {set round 2} {$round <= $eco_rounds} {incr round} {
+  read_extracted_parasitics $extraction_rules $build_dir/5_3_eco_round.spef $corners_placement
+  set setup_worst [worst_slack -max -corner slow]
+  puts [format "eco: round %d starts at setup %.1f, hold %.1f" $round $setup_worst [worst_slack -min -corner fast]]
+  if {$setup_worst >= 0} {
+    break
   }
+  set before [cell_states]
+  set before_nets [cell_nets]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  eco_reroute $before $before_nets
 }
-dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [expr {[dict size $after] - [dict size $before]}] cells more, [dict size $touched] nets rerouted"
-global_route -end_incremental
-global_connect
-detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1 \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-puts "detailed route: [detailed_route_num_drvs] violations left"
-set wire_intruders [band_intruders wires]
-if {$wire_intruders} {
-  error "eco: $wire_intruders wires and vias inside the M7 bands"
-}
+file delete $build_dir/5_3_eco_round.spef
 save_stage 5_3_eco
 
 # REPORTS
