@@ -52,7 +52,8 @@ Causes and what followed
    * - ir
      - the analysis draws each slice's current at the middle of each of its M6 supply pins; the nearest M7
        strap stood up to 4.9 um away, and M8 and M9 repeated every 24 um
-     - three M7 strap pairs a gap, each net near the bands; M8 and M9 at 2.0 um every 8 um
+     - denser M8 and M9 in the floorplan's grid moved the placement and missed setup by 64 to 68 ps, so the
+       extra M8 and M9 straps are added at the start of global routing instead (run engine-route-2)
    * - drc
      - the slice's vias onto its SRAMs' M4 supply pins had M4 pads 0.096 um tall, as tall as the pins (the
        slice's own run, which checks a sample of windows, had not met them)
