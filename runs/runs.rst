@@ -86,3 +86,43 @@ One row for each run that decided something. Figures are from the run's own repo
      - 73 edges allowed
      - 0
      - 142,852 die
+   * - engine-whole-1
+     - rsv_engine
+     - 3e9905b
+     - whole sign-off run: SIGNOFF FAIL (rtl, crossings, ir, drc, slack)
+     - -0.3
+     - -0.3
+     - +13.0
+     - 73 edges allowed
+     - 1,395
+     - 142,852 die
+   * - slice-whole-2
+     - rsv_slice
+     - ba426c7
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +14.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 16,731 core
+   * - engine-route-2
+     - rsv_engine
+     - 52d4b07
+     - GDS after three ECO rounds (0 router violations), upper M8 and M9 mesh
+     - -5.5
+     - -14.1
+     - +10.6
+     - 73 edges allowed
+     - 0
+     - 142,852 die
+   * - engine-whole-2
+     - rsv_engine
+     - 52d4b07
+     - whole sign-off run, drc not finished at landing; slack misses one endpoint
+     - -2.6
+     - -2.6
+     - +12.6
+     - 73 edges allowed
+     - not finished
+     - 142,852 die

@@ -9,37 +9,47 @@ Both are implemented on ASAP7 with the restricted cell list at 1.45 GHz (690 ps)
 
 ![The engine after placement: six slices in two rows either side of the spine, the reserved M7 bands dark](doc/images/rsv_engine_placed.png)
 
-**The design is not signed off.** The slice is routed to GDS and its whole sign-off run gives SIGNOFF PASS
-(run slice-route-2, flow of commit e8526a0). The engine is routed to GDS with no router violation (run engine-route-1), but its whole sign-off run has not
-been made, and the sign-off command's timing of the final layout misses setup on one endpoint by 0.3 ps. Every open item stands in
-`signoff/pending` with its figure. RTL freeze has not been declared.
+**The design is not signed off.** Both levels are routed to GDS at full size, and each has had a whole sign-off
+run. The slice gives SIGNOFF PASS (run slice-whole-2, commit ba426c7). The engine's run (engine-whole-2, commit
+52d4b07) misses setup on one endpoint by 2.6 ps and passes every other check that it had reported when this work
+landed, when its drc check was still running (`runs/engine-whole-2.rst`). Every open item stands in
+`signoff/pending` with its figure and cause. RTL freeze is declared at commit 0ab2328 (see the specification's section on it); every later
+RTL change names its reason.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.075 on the RTL (one-band frame 1.906); the slice's bench passes on its final netlist; the engine's netlist not yet simulated | engine bench `workload`, 3d77217; slice-route-2 (e8526a0) |
-| Core clock, setup at SS | 690 ps | slice +14.9 ps signed off; engine -0.3 ps on one endpoint (rst_n into a synchroniser) by the sign-off command's timing of the final layout; -6.4 ps by the flow's own extraction | slice-route-2 (e8526a0); engine-route-1 (RTL 3d77217, flow e8526a0) |
-| Hold at FF | met | slice +8.9 ps signed off; engine +13.0 ps by the sign-off command's timing of the final layout | slice-route-2 (e8526a0); engine-route-1 (RTL 3d77217, flow e8526a0) |
-| Off-list cells, every level | 0 | slice 0 of 90,704 routed; engine 0 of 79,051 placed | census in CI, a2d9cd2 |
-| SLVT share, every level | at most 25% | slice 6.6%; engine 1.9% | census in CI, a2d9cd2 |
-| Slice floorplan | 1.2:1 at 63% | 1.200, 63.0% placed, 65.4% routed | slice-route-2 (e8526a0) |
-| Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 9.9 um channels, 7.2 um end margins, spine 69.4 um | engine-route-1 (RTL 3d77217, flow e8526a0) |
-| M7 kept free for the GPU's buses | a third of the tracks | 34.3% (20 bands of 8 um at 24 um), no engine shape in a band | level figures, engine-route-1 (RTL 3d77217, flow e8526a0) after the tree |
-| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,250; engine 23 of 1,491 to 1,492 on `clk`, 1 of 233 on `clk_reg`; every chain flushes at gate level | slice-route-2 (e8526a0); engine-route-1 (RTL 3d77217, flow e8526a0) |
-| Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice 0.55%, fed only at the engine's M7 crossings; engine not run | slice-route-2 (e8526a0) |
-| Power, slice workload | (reported) | 73.7 mW a slice, 55.0 of it the SRAMs' stated figure | slice-route-2 (e8526a0) |
-| Equivalence, last netlist to RTL | proved | slice routed netlist proved; engine clock-tree and final netlists proved once the scan reorder kept each chain's last flop | CI, a2d9cd2; engine-route-1 (RTL 3d77217, flow e8526a0) |
-| Bench, mutants | pass; 85% and 70% caught | slice 96.7% and 100% of control mutants; engine passes | slice-route-2 (e8526a0); engine in CI, 4401abe |
-| Coverage | 90% lines and branches | slice passes; engine passed on the RTL before the broadcast's second select copy, not rerun since | slice-route-2 (e8526a0); engine coverage group on the working tree before 3d77217 |
+| Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.075 on the RTL (one-band frame 1.906); the workload passes in gate simulation on the engine's synthesized and final netlists | engine-whole-2, 52d4b07 |
+| Core clock, setup at SS | 690 ps | slice +14.9 ps; engine -2.6 ps on one endpoint (`wr_ready` into a write lane), every other endpoint met; flat timing -4.5 ps on 5 endpoints by the flow's extraction | slice-whole-2, ba426c7; engine-whole-2, 52d4b07; flat timing on engine-route-2, 52d4b07 |
+| Hold at FF | met | slice +8.9 ps; engine +12.6 ps; flat timing +9.1 ps | slice-whole-2; engine-whole-2 |
+| Off-list cells, every level | 0 | slice 0 of 91,027 instances; engine 0 of 209,603 | census of the final layouts, 52d4b07 |
+| SLVT share, every level | at most 25% | slice 6.6% of logic cells; engine 7.0% | census of the final layouts, 52d4b07 |
+| Slice floorplan | 1.2:1 at 63% | 1.200, 63.0% placed, 65.4% routed | slice-whole-2, ba426c7 |
+| Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 9.9 um channels, 7.2 um end margins, spine 69.4 um; 85.6% of the core with the slices, routed | engine-route-2, 52d4b07 |
+| M7 kept free for the GPU's buses | a third of the tracks | 34.3% (20 bands of 8 um at 24 um), no engine shape in a band | level figures of engine-route-2, 52d4b07 |
+| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,250; engine 23 of 1,491 to 1,492 on `clk`, 1 of 233 on `clk_reg`; every chain flushes at gate level | slice-whole-2; engine-route-2 and CI, 5c439b9 |
+| Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice 0.55%, fed only at the engine's M7 crossings; engine 1.99% on VDD, 1.87% on VSS | slice-whole-2, ba426c7; engine-whole-2, 52d4b07 |
+| Power, workload | (reported) | slice 73.7 mW, 55.0 of it the SRAMs' stated figure; engine 471.7 mW, 29.5 mW of it in its own cells and 73.7 mW for each slice | slice-whole-2; engine-whole-2 |
+| Equivalence, last netlist to RTL | proved | both levels' final netlists proved, in sign-off and in CI | slice-whole-2; engine-whole-2; CI, 5c439b9 |
+| Bench, mutants | pass; 26 of 30 and 14 of 20 caught | slice 90% and 100% of control mutants; engine 90% and 85% | slice-whole-2; engine-whole-2 |
+| Coverage | 90% lines and branches | slice 99.7% and 99.6%; engine 99.9% and 99.7% (the check passes in engine-whole-2) | slice-whole-2; CI, 5c439b9 |
 
-The slice's figures are those of its whole sign-off run (`runs/signoff.csv`). The cell counts come from the sizing
-run (`runs/sizing.rst`, commit d2cda69): 37,969 cells a slice at 4 taps, below the 46,000 the requirements
-estimate, so `TAPS` stays at 4. Runs and their records are in `runs/`.
+The slice's figures in `runs/signoff.csv` are those of its whole run. The engine's row there is still that of
+engine-whole-1, since engine-whole-2 writes its own only when it ends. Each run has a record in `runs/`. The SRAMs have a
+typical view alone and a stated power, so timing through them and the power and IR figures are estimates. The
+engine's drop passes by 0.01 points, and its miss is structural: `wr_ready` crosses 121 um of M7 over the south
+slice row before its first buffer and then fans out to every write lane. The cell counts come from the sizing run
+(`runs/sizing.rst`, commit d2cda69): 37,969 cells a slice at 4 taps, below the 46,000 the requirements estimate,
+so `TAPS` stays at 4.
 
 The locked limits state 92,000 planned cells for the slice and 58,000 for the engine, twice the requirements'
-estimates of 46,000 and 29,000. Both levels are within 1.5 times either figure (37,822 and 66,600), so the size
+estimates of 46,000 and 29,000. Both levels are within 1.5 times either figure (37,822 and 66,869), so the size
 check passes and no pending row stands for it.
+
+Surviving mutants (engine 24, 26, 29, 95, 105 and 106; slice 17, 24 and 29) have no better test yet: reading the
+RTL, each changes only timing or order that the interface leaves free, reads that no output uses, or `reg_rdata`
+while `reg_ack` is low, and no run caught them. This rests on reasoning, not on a proof.
 
 ## Own checks
 
@@ -47,23 +57,29 @@ These cover what the sign-off command does not, and each is shown failing on a b
 
 | Check | Entry | Last result |
 |---|---|---|
-| Equivalence of the last layout netlist with the RTL, function mode (scan held off) | `make equiv-rsv_slice`, `make equiv-rsv_engine` | both equal, the engine's final netlist included |
-| Scan flush through every chain, gate level, the engine with the slices' netlists | `make scan-flush-NAME` | 8 of 8 and 72 of 72 chains |
-| Four-state run from X: every control output known after reset | `make four-state-NAME` | pass at both levels |
-| Flat timing of the engine with its six slices | `make flat-timing` | not yet on a routed engine (see `signoff/pending`) |
-| Utilization and M7 reservation from the layouts | `make level-figures` | pass |
+| Equivalence of the last layout netlist with the RTL, function mode (scan held off) | `make equiv-rsv_slice`, `make equiv-rsv_engine` | both final netlists equal (CI, 5c439b9) |
+| Scan flush through every chain, gate level, the engine with the slices' netlists | `make scan-flush-NAME` | 8 of 8 and 72 of 72 chains (CI, 5c439b9) |
+| Four-state run from X: every control output known after reset | `make four-state-NAME` | pass at both levels (CI, 5c439b9) |
+| Flat timing of the engine with its six slices, both modes and corners | `make flat-timing` | fails: func setup -4.5 ps on 5 endpoints; shift +7.9 ps, hold +9.1 ps (engine-route-2, 52d4b07) |
+| Utilization and M7 reservation from the layouts | `make level-figures` | pass (engine-route-2, 52d4b07) |
 | Census of every level | `make census-NAME` | pass |
-| Floorplan and scan targets | `make check-floorplan` | pass |
+| Floorplan and scan targets | `make check-floorplan` | pass (CI, 5c439b9) |
+| Routing: unrouted nets, router violations, unlisted negative slack | `scripts/check_route.py`, in `make test` | pass at both levels, the engine's flow slack listed as `route:rsv_engine` (CI, 5c439b9) |
+| Upper mesh: every M8 and M9 strap asked for, nothing in a band | the engine's global-route stage | pass (engine-route-2) |
 
 ## Using it
 
 ```
-make test            # what CI runs: model, benches with mutants, the flow (slice to GDS, engine to its clock tree),
-                     # early sign-off, equivalence, scan flush and the script tests
+make test            # what CI runs: model, benches with coverage and mutants, the flow at full size (slice to GDS,
+                     # engine through detailed routing and its ECO stage), early sign-off, route checks,
+                     # equivalence, scan flush, four-state runs and the script tests
 make signoff         # both levels to GDS, the sign-off command at each level and the own checks (outside CI)
 make gds-rsv_slice   # one level's layout; stages rerun only when their inputs' content changes
 make place-rsv_engine
 ```
+
+A CI run of commit 5c439b9 took 51 minutes on this machine's 15 cores, against the 30 minutes the requirements aim
+at; the engine's layout is 27 minutes of it.
 
 The build folder `build/` can be a link to a cache folder. The project needs the sign-off command `signoff`, the
 installed ASAP7 platform of the OpenROAD flow (`$FLOW_HOME/platforms/asap7`), Python 3 with KLayout's module
