@@ -3,10 +3,10 @@ Engine, second whole sign-off run
 
 Run ``engine-whole-2`` is ``signoff run signoff/rsv_engine.toml -j 4 --record`` on the layout of
 ``engine-route-2`` (flow of commit 52d4b07, RTL of commit 0ab2328), with the slice of ``slice-whole-2`` and the
-configuration and pending list of commit 52d4b07. It started at 01:00 and had not ended when the work of commit
-@COMMIT@ landed: its drc check, which streams and checks 292 windows of the GDS, was still running (152 windows
-done at 04:00). Its verdict and its row in ``runs/signoff.csv`` are therefore not yet written; the csv still holds
-the row of ``engine-whole-1``. @DRCPARTIAL@
+configuration and pending list of commit 52d4b07. It had not ended when this record was
+written: its drc check, which checks the GDS in 292 windows, had finished 163 of them after nearly three hours.
+Its verdict and its row in ``runs/signoff.csv`` are therefore not yet written, and the csv still holds the row of
+``engine-whole-1``. Whether the slice's new via pads cleared the 1,395 M4.W.3 markers is open until it ends.
 
 Checks reported
 ---------------
