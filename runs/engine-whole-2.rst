@@ -6,7 +6,8 @@ Run ``engine-whole-2`` is ``signoff run signoff/rsv_engine.toml -j 4 --record`` 
 configuration and pending list of commit 52d4b07. It had not ended when this record was
 written: its drc check, which checks the GDS in 292 windows, had finished 163 of them after nearly three hours.
 Its verdict and its row in ``runs/signoff.csv`` are therefore not yet written, and the csv still holds the row of
-``engine-whole-1``. Whether the slice's new via pads cleared the 1,395 M4.W.3 markers is open until it ends.
+``engine-whole-1``. Whether the slice's new via pads cleared the 1,395 M4.W.3 markers is open until it ends; the marker
+databases of the 163 finished windows, read as they stood, hold none of that rule.
 
 Checks reported
 ---------------
