@@ -3,26 +3,30 @@ Engine, second whole sign-off run
 
 Run ``engine-whole-2`` is ``signoff run signoff/rsv_engine.toml -j 4 --record`` on the layout of
 ``engine-route-2`` (flow of commit 52d4b07, RTL of commit 0ab2328), with the slice of ``slice-whole-2`` and the
-configuration and pending list of commit 52d4b07. It had not ended when this record was
-written: its drc check, which checks the GDS in 292 windows, had finished 163 of them after nearly three hours.
-Its verdict and its row in ``runs/signoff.csv`` are therefore not yet written, and the csv still holds the row of
-``engine-whole-1``. Whether the slice's new via pads cleared the 1,395 M4.W.3 markers is open until it ends; the marker
-databases of the 163 finished windows, read as they stood, hold none of that rule.
+configuration and pending list of commit 52d4b07. It ran for about four hours, most of it in the drc check's
+292 windows. Verdict: SIGNOFF FAIL, on the one setup miss and on four pending rows under which nothing failed any
+more. Its engine row in ``runs/signoff.csv`` was written by this run.
 
-Checks reported
----------------
+A second, partial run of the drc check alone (``--only drc -j 11``) on the same layout gave the same result.
+
+Checks
+------
 
 .. code-block:: text
 
    PASS  lock, size, design, placement, structure, grid, equiv, coverage, lvs, macros, bench (16 of 16),
          electrical, parasitics, corners, power, exceptions, constrained, clocks, sdc, routing,
-         gatesim (24 of 24), mutants
+         gatesim (24 of 24), mutants, levels, goals
    OPEN  slack      fail setup/func/SS: -0.002581 ns (at least 0), wr_ready to
                     u_write_merge.u_port.g_lane[1].lane_data[92]$_DFFE_PP_/D; 1 of 71686 endpoints miss
-   FAIL  crossings, rtl, ir: every item passed but one, "nothing fails under the pending row
+   FAIL  crossings, rtl, ir, drc: every item passed but one, "nothing fails under the pending row
          rsv_engine:NAME: remove the row"
+   SIGNOFF FAIL rsv_engine (not signed off): 24 passed; failed: rtl, crossings, ir, drc; open: slack
 
-The three stale rows are gone from ``signoff/pending`` since.
+   drc   note: the deck ran on 292 of the die's 1457 windows; --seed draws others
+         note: 318718 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The four stale rows are gone from ``signoff/pending`` since, and only the slack row is left of the engine's.
 
 Before and after
 ----------------
@@ -56,11 +60,11 @@ Before and after
      - 90%, 85% (the same six survivors)
    * - drc
      - 1,395 markers of M4.W.3
-     - not finished, see above
+     - passes (the slice's via pads)
 
 The IR figures are from the static runs' logs (``Percentage drop``), and VDD passes its 2.0% by 0.01 points.
-The power check passed. Summed from its instance table, the engine's own cells draw 29.5 mW, and each slice
-counts with the 73.7 mW of its own run, 471.7 mW in all.
+Power is 471.7 mW: summed from the run's instance table, the engine's own cells draw 29.5 mW, and each slice
+counts with the 73.7 mW of its own run.
 
 The setup miss is structural. ``wr_ready`` enters on the south edge and runs 121 um on M7 over the south slice
 row before its first buffer (72 ps at the specified driving cell), and then fans out to the registers of every

@@ -119,10 +119,10 @@ One row for each run that decided something. Figures are from the run's own repo
    * - engine-whole-2
      - rsv_engine
      - 52d4b07
-     - whole sign-off run, drc not finished at landing; slack misses one endpoint
+     - whole sign-off run: one setup endpoint missed, every other check passes
      - -2.6
      - -2.6
      - +12.6
      - 73 edges allowed
-     - not finished
+     - 0
      - 142,852 die

@@ -11,8 +11,8 @@ Both are implemented on ASAP7 with the restricted cell list at 1.45 GHz (690 ps)
 
 **The design is not signed off.** Both levels are routed to GDS at full size, and each has had a whole sign-off
 run. The slice gives SIGNOFF PASS (run slice-whole-2, commit ba426c7). The engine's run (engine-whole-2, commit
-52d4b07) misses setup on one endpoint by 2.6 ps and passes every other check that it had reported when this work
-landed, when its drc check was still running (`runs/engine-whole-2.rst`). Every open item stands in
+52d4b07) misses setup on one endpoint by 2.6 ps, and every other check passes, DRC and the 2.0% drop limit
+included. Every open item stands in
 `signoff/pending` with its figure and cause. RTL freeze is declared at commit 0ab2328 (see the specification's section on it); every later
 RTL change names its reason.
 
@@ -35,8 +35,7 @@ RTL change names its reason.
 | Bench, mutants | pass; 26 of 30 and 14 of 20 caught | slice 90% and 100% of control mutants; engine 90% and 85% | slice-whole-2; engine-whole-2 |
 | Coverage | 90% lines and branches | slice 99.7% and 99.6%; engine 99.9% and 99.7% (the check passes in engine-whole-2) | slice-whole-2; CI, 5c439b9 |
 
-The slice's figures in `runs/signoff.csv` are those of its whole run. The engine's row there is still that of
-engine-whole-1, since engine-whole-2 writes its own only when it ends. Each run has a record in `runs/`. The SRAMs have a
+The figures of both whole runs are in `runs/signoff.csv`, and each run has a record in `runs/`. The SRAMs have a
 typical view alone and a stated power, so timing through them and the power and IR figures are estimates. The
 engine's drop passes by 0.01 points, and its miss is structural: `wr_ready` crosses 121 um of M7 over the south
 slice row before its first buffer and then fans out to every write lane. The cell counts come from the sizing run
