@@ -11,9 +11,9 @@ Both are implemented on ASAP7 with the restricted cell list at 1.45 GHz (690 ps)
 
 **The design is not signed off.** Both levels are routed to GDS at full size, and each has had a whole sign-off
 run. The slice gives SIGNOFF PASS (run slice-whole-2, commit ba426c7). The engine's run (engine-whole-2, commit
-52d4b07) misses setup on one endpoint by 2.6 ps, and every other check passes, DRC and the 2.0% drop limit
-included. Every open item stands in
-`signoff/pending` with its figure and cause. RTL freeze is declared at commit 0ab2328 (see the specification's section on it); every later
+52d4b07) misses setup on one endpoint by 2.6 ps. Its other checks pass, DRC and the 2.0% drop limit included,
+but for four pending rows that it found stale, which are removed. Every open item stands in `signoff/pending`
+with its figure and cause. RTL freeze is declared at commit 0ab2328 (see the specification's section on it); every later
 RTL change names its reason.
 
 ## Targets and results
