@@ -22,18 +22,18 @@ RTL change names its reason.
 |---|---|---|---|
 | Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.075 on the RTL (one-band frame 1.906); the workload passes in gate simulation on the engine's synthesized and final netlists | engine-whole-2, 52d4b07 |
 | Core clock, setup at SS | 690 ps | slice +14.9 ps; engine -2.6 ps on one endpoint (`wr_ready` into a write lane), every other endpoint met; flat timing -4.5 ps on 5 endpoints by the flow's extraction | slice-whole-2, ba426c7; engine-whole-2, 52d4b07; flat timing on engine-route-2, 52d4b07 |
-| Hold at FF | met | slice +8.9 ps; engine +12.6 ps; flat timing +9.1 ps | slice-whole-2; engine-whole-2 |
+| Hold at FF | met | slice +8.9 ps; engine +12.6 ps; flat timing +9.1 ps | slice-whole-2, ba426c7; engine-whole-2, 52d4b07; flat timing on engine-route-2, 52d4b07 |
 | Off-list cells, every level | 0 | slice 0 of 91,027 instances; engine 0 of 209,603 | census of the final layouts, 52d4b07 |
 | SLVT share, every level | at most 25% | slice 6.6% of logic cells; engine 7.0% | census of the final layouts, 52d4b07 |
 | Slice floorplan | 1.2:1 at 63% | 1.200, 63.0% placed, 65.4% routed | slice-whole-2, ba426c7 |
 | Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 9.9 um channels, 7.2 um end margins, spine 69.4 um; 85.6% of the core with the slices, routed | engine-route-2, 52d4b07 |
 | M7 kept free for the GPU's buses | a third of the tracks | 34.3% (20 bands of 8 um at 24 um), no engine shape in a band | level figures of engine-route-2, 52d4b07 |
-| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,250; engine 23 of 1,491 to 1,492 on `clk`, 1 of 233 on `clk_reg`; every chain flushes at gate level | slice-whole-2; engine-route-2 and CI, 5c439b9 |
+| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,250; engine 23 of 1,491 to 1,492 on `clk`, 1 of 233 on `clk_reg`; every chain flushes at gate level | slice-whole-2, ba426c7; engine-route-2, 52d4b07; CI, 5c439b9 |
 | Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice 0.55%, fed only at the engine's M7 crossings; engine 1.99% on VDD, 1.87% on VSS | slice-whole-2, ba426c7; engine-whole-2, 52d4b07 |
-| Power, workload | (reported) | slice 73.7 mW, 55.0 of it the SRAMs' stated figure; engine 471.7 mW, 29.5 mW of it in its own cells and 73.7 mW for each slice | slice-whole-2; engine-whole-2 |
-| Equivalence, last netlist to RTL | proved | both levels' final netlists proved, in sign-off and in CI | slice-whole-2; engine-whole-2; CI, 5c439b9 |
-| Bench, mutants | pass; 26 of 30 and 14 of 20 caught | slice 90% and 100% of control mutants; engine 90% and 85% | slice-whole-2; engine-whole-2 |
-| Coverage | 90% lines and branches | slice 99.7% and 99.6%; engine 99.9% and 99.7% (the check passes in engine-whole-2) | slice-whole-2; CI, 5c439b9 |
+| Power, workload | (reported) | slice 73.7 mW, 55.0 of it the SRAMs' stated figure; engine 471.7 mW, 29.5 mW of it in its own cells and 73.7 mW for each slice | slice-whole-2, ba426c7; engine-whole-2, 52d4b07 |
+| Equivalence, last netlist to RTL | proved | both levels' final netlists proved, in sign-off and in CI | slice-whole-2, ba426c7; engine-whole-2, 52d4b07; CI, 5c439b9 |
+| Bench, mutants | pass; 26 of 30 and 14 of 20 caught | slice 90% and 100% of control mutants; engine 90% and 85% | slice-whole-2, ba426c7; engine-whole-2, 52d4b07 |
+| Coverage | 90% lines and branches | slice 99.7% and 99.6%; engine 99.9% and 99.7% (the check passes in engine-whole-2) | slice-whole-2, ba426c7; CI, 5c439b9 |
 
 The figures of both whole runs are in `runs/signoff.csv`, and each run has a record in `runs/`. The SRAMs have a
 typical view alone and a stated power, so timing through them and the power and IR figures are estimates. The
@@ -43,7 +43,8 @@ slice row before its first buffer and then fans out to every write lane. The cel
 so `TAPS` stays at 4.
 
 The locked limits state 92,000 planned cells for the slice and 58,000 for the engine, twice the requirements'
-estimates of 46,000 and 29,000. Both levels are within 1.5 times either figure (37,822 and 66,869), so the size
+estimates of 46,000 and 29,000. Both levels are within 1.5 times either figure (37,822 and 66,869 synthesized cells in slice-whole-2 and
+engine-whole-2), so the size
 check passes and no pending row stands for it.
 
 Surviving mutants (engine 24, 26, 29, 95, 105 and 106; slice 17, 24 and 29) have no better test yet: reading the
@@ -61,10 +62,10 @@ These cover what the sign-off command does not, and each is shown failing on a b
 | Four-state run from X: every control output known after reset | `make four-state-NAME` | pass at both levels (CI, 5c439b9) |
 | Flat timing of the engine with its six slices, both modes and corners | `make flat-timing` | fails: func setup -4.5 ps on 5 endpoints; shift +7.9 ps, hold +9.1 ps (engine-route-2, 52d4b07) |
 | Utilization and M7 reservation from the layouts | `make level-figures` | pass (engine-route-2, 52d4b07) |
-| Census of every level | `make census-NAME` | pass |
+| Census of every level | `make census-NAME` | pass at both levels (final layouts of slice-whole-2 and engine-route-2, 52d4b07) |
 | Floorplan and scan targets | `make check-floorplan` | pass (CI, 5c439b9) |
 | Routing: unrouted nets, router violations, unlisted negative slack | `scripts/check_route.py`, in `make test` | pass at both levels, the engine's flow slack listed as `route:rsv_engine` (CI, 5c439b9) |
-| Upper mesh: every M8 and M9 strap asked for, nothing in a band | the engine's global-route stage | pass (engine-route-2) |
+| Upper mesh: every M8 and M9 strap asked for, nothing in a band | the engine's global-route stage | pass (engine-route-2, 52d4b07) |
 
 ## Using it
 
