@@ -43,9 +43,8 @@ slice row before its first buffer and then fans out to every write lane. The cel
 so `TAPS` stays at 4.
 
 The locked limits state 92,000 planned cells for the slice and 58,000 for the engine, twice the requirements'
-estimates of 46,000 and 29,000. Both levels are within 1.5 times either figure (37,822 and 66,869 synthesized cells in slice-whole-2 and
-engine-whole-2), so the size
-check passes and no pending row stands for it.
+estimates of 46,000 and 29,000. Both levels are within 1.5 times either figure (37,822 and 66,869 synthesized
+cells in slice-whole-2 and engine-whole-2), so the size check passes and no pending row stands for it.
 
 Surviving mutants (engine 24, 26, 29, 95, 105 and 106; slice 17, 24 and 29) have no better test yet: reading the
 RTL, each changes only timing or order that the interface leaves free, reads that no output uses, or `reg_rdata`
