@@ -24,16 +24,16 @@ One slice is hardened and placed six times in the engine. Both levels are signed
    * - Level
      - Placed
      - Content
-     - Estimate
+     - SRAMs
    * - ``rsv_slice``
      - 6 (``u_slice_0`` .. ``u_slice_5``)
      - tile store, pixel queues, edge test, multiply-accumulate array, result drain
-     - 46,000 cells, 10 SRAMs
+     - 10
    * - ``rsv_engine``
      - 1
      - the spine: register port, classifier, walker, distributor, return router, broadcast unit, write merge, column
        stages
-     - 29,000 cells of its own before the broadcast buffer (see Budgets)
+     - none of its own
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +85,50 @@ One slice is hardened and placed six times in the engine. Both levels are signed
      - ``rsv_sync``, ``rsv_reset_sync``, ``rsv_clock_gate``
      - wrappers round synchroniser, reset synchroniser and ICG cells
 
-The sizing parameter is ``TAPS`` in ``rsv_pkg``, planned at 4 and accepted from 2 to 4. The slice is instantiated with
-no parameter override. The throughput target is stated at 4 taps and needs them.
+Planned size
+~~~~~~~~~~~~
+
+The sizing parameter is ``TAPS`` in ``rsv_pkg``, accepted from 2 to 4 and set to 4, the top of the range. The slice
+is instantiated with no parameter override. The throughput target is stated at 4 taps and needs them.
+
+We plan about 38,000 cells for the slice at 4 taps and about 67,000 for the engine's own logic, the 24-entry
+broadcast buffer included. Six slices and the engine then come to about 295,000 cells, against the requirements'
+estimate of about 305,000 instances (6 x 46,000 + 29,000). All counts are synthesized standard cells. They leave out
+the SRAMs, the slice instances, and the taps, fill and repair cells that layout adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Requirements' estimate
+     - Planned
+     - Last synthesis (run, commit)
+   * - ``rsv_slice``
+     - 46,000
+     - 38,000
+     - 37,822 (slice-whole-2, ba426c7)
+   * - ``rsv_engine``, own cells
+     - 29,000
+     - 67,000
+     - 66,869 (engine-whole-2, 52d4b07)
+   * - six slices and the engine
+     - 305,000
+     - 295,000
+     - 293,801
+
+The two levels miss their estimates in opposite directions:
+
+* The slice is 18% under. Its first synthesis gave 37,969 cells at 4 taps (run sizing, commit d2cda69), mostly
+  because the estimate allowed for wider pipelines than the multiply-accumulate array needed at 690 ps. Scan does not
+  change the synthesized count, since synthesis maps every flop to a cell with a scan twin that layout swaps in one
+  for one.
+* The engine is 2.3 times its estimate, because that estimate left out the broadcast buffer (see Broadcast buffer)
+  and because the column stages and the classifier hold more flops than planned (see Flops and scan chains of the
+  engine). Flops are about half the engine's cells. The synthesis of engine-route-2 has 34,539, of which 13,387 are
+  in the broadcast unit, 8,727 in the column stages and 7,993 in the classifier.
+
+The sign-off limits carry 92,000 planned cells for the slice and 58,000 for the engine, and the size check allows up
+to 1.5 times those figures (138,000 and 87,000), which both levels meet.
 
 
 Data flow
