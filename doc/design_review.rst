@@ -46,14 +46,15 @@ not yet in the testbench is marked as planned.
        nothing for it. Fragments {0, 2} gave a count of 2, so plane 2 was never read.
      - A pixel needs planes 0 to its highest index. Only a mask of zero is copied, and every other pixel is queued
        (one fragment k gets a box of gain one).
-     - ``random`` run with malformed masks; model self-test of the segment counts
+     - ``random`` run with masks with gaps and single fragments above 0; the model's ``SegmentTest`` (mask 0xAA)
    * - 5
      - high
      - ``rst_n`` alone cleared the response FIFO's write pointer while the ``clk_reg`` side still ran. Its synchroniser
        saw a three-bit jump, read an occupancy of three and raised ``reg_ack`` with stale data during reset.
      - Each reset is synchronised into both domains. Both FIFO sides are held in reset while either reset is seen and
        released after a handshake, and an outstanding access is aborted.
-     - ``reset_core``, ``reset_reg`` and ``reset_both`` runs, with the reset in each cycle of a register transfer
+     - ``reset_core``, ``reset_reg`` and ``reset_both`` runs. ``reset_reg`` asserts the reset in each ``clk_reg``
+       cycle of a register transfer, ``reset_core`` in the first three.
    * - 6
      - high
      - ``rst_n`` alone with 40 reads outstanding: after release the walker reuses tag 0 and old beats are taken as a
@@ -67,7 +68,7 @@ not yet in the testbench is marked as planned.
        35 x (45 x 12 + 10) / 6 = 3,208 of 3,200 cycles before any stall.
      - No change to the rule, which is the requirements' sizing method. Cells are counted with scan and the register
        policy in, and a value below four is recorded as a throughput risk with its budget.
-     - first-synthesis run record, with counts at two, three and four taps
+     - run sizing (commit d2cda69), with counts at two, three and four taps
    * - 8
      - medium
      - Two edge tiles picked ten cycles apart both saw slice 0 lowest, because a tile counted only once its queue
@@ -107,7 +108,9 @@ not yet in the testbench is marked as planned.
      - Three rows of two beside a vertical spine contradict the requirements' two rows of three either side of the
        spine, which closes only with the ratios read as width to height.
      - Two rows of three on a horizontal spine, ratios width to height, fabric pins crossing the south row on M7.
-     - floorplan check in CI (planned with the engine floorplan)
+     - ``make check-floorplan`` (``scripts/check_floorplan.py``), CI step ``floorplan``. It passes on the placed
+       layout of engine-route-2 (commit 52d4b07): two rows of three, north row R0 and south row MX, ratio 1.4999,
+       every fabric pin on the south edge on M7 outside the bands.
    * - 14
      - high
      - Set 0 is active and slot A computes with it. Set 1 is filled and committed, slot B is picked with set 1, and
@@ -124,7 +127,8 @@ not yet in the testbench is marked as planned.
        with the tile queues and column stages the top needs more than its eleven core chains hold.
      - A 24-entry broadcast buffer, counted in the top's cell, flop and power budgets, and 24 chains in the top (23
        on ``clk``), so 72 scan ports in all.
-     - ``workload`` run; engine synthesis record with the flop count
+     - ``workload`` run; the floorplan check's scan chain item on the placed layout of engine-route-2 (24 chains of
+       at most 1,492 flops); ``make scan-flush-rsv_engine``, which flushes all 72 chains in CI (commit 5c439b9)
    * - 16
      - high
      - The host holds ``reg_req`` and waits for ``reg_ack`` when ``rst_n`` alone is asserted. If the port waits for
