@@ -1,45 +1,345 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``rsv_engine`` in the GPU top. The ports and their protocols are
-specified in the interface note (Fisher-RSV interface). The figures of the layout are those of the README's targets
-table, with the run that made each.
+``rsv_engine`` is a hard block of 462.888 x 308.610 um (142,852 um2) with its origin at the south-west corner. Six
+slices stand in two rows of three, the north row upright (R0) and the south row mirrored (MX), and the spine between
+them runs east to west from y = 119.610 to 189.000 um. Signals are routed on M2 to M7, and M8 and M9 carry power
+alone. The ports and their protocols are specified in the interface note (Fisher-RSV interface). Positions and
+widths below are read from the routed DEF of run engine-route-2 (commit 52d4b07) and from the engine's floorplan,
+pin and power settings of that commit.
 
-Hand-off views
---------------
+Placement
+---------
 
-The slice's views come from its routed layout: ``make gds-rsv_slice views-rsv_slice`` writes
-``build/rsv_slice/final.gds``, ``final.def``, ``final.v``, ``rsv_slice.lef`` and ``rsv_slice_{slow,typical,fast}.lib``
-with their SPEF files, each timing view written in its own session with one corner loaded. The engine is placed but
-not yet routed, so its GDS, abstract, timing views and SPEF do not exist yet. The constraints are in
-``constraints/``, one file per level and mode.
+The block is laid out for R0, with the fabric ports facing south and the register port facing west. The whole
+outline is blocked from M1 to M9 for the top, except the reserved bands on M7 (below).
 
-Placement in the GPU top
-------------------------
+* The engine's M7 tracks are at x = 0.016 + 0.064 n um from its west edge, and its south pins sit on them. The
+  engine must be placed so that these tracks fall on the top's own M7 tracks, which also puts the top's buses on
+  the tracks that the bands were counted in.
+* The fabric ports take the middle 240 um of the south edge. The fabric's registers on the top's side should sit
+  close to that stretch, because every fabric signal already crosses the south slice row on M7 (about 120 um)
+  inside the engine.
 
-* The fabric ports (read request, read return and write stream) and ``clk`` and ``rst_n`` are on the south edge, on
-  M7 outside the reserved bands. The register port, ``clk_reg``, ``rst_reg_n`` and the test ports are on the west
-  edge.
-* A third of the M7 tracks over the whole outline is kept free of every wire and via of the engine, power included,
-  for the render back-ends' colour buses. The bands run north to south, 8 um wide at a pitch of 24 um, starting at
-  the west edge of the die: 20 bands, 2,483 of the 7,233 M7 tracks (34.3%, a little over a third because the last
-  band is cut short by the die's east edge). Each band blocks M7, V6 and V7. The engine's own M7 (fabric pins, signal wires
-  over the slices, power straps) stays between them.
-* The fabric pins take the middle 240 um of the south edge, the register and test pins the spine's part of the west
-  edge, beside the spine.
-* M8 and M9 carry power only. The engine's power pins are its M9 straps.
+Pins
+----
 
-Clocks and resets
+The 894 south pins are 0.032 x 0.256 um on M7, each on a track and outside the bands. The 223 west pins are
+0.288 x 0.024 um on M4, on the spine's stretch of the west edge. Within a group the ports are in the order listed,
+west to east or north to south. A bus given with its bit range has its highest bit first, and a bus named whole
+(such as ``rdreq_addr``) its lowest bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge, layer
+     - Span (um)
+     - Ports
+   * - lane 0
+     - south, M7
+     - x 111.568 to 161.360
+     - ``rdret_data[63:0]``, ``wr_data[63:0]``, ``rdret_data[319:256]``
+   * - lane 1
+     - south, M7
+     - x 161.488 to 211.216
+     - ``rdret_data[127:64]``, ``wr_data[127:64]``, ``rdret_data[383:320]``
+   * - control
+     - south, M7
+     - x 211.344 to 250.896
+     - ``rdreq_valid``, ``rdreq_ready``, ``rdreq_addr``, ``rdreq_shape``, ``rdreq_tag``, ``clk`` (x 232.592),
+       ``rst_n`` (x 232.720), ``rdret_valid``, ``rdret_ready``, ``rdret_tag``, ``wr_valid``, ``wr_ready``,
+       ``wr_sop``, ``wr_eop``, ``wr_addr``
+   * - lane 2
+     - south, M7
+     - x 251.024 to 301.520
+     - ``rdret_data[191:128]``, ``wr_data[191:128]``, ``rdret_data[447:384]``
+   * - lane 3
+     - south, M7
+     - x 301.648 to 351.376
+     - ``rdret_data[255:192]``, ``wr_data[255:192]``, ``rdret_data[511:448]``
+   * - north slices' scan
+     - west, M4
+     - y 187.836 to 173.628
+     - ``scan_in`` and ``scan_out`` bits 7:0, 23:16 and 39:32
+   * - register port
+     - west, M4
+     - y 173.340 to 150.396
+     - ``clk_reg`` (y 173.340), ``rst_reg_n``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_rdata``
+   * - test
+     - west, M4
+     - y 150.060 to 135.276
+     - ``scan_en``, ``test_mode``, ``scan_in[71:48]``, ``scan_out[71:48]``
+   * - south slices' scan
+     - west, M4
+     - y 134.988 to 120.780
+     - ``scan_in`` and ``scan_out`` bits 15:8, 31:24 and 47:40
+
+The lanes follow the data. Write pixel k and read-return fragments k and k + 4 use lane k, so the top can keep
+each lane's wiring together. Every port is timed with a ``BUFx2_ASAP7_75t_R`` driving it and a load of 5 fF, and
+the top must drive and load the pins no worse than that.
+
+Reserved M7 bands
 -----------------
 
-* ``clk`` and ``clk_reg`` are asynchronous. The only crossings are the register port's Gray-coded FIFOs and the reset
-  synchronisers.
-* ``rst_n`` must be asserted together with the reset of the fabric channels that the engine is attached to: the
-  fabric returns nothing for a request issued before it and drops a write frame in progress.
-* Both resets need both clocks running, for at least 4 ``clk_reg`` cycles.
+A third of the M7 tracks over the outline is kept for the render back-ends' colour buses. Band k (k = 0 to 19)
+covers x = 24k to min(24k + 8, 462.888) um over the full height of the die. The engine puts no wire or via of its
+own there, supply included, on M7, V6 or V7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - first band
+     - x 0 to 8 um, at the die's west edge
+   * - width, pitch
+     - 8 um, 24 um
+   * - bands
+     - 20, the last one cut to 6.888 um by the east edge (456.000 to 462.888 um)
+   * - height
+     - y 0 to 308.610 um
+   * - layers kept free
+     - M7, V6, V7
+   * - M7 tracks in the bands
+     - 2,483 of 7,233 (34.3%)
+
+The track share is from the floorplan check on the placed layout of engine-route-2. The engine's M6 and its M8
+supply straps run east to west under and over every band, so the top's buses must stay on M7 across the outline
+and put no V6 or V7 inside it.
+
+Supply
+------
+
+The engine's supply pins are its M9 straps. They run north to south over the full height, and each is a pin shape
+of VDD or VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - VSS centres (um)
+     - VDD centres (um)
+   * - M9 (pins)
+     - north-south
+     - 1.6
+     - x = 4 + 8k, 4 to 460 (58 straps)
+     - x = 8k, 16 to 456 (56 straps)
+   * - M8
+     - east-west
+     - 1.6, 2.0
+     - y = 6.0 + 24k (1.6 um), 17.5 + 24k (2.0 um)
+     - y = 12.0 + 24k (1.6 um), 23.5 + 24k (2.0 um)
+   * - M7
+     - north-south, between the bands
+     - 0.544
+     - x = 8.600 + 24k, 20.500 + 24k
+     - x = 11.544 + 24k, 23.444 + 24k
+
+From x = 12 um eastwards the M9 straps alternate VSS and VDD every 4 um, with 2.4 um between neighbours. The
+straps of the floorplan's grid (VSS at 4 + 24k, VDD at 16 + 24k) reach 0.009 um past the north and south edges in
+the routed DEF, which matters only where the top abuts the engine.
+
+* The top feeds the straps from above through V9, from its bumps or its own straps on the pad layer, or continues
+  them past the north and south edges on M9 with the same positions and nets. No other M9 of the top may cross the
+  outline.
+* Every strap must be connected. The sign-off drop analysis feeds each net over all of its M9 pins, and gave 1.99%
+  on VDD and 1.87% on VSS in engine-whole-2 against the engine's limit of 2.0%. The slices' own 1.0% takes the
+  rest of the 3% per rail, so the top's drop up to the straps is not part of this budget.
+* The engine drew 471.7 mW on the reference workload at the typical corner in engine-whole-2 (29.5 mW in its own
+  cells, 73.7 mW in each slice), about 0.67 A at 0.7 V.
+
+Clocks
+------
+
+``clk`` enters on the south edge in the control group, and ``clk_reg`` on the west edge beside the register port.
+The two are asynchronous, and the only crossings are the register port's Gray-coded FIFOs and the reset
+synchronisers (Fisher-RSV specification, Clocks, resets and modes).
+
+.. list-table:: Clock arrival at the registers, from the clock pin, engine-route-2 after detailed routing
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Arrival (ps)
+     - Mean (ps)
+     - Registers
+   * - ``clk``
+     - slow
+     - 450.5 to 480.5
+     - 466.0
+     - 34,306 in the spine
+   * - ``clk``
+     - fast
+     - 264.9 to 285.1
+     - 275.1
+     - 34,306 in the spine
+   * - ``clk_reg``
+     - slow
+     - 235.4 to 237.7
+     - 236.5
+     - 233
+   * - ``clk_reg``
+     - fast
+     - 143.4 to 145.5
+     - 144.5
+     - 233
+
+The slices' clock pins are reached at 197.0 to 250.0 ps at the slow corner, and their registers at 442.4 to
+497.5 ps. The worst register clock slew is 41.4 ps on ``clk``. These figures come from the flow's own extraction.
+
+The port budgets count from a register near the mean arrival of the port's clock. The top should therefore time the
+engine with its mean latency as the insertion delay (466.0 ps on ``clk`` at the slow corner), and its own fabric
+registers must be clocked at that time for the budgets below to hold. Hold counts from zero on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``rdret_valid``, ``rdret_data``, ``rdret_tag``
+     - ``clk``
+     - arrive 280 ps after the clock
+   * - ``rdreq_ready``, ``wr_ready``
+     - ``clk``
+     - arrive 310 ps after the clock
+   * - ``rdreq_valid``, ``rdreq_addr``, ``rdreq_shape``, ``rdreq_tag``, ``rdret_ready``, ``wr_valid``, ``wr_sop``,
+       ``wr_eop``, ``wr_addr``, ``wr_data``
+     - ``clk``
+     - required 310 ps before the next edge
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``clk_reg``
+     - 2.5 ns each way
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (``clk_reg`` for chain 71)
+     - 2.5 ns each way, in shift
+
+The engine's one open setup miss (engine-whole-2, -2.6 ps) runs from ``wr_ready`` into the write lanes, so any
+margin that the top leaves on ``wr_ready`` against its 310 ps is gained directly.
+
+Resets
+------
+
+``rst_n`` resets the core and ``rst_reg_n`` the register port. Both are asynchronous and active low, each is
+synchronised into both clock domains, and both clocks must run while either is asserted. The effects are specified
+in the interface note (Fisher-RSV interface, Clocks and resets, and Resets of the register port).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 4 ``clk_reg`` cycles (20 ns, 29 ``clk`` cycles)
+     - clears the core and every slice, filter sets included. The frame in progress is lost.
+   * - ``rst_reg_n`` alone
+     - 4 ``clk_reg`` cycles
+     - clears the register port and both FIFOs. The core and its frame go on.
+   * - both
+     - 4 ``clk_reg`` cycles, overlapping for at least that long
+     - both of the above
+
+* ``rst_n`` must be asserted together with the reset of the fabric channels that the engine is attached to. No
+  return may arrive for a request issued before it, and a write frame in progress is dropped on both sides.
+* The register host must lower ``reg_req`` while ``rst_reg_n`` is low. An access cut by ``rst_n`` alone is
+  acknowledged once after the reset, with read data zero, and is not executed.
+* At power-up both resets are asserted with both clocks running. The interface fixes no order for their release.
+* From the third ``clk`` cycle after ``rst_n`` falls until it rises, ``rdreq_valid``, ``rdret_ready`` and
+  ``wr_valid`` are low.
+* With ``test_mode`` high the reset synchronisers' outputs are held inactive, so neither reset disturbs a shift.
 
 Scan
 ----
 
-72 chains: 0 to 47 in the slices (eight each), 48 to 70 in the engine on ``clk`` and 71 on ``clk_reg``. Shift with
-``scan_en`` and ``test_mode`` at 1 and both clocks at 100 MHz.
+There are 72 chains, and ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. Every chain stays inside its
+partition and holds at most 1,500 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Partition
+     - Clock
+     - Flops a chain
+     - Run, commit
+   * - 0 to 47
+     - slice s holds chains 8s to 8s + 7
+     - ``clk``
+     - 1,250
+     - slice-whole-2, ba426c7
+   * - 48 to 70
+     - engine
+     - ``clk``
+     - 1,491 to 1,492
+     - engine-route-2, 52d4b07
+   * - 71
+     - engine
+     - ``clk_reg``
+     - 233
+     - engine-route-2, 52d4b07
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``clk_reg``
+   * - func
+     - 0
+     - 0
+     - 690 ps
+     - 5 ns
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+* The scan outputs carry meaning only in shift mode. In func each shows the last flop of its chain, and the engine's
+  constraints time no setup to it, so the top must never sample a scan output in func.
+* Only func and shift are timed. A capture cycle (``test_mode`` high, ``scan_en`` low) is not constrained.
+* Chains contain inversions. The chain table that the clock-tree stage writes (``scan_chains_cts.txt`` in the
+  engine's build folder) gives every flop's position and whether it holds ``scan_in`` inverted.
+* Every chain flushes at gate level through the final netlists, 72 of 72 in the engine with its slices
+  (``make scan-flush-rsv_engine``, CI at commit 5c439b9).
+
+Restricted cell list
+--------------------
+
+Both levels are built only from restricted views of the ASAP7 kit, and a top that places cells over or beside the
+engine under the same rule can use them too. The requirements set the list from yield data. ``make lib`` runs
+``scripts/restrict_cells.py`` on the installed kit and writes the views into ``build/lib``: Liberty files at SS, TT
+and FF for each family and flavour (R, L, SL, SRAM), one LEF for each flavour, ``offlist.txt`` (each removed cell
+with the rule that removed it), ``dont_use.txt`` (the names alone), ``cells.tsv`` and ``manifest.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Cells removed (all flavours)
+   * - logic cells with a drive below x1 (the ``xp`` suffix)
+     - 244
+   * - AOI and OAI cells with a three-input group
+     - 80, every one of them also below x1
+   * - SLVT flops, latches and clock gates
+     - 33
+
+The script removes 277 of the kit's 848 cells and keeps 571. Fill, decap, tap and tie cells are kept whatever
+their drive suffix. The three SLVT sequential libraries are left with no cell and are not written.
+
+A top can read the views directly, or pass ``dont_use.txt`` to its synthesis and repair, and then check its netlist
+with the census:
+
+.. code-block:: text
+
+   python3 scripts/census.py --top NAME --netlist FILE --views build/lib --block rsv_engine --out FILE
+
+The census of the final layouts at commit 52d4b07 found no off-list cell among the slice's 91,027 instances or the
+engine's 209,603, and an SLVT share of 6.6% and 7.0% of the logic cells against the limit of 25%.
