@@ -18,6 +18,7 @@
     "rtl/rsv_drain.sv",
     "rtl/rsv_slice.sv",
     "rtl/rsv_skid.sv",
+    "rtl/rsv_port_fifo.sv",
     "rtl/rsv_cdc_fifo.sv",
     "rtl/rsv_reg_port.sv",
     "rtl/rsv_regs.sv",

@@ -488,7 +488,7 @@ module rsv_walker
     end
   end
 
-  rsv_skid #(.WIDTH(68)) u_port (
+  rsv_port_fifo #(.WIDTH(68)) u_port (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),

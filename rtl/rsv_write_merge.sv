@@ -246,7 +246,7 @@ module rsv_write_merge
     merge_data <= source_data[owner];
   end
 
-  // OUTPUT REGISTER AND SKID
+  // OUTPUT FIFO
   localparam int BEAT_WIDTH = 7 + 2 + 40 + 256;
 
   logic [BEAT_WIDTH-1:0] skid_in;
@@ -259,7 +259,7 @@ module rsv_write_merge
   assign skid_in = {merge_last, merge_slice_tile, merge_tile, merge_set, merge_sop, merge_eop,
                     merge_dst, merge_row, merge_eop, 5'd0, merge_data};
 
-  rsv_skid #(.WIDTH(BEAT_WIDTH), .LANE_WIDTH(64), .RESET_BITS(9)) u_port (
+  rsv_port_fifo #(.WIDTH(BEAT_WIDTH), .LANE_WIDTH(64), .RESET_BITS(9)) u_port (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),

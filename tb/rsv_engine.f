@@ -3,6 +3,7 @@ rtl/rsv_sync.sv
 rtl/rsv_reset_sync.sv
 rtl/rsv_clock_gate.sv
 rtl/rsv_skid.sv
+rtl/rsv_port_fifo.sv
 rtl/rsv_cdc_fifo.sv
 rtl/rsv_reg_port.sv
 rtl/rsv_regs.sv
