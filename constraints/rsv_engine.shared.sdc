@@ -133,9 +133,11 @@ foreach {rsv_from rsv_to} {clk_reg clk clk clk_reg} {
 
 # Asynchronous inputs: rst_n and rst_reg_n go only into reset synchronisers (rsv_reset_sync), in both
 # domains, whose first stages resolve them. Each pin gets a zero delay on its own side's clock, so that its
-# paths have a start (check_setup), and is then bounded to 690 ps from the pin, like a crossing.
-set_input_delay {*}$rsv_at_clk 0 [get_ports rst_n]
-set_input_delay {*}$rsv_at_reg 0 [get_ports rst_reg_n]
+# paths have a start (check_setup), and is then bounded to 690 ps from the pin, like a crossing. The delay
+# counts from the clock's edge at its pin, not from the registers' mean arrival, which would take the
+# tree's latency out of the bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay 690 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 # Asynchronous inputs: no hold relation to either clock; the bound above stays.
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
