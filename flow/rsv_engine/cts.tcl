@@ -83,6 +83,40 @@ set slice_lead [expr {[tcl::mathop::+ {*}[slice_tree_delay slow $slice_clock_sle
 puts [format "slice clock: hung %.1f ps ahead of the registers round each slice" $slice_lead]
 set twins [hang_macro_clocks $slice_clocks $slice_clock_prefix $slice_lead]
 
+# SPINE DELAY
+# The slices climb no higher than the trunk, and from there still reached their registers up to 48 ps
+# after the spine's at the slow corner (engine-route-3); at the fast corner that took 6,345 hold buffers
+# at their inputs, which overflowed global routing round the middle column stage. Buffers on the trunk,
+# past the slices' taps and in front of the register tree, hold the spine back until the latest slice is
+# level with it.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slice_insts [lmap {iterm net} $slice_clocks {$iterm getInst}]
+set spine_net $trunk
+for {set step 0} {$step < $spine_delay_steps} {incr step} {
+  set mean [spine_clock_mean slow]
+  set latest [tcl::mathop::max {*}[lmap inst $slice_insts {lindex [slice_clock_offset $inst slow $mean] end}]]
+  if {$latest <= 0} {
+    break
+  }
+  set loads {}
+  foreach iterm [$spine_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $twins} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [[[driver_iterm $spine_net] getInst] getLocation] x y
+  insert_buffer -buffer_cell $spine_delay_buffer -load_pins $loads -buffer_name spine_delay_$step \
+    -net_name spine_delay_$step -location [list [microns $x] [microns $y]]
+  foreach iterm [[$block findInst spine_delay_$step] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set spine_net [$iterm getNet]
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "spine delay: buffer %d, the latest slice stood %+.1f ps from the spine's mean" $step $latest]
+}
+
 # The climb goes a whole buffer at a time, so a slice may stand up to a buffer's delay early; delay
 # buffers in front of its twin take up the rest.
 set_propagated_clock [all_clocks]
