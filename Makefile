@@ -83,6 +83,7 @@ slice-sources: rsv_engine-2_2_power final-rsv_slice
 include tools/equiv.mk
 include tools/sim.mk
 include tools/signoff_own.mk
+include tools/handoff.mk
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command at each level (the slice first, since the engine's run reads

@@ -254,6 +254,10 @@ def main():
     ap.add_argument("--macro", action="append", default=[],
                     help="NAME=LEF of a macro that may stand at this level")
     ap.add_argument("--block", action="append", default=[], help="a hardened block at this level")
+    ap.add_argument("--block-netlist", action="append", default=[],
+                    help="NAME=NETLIST of a hardened block whose own cells are counted in its place")
+    ap.add_argument("--block-def", action="append", default=[],
+                    help="NAME=DEF of a hardened block whose placed components are counted in its place")
     ap.add_argument("--max-slvt", type=float, default=25.0, help="largest SLVT share, percent")
     ap.add_argument("--out", required=True)
     args = ap.parse_args()
@@ -271,6 +275,24 @@ def main():
             modules = {args.top: parse_def(args.def_file)}
         else:
             modules = parse_netlist(args.netlist)
+        for spec in args.block_netlist + args.block_def:
+            name, _, path = spec.partition("=")
+            if not path:
+                raise NetlistError(f"{spec}: give NAME=FILE")
+            if name in args.block:
+                raise NetlistError(f"{name}: both a block and a block's own view")
+            if spec in args.block_def:
+                block_modules = {name: parse_def(path)}
+            else:
+                block_modules = parse_netlist(path)
+            if name not in block_modules:
+                raise NetlistError(f"{path}: no module {name}")
+            for module, insts in block_modules.items():
+                # The level's own netlist may hold an empty stub of the block; any other module that both
+                # netlists define must be the same, or the count would depend on the order read.
+                if module in modules and modules[module] and module != name and modules[module] != insts:
+                    raise NetlistError(f"{path}: module {module} differs from the one in {args.netlist}")
+                modules[module] = insts
     except NetlistError as e:
         sys.exit(f"census: {e}")
     if args.top not in modules:
@@ -332,6 +354,9 @@ def main():
 
     out = []
     out.append(f"census of {level} (top {args.top}) from {args.def_file or args.netlist}")
+    for spec in args.block_netlist + args.block_def:
+        name, _, path = spec.partition("=")
+        out.append(f"block {name} counted from its own {'layout' if spec in args.block_def else 'netlist'} {path}")
     out.append(f"views: {os.path.abspath(args.views)}")
     out.append("")
     out.append(f"{'class':<22}{'instances':>10}{'share':>9}")

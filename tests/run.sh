@@ -5,7 +5,7 @@ out=${2:-build/tests}
 passed=0
 failed=0
 status=0
-for t in "python3 tests/test_restrict.py" "bash tests/test_census.sh $views $out" "bash tests/test_scan_sim.sh $out" "bash tests/test_check_route.sh $out"; do
+for t in "python3 tests/test_restrict.py" "bash tests/test_census.sh $views $out" "bash tests/test_scan_sim.sh $out" "bash tests/test_check_route.sh $out" "bash tests/test_views.sh $views $out"; do
     log=$($t 2>&1)
     rc=$?
     printf '%s\n' "$log" | sed '$d'
