@@ -95,7 +95,7 @@ set slice_insts [lmap {iterm net} $slice_clocks {$iterm getInst}]
 set spine_net $trunk
 for {set step 0} {$step < $spine_delay_steps} {incr step} {
   set mean [spine_clock_mean slow]
-  set latest [tcl::mathop::max {*}[lmap inst $slice_insts {lindex [slice_clock_offset $inst slow $mean] end}]]
+  set latest [tcl::mathfunc::max {*}[lmap inst $slice_insts {lindex [slice_clock_offset $inst slow $mean] end}]]
   if {$latest <= 0} {
     break
   }
