@@ -10,7 +10,8 @@ HANDOFF_CORNERS = slow typical fast
 VIEW_THREADS   ?= $(THREADS)
 
 .PHONY: handoff handoff-views handoff-checks handoff-census \
-        $(addprefix rsv_engine-views-,$(HANDOFF_CORNERS))
+        $(addprefix rsv_engine-views-,$(HANDOFF_CORNERS)) $(addprefix handoff-lef-,$(LEVELS)) \
+        $(foreach l,$(LEVELS),$(foreach c,$(HANDOFF_CORNERS),handoff-ports-$(l)-$(c)))
 
 # ENGINE VIEWS
 # One laypnr session a corner, as for the slice; the slow one also writes the abstract and the netlist
