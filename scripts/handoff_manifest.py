@@ -23,8 +23,9 @@ def file_sum(path):
 def commit():
     try:
         head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
-                                 text=True, check=True).stdout.split("\n")
+        # Read-only: the tree is shared, and a status that refreshes the index would write it.
+        changed = subprocess.run(["git", "--no-optional-locks", "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True).stdout.split("\n")
     except (OSError, subprocess.CalledProcessError) as error:
         return {"commit": None, "error": str(error)}
     return {"commit": head, "modified": sorted(line[3:] for line in changed if line.strip())}
