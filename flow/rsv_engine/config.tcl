@@ -147,9 +147,9 @@ set slice_clock_prefix clock_slice
 set slice_clock_slew 20.0
 set slice_trim_buffer BUFx2_ASAP7_75t_R
 set slice_trim_tolerance 15.0
-set slice_trim_steps 6
+set slice_trim_steps 12
 set spine_delay_buffer BUFx12f_ASAP7_75t_L
-set spine_delay_steps 3
+set spine_delay_steps 4
 
 # TIMING REPAIR
 # Repair sees func and shift at once: scan enable and test mode are free of their case analysis there,

@@ -84,11 +84,11 @@ puts [format "slice clock: hung %.1f ps ahead of the registers round each slice"
 set twins [hang_macro_clocks $slice_clocks $slice_clock_prefix $slice_lead]
 
 # SPINE DELAY
-# The slices climb no higher than the trunk, and from there still reached their registers up to 48 ps
+# The slices climb no higher than the trunk, and from there still reached their registers up to 50 ps
 # after the spine's at the slow corner (engine-route-3); at the fast corner that took 6,345 hold buffers
 # at their inputs, which overflowed global routing round the middle column stage. Buffers on the trunk,
 # past the slices' taps and in front of the register tree, hold the spine back until the latest slice is
-# level with it.
+# level with it (about 16 ps a buffer).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set slice_insts [lmap {iterm net} $slice_clocks {$iterm getInst}]
@@ -99,20 +99,17 @@ for {set step 0} {$step < $spine_delay_steps} {incr step} {
   if {$latest <= 0} {
     break
   }
-  set loads {}
+  set load_iterms {}
   foreach iterm [$spine_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ni $twins} {
-      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend load_iterms $iterm
     }
   }
+  set loads [lmap iterm $load_iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
   lassign [[[driver_iterm $spine_net] getInst] getLocation] x y
   insert_buffer -buffer_cell $spine_delay_buffer -load_pins $loads -buffer_name spine_delay_$step \
     -net_name spine_delay_$step -location [list [microns $x] [microns $y]]
-  foreach iterm [[$block findInst spine_delay_$step] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set spine_net [$iterm getNet]
-    }
-  }
+  set spine_net [[lindex $load_iterms 0] getNet]
   estimate_parasitics -placement
   puts [format "spine delay: buffer %d, the latest slice stood %+.1f ps from the spine's mean" $step $latest]
 }
