@@ -343,3 +343,119 @@ with the census:
 
 The census of the final layouts at commit 52d4b07 found no off-list cell among the slice's 91,027 instances or the
 engine's 209,603, and an SLVT share of 6.6% and 7.0% of the logic cells against the limit of 25%.
+
+Hand-off views
+--------------
+
+``make handoff`` collects every view that the top takes into ``build/handoff`` and writes ``manifest.json`` beside
+them. The manifest lists each file with its size, SHA-256 and the layout stage that wrote it (the stage's name and
+content sum from its stamp), the commit with any modified files, and the result of each check below. The target
+first makes the layouts (``gds-rsv_slice``, ``views-rsv_slice`` and ``gds-rsv_engine``), which rerun nothing when
+their inputs are unchanged. It then makes the engine's views, runs both equivalence proofs and the checks, and
+fails when a view is missing, when a check fails or leaves no result, or when a proof was made on another netlist.
+It runs outside CI, because CI stops at the engine's final stage and makes no GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files in ``build/handoff``
+     - Made by
+   * - GDS
+     - ``rsv_engine/rsv_engine.gds``, ``rsv_slice/rsv_slice.gds``
+     - each level's GDS stage. The engine's holds the six slices' GDS merged in.
+   * - abstract
+     - ``rsv_engine/rsv_engine.lef``, ``rsv_slice/rsv_slice.lef``
+     - ``write_abstract_lef`` on the routed database, in the slow session of the views stage
+   * - timing views
+     - ``LEVEL/LEVEL_{slow,typical,fast}.lib``
+     - ``write_timing_model``, one session a corner with that corner's libraries alone, in function mode
+   * - parasitics
+     - ``LEVEL/LEVEL_{slow,typical,fast}.spef``
+     - the extraction of each views session
+   * - netlists
+     - ``LEVEL/LEVEL.v``, ``rsv_engine/rsv_engine_pg.v``
+     - the final stage (no supply pins, fill and taps left out); the engine's slow views session, with supply pins
+   * - constraints
+     - ``LEVEL/sdc/LEVEL.{func,shift,shared}.sdc``
+     - copied from ``constraints/``. Each mode file sources the shared file from its own folder, and the shared
+       file sources the sign-off command's SDC helper from its installation.
+   * - restricted library
+     - ``lib/``
+     - ``make lib``: the views, ``offlist.txt``, ``dont_use.txt``, ``cells.tsv``, ``manifest.json`` and the
+       cell-list script itself (``restrict_cells.py``)
+   * - census
+     - ``census/rsv_slice.txt``, ``census/rsv_engine.txt``, ``census/rsv_engine_flat.txt``
+     - ``make census-LEVEL`` on each final netlist, and the engine counted with its six slices' own cells from
+       both routed DEFs (``scripts/census.py --block-def rsv_slice=DEF``)
+
+* The engine's abstract blocks M1 to M9 over the whole outline, except M7 over the reserved bands, which is left
+  open. The bands are written as gaps in the M7 obstruction, not as a keep-out of their own. Signal pins are on M7
+  (south) and M4 (west) as placed, and the M9 straps are the VDD and VSS pins. The slice's abstract blocks M1 to M6.
+* The timing views are written from copies of the SDC files without their ``set_driving_cell`` lines, since the
+  model would otherwise count the port's BUFx2 into every arc. Their delay arcs carry no on-chip variation, while
+  their setup and hold arcs do, so the top must derate the block's cells by 5% early and late, as the level's own
+  SDC does. They hold no clock uncertainty, and they leave out path exceptions given with ``-through`` or ``-to``.
+* The top times the views with its clocks propagated. The clock tree inside the block is in the view's arcs.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Entry
+     - Fails when
+   * - abstract against the routed DEF: size, and every pin's name, direction, use, layer and shapes; at the
+       engine, no M7 shape of the abstract in a band
+     - ``scripts/check_views.py lef``
+     - a figure differs by more than 0.5 nm, or a pin is missing on either side
+   * - timing views against the flat timing of a few ports at each corner (``HANDOFF_PORTS_LEVEL``)
+     - ``flow/common/port_paths.tcl``, ``flow/common/model_paths.tcl``, ``scripts/check_views.py liberty``
+     - the view reads more than 2 ps better or 10 ps worse than the routed database
+   * - netlist against the RTL
+     - ``make equiv-LEVEL``; the manifest compares the proven netlist's sum with the handed-off one
+     - the proof fails or ends undecided, or it was made on another netlist
+   * - census of each level and of the engine with its slices
+     - ``scripts/census.py``
+     - an off-list cell, a cell in no view, or SLVT above 25%
+
+Each port is timed twice. It is timed flat on the routed database with the handed-off SPEF and the views' SDC
+copies, and then through the timing view alone, as one instance in a wrapper whose clocks have the periods of the
+flat run. Inputs are compared on setup and hold, and outputs on clock to output, rising and falling apart, each
+against the worst of its 50 worst paths with the clock uncertainty and reconvergence credit taken off. Every check
+has cases in ``tests/test_views.sh``, which fail on a moved pin, a pin on another layer, a wrong size, a blockage in
+a band, a view 5 ps optimistic or 12 ps pessimistic, a missing path and a report cut short.
+
+The tolerance is one-sided. Inputs meet the tables at their first point (no driver and an ideal clock slew), so the
+view matches the flat figure there to 0.01 ps, and outputs lose under 1 ps to the tables' interpolation in load. A
+view that reads better than the layout would hide a miss at the top, so it is allowed only 2 ps. A view that reads
+worse only costs the top margin, and the view is tighter wherever an exception is left out, so it is allowed 10 ps,
+half the clock uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports timed
+     - View against flat, all corners
+   * - ``rsv_engine``
+     - ``rdret_data[0]``, ``wr_ready``, ``reg_wdata[0]`` (``clk_reg``), ``wr_data[0]``, ``reg_rdata[0]`` (``clk_reg``)
+     - 0.00 to 0.73 ps worse
+   * - ``rsv_slice``
+     - ``tile_data[0]``, ``pix_ready``, ``pix_data[0]``, ``tile_ready``
+     - 0.60 ps better to 5.16 ps worse
+
+The figures come from ``make handoff`` with the scripts of commit 68a2b12, run with ``HANDOFF_LAYOUT`` and
+``HANDOFF_EQUIV`` empty on a copy of the build folder whose layouts were made with the engine constraints of
+commit d9e9f06 (the engine's final stage of 24 December, 00:56 UTC). The proofs were run on the same copy just
+before, by ``make equiv-LEVEL`` with the RTL of 68a2b12. Both abstracts passed (1,119 pins and 2,655 pin shapes at
+the engine, 590 and 632 at the slice), and so did every timing view and census. The engine with its slices holds
+755,759 instances, none off the list, with 6.7% SLVT among the logic cells. ``pix_ready``'s rising setup at the
+slow corner reads 5.16 ps worse in the slice's view than flat, and the cause has not been found.
+
+The slice's proof passed. The engine's ended not equivalent, with 2,023 registers unpaired, because the RTL had
+gained the fabric ports' output FIFO (commit b56f2f0) after the copied layout was made, so the target failed as it
+should. Against the RTL as it stood before b56f2f0, the same netlist was proved in 37 s. The target took 3.4 minutes on 4 threads
+with the engine's views redone, and 40 s when nothing had changed.
