@@ -457,5 +457,5 @@ slow corner reads 5.16 ps worse in the slice's view than flat, and the cause has
 
 The slice's proof passed. The engine's ended not equivalent, with 2,023 registers unpaired, because the RTL had
 gained the fabric ports' output FIFO (commit b56f2f0) after the copied layout was made, so the target failed as it
-should. Against the RTL as it stood before b56f2f0, the same netlist was proved in 37 s. The target took 3.4 minutes on 4 threads
-with the engine's views redone, and 40 s when nothing had changed.
+should. Against the RTL as it stood before b56f2f0, the same netlist was proved in 37 s. The target took 3.4 minutes
+on 4 threads with the engine's views redone, and 40 s when nothing had changed.
