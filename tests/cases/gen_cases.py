@@ -310,6 +310,7 @@ def patterned_surface(generator, width, height, masks):
 
 
 EDGE_MASKS = [0x00, 0x04, 0x50, 0x14, 0x24, 0x90, 0x60, 0x55, 0xAA, 0x1B, 0xE4, 0x49, 0x86, 0x11]
+PAIR_TILES = (5, 6)     # interior tiles of a 4 x 4 surface, so that no segment of theirs is skipped
 
 
 def build_edges():
@@ -338,6 +339,17 @@ def build_tiny():
     return surface, [(distinct_taps(generator), 8), (SMOOTHING, 900)], STANDARD_BASES
 
 
+def build_pair():
+    generator = random.Random(9)
+    surface = patterned_surface(generator, 32, 32, [mask for mask in EDGE_MASKS if mask])
+    for y in range(32):
+        for x in range(32):
+            idx, _ = surface.locate(x, y)
+            if idx not in PAIR_TILES:
+                surface.set_pixel(x, y, 0, [random_pixel(generator)])
+    return surface, [(distinct_taps(generator), 8)], STANDARD_BASES
+
+
 CASES = {
     "workload": build_workload,
     "band": build_band,
@@ -347,6 +359,7 @@ CASES = {
     "single": build_single,
     "config": build_config,
     "tiny": build_tiny,
+    "pair": build_pair,
 }
 
 
