@@ -152,6 +152,14 @@ pixel. For kinds 0, 2 and 3 the fabric ignores bits 19:3 of the shape.
 The tag is the engine's own. It uses bits 7:5 for the sink (0 classifier, 1 broadcast unit, 2 + s for slice s) and
 bits 4:0 for that sink's use. Nothing outside the engine may depend on the tag's value.
 
+The engine fetches up to two mixed tiles at once, bound for different slices. Each is fetched as a stream of
+``2 + c_0 + ... + c_12`` requests with its slice's sink: the mask block, the ring masks, then the planes of each
+segment in order (``c_j`` as under Tile frame below). A picked tile takes stream 0 if that is free and stream 1
+otherwise. Two requests in a row never go to the same slice. When both streams have a request that may go, stream 1's
+goes first after a fragment row read of a single tile or a request of stream 1, and stream 0's after a classifier
+read or a request of stream 0. A spacer, which is a mask block read of a tile being fetched with the classifier's
+sink, leaves that turn as it was.
+
 
 Read return port
 ----------------
@@ -268,6 +276,10 @@ all four until it sees ``reg_ack`` high. The engine raises ``reg_ack`` when the 
 valid for a read and zero for a write. The host then lowers ``reg_req``, and the engine lowers ``reg_ack``, after
 which the host may start the next transfer. One transfer is outstanding at a time, and accesses take effect in the
 order they are made.
+
+Outside resets, ``reg_rdata`` changes only on the ``clk_reg`` edge that raises ``reg_ack`` and then holds until the
+next acknowledge, so it is stable while ``reg_ack`` is low. A register-port reset clears it to zero. For an access
+that a core reset ends, it is cleared to zero before the acknowledge.
 
 The request crosses into the core domain through a Gray-coded FIFO and the response returns through another, as in
 the cdc_fifo_ctrl controller of the Funbase IP library (Gray-coded FIFO controller). A transfer takes about 8
@@ -535,6 +547,9 @@ being zero). The last beat has ``tile_eop``.
 The engine sends a tile frame only into a slot that it has reserved. ``tile_ready`` is low in reset and high
 otherwise while the slice has a free slot, and once a frame has started the slice takes a beat in every cycle until
 its end, so the engine's column stage needs no buffer.
+
+The engine can leave idle cycles, with ``tile_valid`` low, between the beats of a frame and between frames. The slice
+ignores ``tile_sop``, ``tile_eop`` and ``tile_data`` in an idle cycle, whatever they hold.
 
 Pixel frame
 ~~~~~~~~~~~
