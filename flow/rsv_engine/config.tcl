@@ -47,7 +47,7 @@ set band_pitch 24.0
 set band_layers {M7 V6 V7}
 
 # POWER
-# Rails and spine straps up to M6; M7 straps sit in the gaps between the bands, two pairs a gap, and
+# Rails and spine straps up to M6; M7 straps sit in the gaps between the bands, three pairs a gap, and
 # cross the slices' M6 straps; M8 and M9 carry the mesh, and the M9 straps are the engine's supply
 # pins. The spine's M5 and M6 straps stand at half the slice's M6 pitch, which halved the early drop.
 set tap_master TAPCELL_ASAP7_75t_R
@@ -55,11 +55,14 @@ set tap_distance 20
 set rail_width 0.018
 set spine_strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
 set spine_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
-# The two pairs stand at the two ends of each gap between bands, so that no point of a slice lies more
-# than about 6 um from a strap of either net: at 9.6 and 16.0 um the gap across a band was 17.6 um,
-# and the slice's banks by it dropped 2.4% on VSS.
+# One pair stands 0.13 um from each band and one in the middle of the gap, so that no point of a slice
+# lies more than about 5 um from a strap of either net. Sign-off's drop analysis draws each slice's
+# whole current at the middle of its M6 pins (x 78.6, 231.4 and 384.2 um, two of them inside a band).
+# With two pairs 2.4 um apart the nearest VDD strap stood 4.9 um from that point and VDD dropped 1.99%.
+# The straps are 0.416 um wide, so the six take about 56 M7 tracks a gap against 46 for the former
+# four. At 0.288 um the V6 arrays shrink to a single row of cuts and the drop rises again.
 # M8 and M9 here repeat every 24 um; the straps between them come after placement (mesh.tcl).
-set strap_m7 {width 0.544 spacing 2.4 pitch 24.0 offsets {8.6 20.5}}
+set strap_m7 {width 0.416 spacing 0.6 pitch 24.0 offsets {8.34 14.918 22.64}}
 set strap_m8 {width 1.6 spacing 4.4 pitch 24.0 offset 6.0}
 set strap_m9 {width 1.6 spacing 10.4 pitch 24.0 offset 4.0}
 set cut_pitch_m6_m7 0.078
