@@ -153,6 +153,10 @@ set slice_trim_tolerance 15.0
 set slice_trim_steps 12
 set spine_delay_buffer BUFx12f_ASAP7_75t_L
 set spine_delay_steps 4
+# Input port registers later than the spine's mean by more than the lag (ps, fast corner) move up one
+# buffer, unless that puts them more than the lead ahead of it.
+set port_register_lag 5.0
+set port_register_lead 15.0
 
 # TIMING REPAIR
 # Repair sees func and shift at once: scan enable and test mode are free of their case analysis there,
