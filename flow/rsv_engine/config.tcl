@@ -47,7 +47,7 @@ set band_pitch 24.0
 set band_layers {M7 V6 V7}
 
 # POWER
-# Rails and spine straps up to M6; M7 straps sit in the gaps between the bands, three pairs a gap, and
+# Rails and spine straps up to M6; M7 straps sit in the gaps between the bands, two pairs a gap, and
 # cross the slices' M6 straps; M8 and M9 carry the mesh, and the M9 straps are the engine's supply
 # pins. The spine's M5 and M6 straps stand at half the slice's M6 pitch, which halved the early drop.
 set tap_master TAPCELL_ASAP7_75t_R
@@ -55,14 +55,11 @@ set tap_distance 20
 set rail_width 0.018
 set spine_strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
 set spine_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
-# One pair stands 0.13 um from each band and one in the middle of the gap, so that no point of a slice
-# lies more than about 5 um from a strap of either net. Sign-off's drop analysis draws each slice's
-# whole current at the middle of its M6 pins (x 78.6, 231.4 and 384.2 um, two of them inside a band).
-# With two pairs 2.4 um apart the nearest VDD strap stood 4.9 um from that point and VDD dropped 1.99%.
-# The straps are 0.416 um wide, so the six take about 56 M7 tracks a gap against 46 for the former
-# four. At 0.288 um the V6 arrays shrink to a single row of cuts and the drop rises again.
+# The two pairs stand at the two ends of each gap between bands, so that no point of a slice lies more
+# than about 6 um from a strap of either net: at 9.6 and 16.0 um the gap across a band was 17.6 um,
+# and the slice's banks by it dropped 2.4% on VSS.
 # M8 and M9 here repeat every 24 um; the straps between them come after placement (mesh.tcl).
-set strap_m7 {width 0.416 spacing 0.6 pitch 24.0 offsets {8.34 14.918 22.64}}
+set strap_m7 {width 0.544 spacing 2.4 pitch 24.0 offsets {8.6 20.5}}
 set strap_m8 {width 1.6 spacing 4.4 pitch 24.0 offset 6.0}
 set strap_m9 {width 1.6 spacing 10.4 pitch 24.0 offset 4.0}
 set cut_pitch_m6_m7 0.078
@@ -153,10 +150,12 @@ set slice_trim_tolerance 15.0
 set slice_trim_steps 12
 set spine_delay_buffer BUFx12f_ASAP7_75t_L
 set spine_delay_steps 4
-# Input port registers later than the spine's mean by more than the lag (ps, fast corner) move up one
-# buffer, unless that puts them more than the lead ahead of it.
-set port_register_lag 5.0
-set port_register_lead 15.0
+# Input port registers climb the tree until they stand the target ahead of the spine's mean (ps, fast
+# corner), by at most the lead (17 ps at fast is about 30 ps at slow, the band the port registers must keep)
+# and the levels.
+set port_register_target 8.0
+set port_register_lead 17.0
+set port_register_levels 3
 
 # TIMING REPAIR
 # Repair sees func and shift at once: scan enable and test mode are free of their case analysis there,

@@ -139,54 +139,62 @@ set_propagated_clock [all_clocks]
 
 # INPUT PORT REGISTERS
 # A fabric input's hold counts from the spine's mean arrival, and at the fast corner the 5% derate on
-# some 340 ps of tree takes another 30 ps off it at a register that the tree leaves late: the return
-# router's beat register stood up to 38 ps after the mean and missed hold by up to 31 ps
-# (engine-route-4), which took most of the hold buffers round the spine's south side. Each such
-# register moves up past its leaf buffer, where that keeps it within the port registers' band round the
-# mean.
+# some 300 ps of tree takes another 30 ps off it: the return router's beat register stood 24 ps after the
+# mean and missed hold by up to 36 ps (engine-route-4), and its 521 inputs took some 1,500 hold buffers in
+# the spine's lowest rows, where global routing overflowed. Each input's register climbs the tree a
+# buffer at a time while it stands later than the target ahead of the mean, as long as the next step
+# keeps it within the lead that the port registers' band round the mean allows.
 estimate_parasitics -placement
 set fast_mean [spine_clock_mean fast]
+set climbs 0
 set leaves {}
-set moved 0
-dict for {name bterm} [fabric_ports] {
-  set flop [port_flop $bterm]
-  if {[$bterm getIoType] ne "INPUT" || $flop eq ""} {
-    continue
+for {set level 0} {$level < $port_register_levels} {incr level} {
+  set moved 0
+  dict for {name bterm} [fabric_ports] {
+    set flop [port_flop $bterm]
+    if {[$bterm getIoType] ne "INPUT" || $flop eq ""} {
+      continue
+    }
+    set clock_pin [$flop findITerm CLK]
+    set driver [driver_iterm [$clock_pin getNet]]
+    if {$driver eq "" || [repeater_kind [$driver getInst]] ne "buffer"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set buffer_input [input_iterm $buffer]
+    set arrival [lindex [clock_arrival [sta::db_to_sta_pin $clock_pin] fast] 1]
+    set earlier [lindex [clock_arrival [sta::db_to_sta_pin $buffer_input] fast] 1]
+    if {$arrival - $fast_mean <= -$port_register_target || $earlier - $fast_mean < -$port_register_lead} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [$buffer_input getNet]
+    dict set leaves [$buffer getName] $buffer
+    incr moved
   }
-  set clock_pin [$flop findITerm CLK]
-  set driver [driver_iterm [$clock_pin getNet]]
-  if {$driver eq "" || [repeater_kind [$driver getInst]] ne "buffer"} {
-    continue
+  incr climbs $moved
+  estimate_parasitics -placement
+  if {!$moved} {
+    break
   }
-  set leaf [$driver getInst]
-  set leaf_input [input_iterm $leaf]
-  set arrival [lindex [clock_arrival [sta::db_to_sta_pin $clock_pin] fast] 1]
-  set earlier [lindex [clock_arrival [sta::db_to_sta_pin $leaf_input] fast] 1]
-  if {$arrival - $fast_mean <= $port_register_lag || $earlier - $fast_mean < -$port_register_lead} {
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect [$leaf_input getNet]
-  dict set leaves [$leaf getName] $leaf
-  incr moved
 }
-# Leaf buffers left without a load go.
+# Buffers left without a load go.
 set removed 0
-foreach leaf [dict values $leaves] {
-  foreach iterm [$leaf getITerms] {
+foreach buffer [dict values $leaves] {
+  foreach iterm [$buffer getITerms] {
     if {[$iterm isOutputSignal]} {
       set net [$iterm getNet]
     }
   }
   if {[llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $leaf
+    odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     incr removed
   }
 }
 estimate_parasitics -placement
-puts [format "input port registers: %d moved past their leaf buffer, %d leaf buffers removed, fast mean %.1f" \
-  $moved $removed $fast_mean]
+puts [format "input port registers: %d climbs of one buffer, %d buffers removed, fast mean %.1f" \
+  $climbs $removed $fast_mean]
 
 # SCAN ORDER
 # Chains stitched by location cross clock leaves at random, and 4,411 of the 4,763 hold misses before

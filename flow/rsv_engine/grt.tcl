@@ -23,9 +23,11 @@ file delete {*}$congestion_reports
 set global_route_iterations 150
 # Three of the edges that stay over are pin cells of south-edge fabric ports, where the slices leave no
 # horizontal track and the global router models no M7 jog; the detailed router has it. The rest are
-# single tracks over the broadcast lanes, from 21 to 73 edges as placement varies; with 21 the detailed
-# router ended with no violation.
-set global_route_overflow_allowed 100
+# single tracks in the spine between x = 180 and 220 um, where the east-west traffic of the west column and
+# the classifier passes the fabric end, from 21 to 233 edges as placement varies. With 73 the detailed
+# router ended with no violation (engine-route-2); with 56, its second call cleared the 324 violations
+# there (engine-route-5).
+set global_route_overflow_allowed 150
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

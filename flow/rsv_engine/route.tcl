@@ -13,9 +13,18 @@ estimate_parasitics -global_routing
 read_constraints_behind_tree $mode_ports
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -verbose 1 \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-puts "detailed route: [detailed_route_num_drvs] violations left"
+# A call ends after four rounds that gain little and leaves the rest; a further call starts from its
+# wires and went on from 687 violations to 92 in the spine's crowded middle (engine-route-5).
+set detailed_route_calls 3
+for {set call 1} {$call <= $detailed_route_calls} {incr call} {
+  detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -verbose 1 \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  set violations [detailed_route_num_drvs]
+  puts "detailed route: call $call, $violations violations left"
+  if {!$violations} {
+    break
+  }
+}
 check_antennas -report_file $build_dir/reports/5_2_route_antennas.txt
 
 # BANDS
