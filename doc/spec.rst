@@ -367,13 +367,19 @@ engine-route-1). At 8 um channels and no margin the spine was 58.3 um tall and 6
 overflowed global routing.
 
 * The fabric ports are on the south edge on M7, in the middle 240 um and outside the reserved bands. They cross the
-  south row on M7 to one register each at the spine's south side, placed there and fixed.
+  south row on M7 to one register each at the spine's south side, placed there and fixed. The read request's and
+  write stream's outputs come instead from their port FIFO's read multiplexer, and their ready inputs meet only
+  that FIFO's handshake registers (see RTL freeze).
 * The register port, ``clk_reg``, ``rst_reg_n`` and the test ports are on the west edge on M4, where the register
   port and its FIFOs sit.
 * A third of the M7 tracks over the whole outline is reserved for the GPU's colour buses: 20 north-south bands, 8 um
   wide at a pitch of 24 um from the west edge, blocking M7, V6 and V7 (34.3% of the tracks).
 * The grid adds M5 and M6 straps in the spine, a pair of M7 straps at each end of every gap between bands that land
-  on the slices' M6 pins, and an M8 and M9 mesh whose M9 straps are the engine's supply pins.
+  on the slices' M6 pins, and an M8 and M9 mesh whose M9 straps are the engine's supply pins. The drop is 1.99% on
+  VDD against the engine's 2.0%, most of it along the slices' M6 pins to the point at their middle where sign-off
+  draws each slice's current. A third pair of 0.416 um straps brought that to 1.6% by an analysis of our own, but
+  crowded the south-edge fabric pins until the router could not close round them (run engine-route-5), so the grid
+  keeps two pairs.
 * Placement starts from seeded places. Write-stream lane k carries pixel k of each beat, and the return beats'
   fragments k and k + 4 come in on the same lane's pins, so the broadcast unit's rows and the return router's beat
   register start under the pins of their lane, and their traffic stays in it. The classifier starts west of the
@@ -389,7 +395,10 @@ branches included, within 20 ps, with the tree on M4 to M6. The SRAMs are taken 
 built, then each is driven from a tree net at least 15 ps ahead of its registers, since an SRAM input has about 300
 ps of setup slack and needs 50 ps of hold. In the engine the slices' clock pins are hung on the register tree ahead of
 the spine's registers by the slice's own tree delay, read from its timing view (250 ps at the slow corner), so the
-slices' registers meet the column stages near the spine's mean arrival. ``clk_reg`` has its own small tree at the
+slices' registers meet the column stages near the spine's mean arrival. They can climb no higher than the trunk
+behind the first buffer, and from there the farthest slices still came 50 ps late (run engine-route-3), so delay
+buffers on the trunk behind the slices' taps hold the spine back, about 16 ps each, until the latest slice is level
+with it, and delay buffers in front of the nearer slices level those. ``clk_reg`` has its own small tree at the
 west end.
 
 RTL freeze
@@ -398,3 +407,18 @@ RTL freeze
 The RTL is frozen at commit 0ab2328. Its last changes came from the engine's first whole sign-off run (run
 engine-whole-1): the broadcast unit's group words became registers of their own, so that the sign-off RTL reader
 maps them. After freeze every RTL change names its reason: a report, a review item or a failing test.
+
+Changes after freeze:
+
+* Commit b56f2f0, for the setup miss of run engine-whole-2 (``wr_ready`` to a write lane's register, -2.6 ps). The
+  write stream and the read request leave through a two-word FIFO (``rsv_port_fifo``) in place of the skid buffer.
+  A word is written only while it is free, and the port shows the word under the read pointer, one copy of which
+  stands in each 64-bit lane. ``wr_ready`` and ``rdreq_ready`` then meet only the FIFO's count, valid and
+  source-ready registers, the lane pointer copies and the finished-tile flags, all at the port, where before they
+  steered every lane's data register. Their timing at the ports is as the interface note gives it.
+
+A ready input cannot meet a single register on its way in. A beat that moves in cycle t must be gone from the port in
+cycle t + 1, and one that does not move must still be there, so some register that feeds the port must take the
+ready of cycle t. With the port's data registers kept out of it, the port shows one of two words through a
+multiplexer, as above. Registering the ready first would leave each beat on the port for two cycles, half the write
+stream's rate, which the throughput budget cannot spare.
