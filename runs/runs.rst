@@ -126,3 +126,43 @@ One row for each run that decided something. Figures are from the run's own repo
      - 73 edges allowed
      - 0
      - 142,852 die
+   * - engine-route-3
+     - rsv_engine
+     - fbadeef with b56f2f0's RTL
+     - global route: overflow after repair (6,345 hold buffers)
+     - +7.9 (clock tree)
+     - 0
+     - -
+     - 233 edges, 100 allowed
+     - -
+     - 142,852 die
+   * - engine-route-4
+     - rsv_engine
+     - 98506df
+     - global route: overflow after repair (6,632 hold buffers)
+     - +1.8 (clock tree)
+     - 0
+     - -
+     - 170 edges, 100 allowed
+     - -
+     - 142,852 die
+   * - engine-route-5
+     - rsv_engine
+     - dfa7202
+     - detailed route: 687 violations, 85 to 162 after two more calls, at the south-edge pins
+     - +3.0 (global route)
+     - 0
+     - -12.8 (global route, one endpoint)
+     - 56 edges
+     - 687
+     - 142,852 die
+   * - engine-route-6
+     - rsv_engine
+     - fddae7d
+     - GDS after the ECO stage (0 router violations, the second detailed-route call)
+     - +1.7
+     - 0
+     - +12.1
+     - 116 edges, 150 allowed
+     - 0
+     - 142,852 die
