@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
 plan. Each finding below was shown with a failing case, and the plan was changed where a fix is given. A second reading
-of the plan added cases 14 to 16. The last column names the test or run that covers each finding; a run that is
+of the plan added cases 14 to 16, and a reading of the implementation after run engine-whole-2 added cases 17 to
+21. The last column names the test or run that covers each finding; a run that is
 not yet in the testbench is marked as planned.
 
 .. list-table::
@@ -137,3 +138,44 @@ not yet in the testbench is marked as planned.
      - After ``rst_n`` alone the aborted access is acknowledged once, with read data zero, and is not executed again.
        The host lowers ``reg_req`` while ``rst_reg_n`` is low.
      - ``reset_core`` run with a START left outstanding across the reset
+   * - 17
+     - high
+     - ``wr_ready`` crosses 121 um of M7 over the south slice row and then steers the enable of all 305 data
+       registers of the write port: -2.6 ps at sign-off (engine-whole-2), and no cell swap gains.
+     - The write stream and read request leave through a two-word FIFO whose data words are written only while
+       free. The ready meets the handshake registers and one read-pointer copy a 64-bit lane (commit b56f2f0). A
+       ready cannot meet one register alone without halving the port's rate; the specification says why.
+     - engine bench (16 of 16) and mutants on the new RTL; ``scripts/port_sinks.tcl`` on engine-route-6 (``wr_ready``
+       meets 9 cells, each other fabric input one register or one gate); sign-off timing of engine-route-6,
+       setup +5.8 ps
+   * - 18
+     - medium
+     - The flow's extraction reads slice 4's chain 1 to ``scan_out[33]`` at -5.5 ps against a nominal 100 ps
+       budget in func mode, while sign-off meets it, so the route check and flat timing fail on a port that carries
+       nothing in that mode.
+     - In func mode the scan outputs lose their setup check, with the reason in the SDC; the hold check and the
+       shift-mode budget stay (commit fbadeef).
+     - flow timing and flat timing of engine-route-6 (func setup +1.7 ps); sign-off ``exceptions`` and
+       ``constrained`` checks
+   * - 19
+     - medium
+     - The engine's VDD drop passes its 2.0% share by 0.01 points, with each slice's current drawn at the middle of
+       its M6 pins, two of which lie in reserved bands.
+     - Not fixed. A third pair of M7 straps in each gap brings our own analysis to 1.6% but leaves the router
+       unable to close round the south-edge fabric pins; the grid keeps two pairs.
+     - runs engine-route-5 and engine-route-6 (own analysis 1.99% and 1.87%); sign-off ``ir`` of engine-whole-3
+   * - 20
+     - medium
+     - The slices hang on the clock trunk ahead of the spine by their slow-corner tree delay, and from there the
+       farthest still reach their registers up to 50 ps after the spine's mean at the slow corner (engine-route-4),
+       so the engine's hold margin pays for them at their inputs.
+     - Delay buffers on the trunk behind the slices' taps hold the spine back until the latest slice is level
+       (commit 5756397). The rest of the hold buffers come from the fabric inputs, whose hold counts from the mean
+       arrival with the 5% derate on some 300 ps of tree (engine-route-4).
+     - clock report of engine-route-6 (slices +0.9 to +9.5 ps from the mean at the slow corner, -25.6 to +0.5 ps
+       at the fast); flat timing of engine-route-6, hold +9.1 ps
+   * - 21
+     - low
+     - The drc check judged 292 of the engine's 1,457 windows in a run.
+     - Another draw of windows on the final layout.
+     - drc of engine-whole-3

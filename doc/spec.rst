@@ -396,7 +396,7 @@ built, then each is driven from a tree net at least 15 ps ahead of its registers
 ps of setup slack and needs 50 ps of hold. In the engine the slices' clock pins are hung on the register tree ahead of
 the spine's registers by the slice's own tree delay, read from its timing view (250 ps at the slow corner), so the
 slices' registers meet the column stages near the spine's mean arrival. They can climb no higher than the trunk
-behind the first buffer, and from there the farthest slices still came 50 ps late (run engine-route-3), so delay
+behind the first buffer, and from there the farthest slices still came 50 ps late (run engine-route-4), so delay
 buffers on the trunk behind the slices' taps hold the spine back, about 16 ps each, until the latest slice is level
 with it, and delay buffers in front of the nearer slices level those. ``clk_reg`` has its own small tree at the
 west end.
