@@ -159,7 +159,7 @@ Clocks
 The two are asynchronous, and the only crossings are the register port's Gray-coded FIFOs and the reset
 synchronisers (Fisher-RSV specification, Clocks, resets and modes).
 
-.. list-table:: Clock arrival at the registers, from the clock pin, engine-route-2 after detailed routing
+.. list-table:: Clock arrival at the registers, from the clock pin, engine-route-6 (commit fddae7d), final stage
    :header-rows: 1
 
    * - Clock
@@ -169,30 +169,33 @@ synchronisers (Fisher-RSV specification, Clocks, resets and modes).
      - Registers
    * - ``clk``
      - slow
-     - 450.5 to 480.5
-     - 466.0
-     - 34,306 in the spine
+     - 482.2 to 537.2
+     - 510.6
+     - 34,311 in the spine
    * - ``clk``
      - fast
-     - 264.9 to 285.1
-     - 275.1
-     - 34,306 in the spine
+     - 273.8 to 311.3
+     - 294.1
+     - 34,311 in the spine
    * - ``clk_reg``
      - slow
-     - 235.4 to 237.7
-     - 236.5
+     - 217.6 to 219.5
+     - 218.4
      - 233
    * - ``clk_reg``
      - fast
-     - 143.4 to 145.5
-     - 144.5
+     - 135.4 to 137.5
+     - 136.4
      - 233
 
-The slices' clock pins are reached at 197.0 to 250.0 ps at the slow corner, and their registers at 442.4 to
-497.5 ps. The worst register clock slew is 41.4 ps on ``clk``. These figures come from the flow's own extraction.
+The slices' clock pins are reached at 264.4 to 279.4 ps at the slow corner, and their registers, by the slice's own
+timing view, stand within -3.9 to +11.3 ps of the spine's mean there. The registers on port paths stand at most 28.4
+ps from the mean. The worst register clock slew is 87.0 ps on ``clk``, at the return router's beat register, which
+hangs one buffer higher in the tree than its neighbours (Fisher-RSV specification, Clock trees). These figures come
+from the flow's own extraction.
 
 The port budgets count from a register near the mean arrival of the port's clock. The top should therefore time the
-engine with its mean latency as the insertion delay (466.0 ps on ``clk`` at the slow corner), and its own fabric
+engine with its mean latency as the insertion delay (510.6 ps on ``clk`` at the slow corner), and its own fabric
 registers must be clocked at that time for the budgets below to hold. Hold counts from zero on every port.
 
 .. list-table::
@@ -218,8 +221,8 @@ registers must be clocked at that time for the budgets below to hold. Hold count
      - ``clk`` (``clk_reg`` for chain 71)
      - 2.5 ns each way, in shift
 
-The engine's one open setup miss (engine-whole-2, -2.6 ps) runs from ``wr_ready`` into the write lanes, so any
-margin that the top leaves on ``wr_ready`` against its 310 ps is gained directly.
+``wr_ready`` and ``rdreq_ready`` meet only their port FIFO's handshake registers, and the write stream's and read
+request's outputs come from that FIFO's read multiplexer rather than straight from a register.
 
 Resets
 ------

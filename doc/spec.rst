@@ -398,7 +398,10 @@ the spine's registers by the slice's own tree delay, read from its timing view (
 slices' registers meet the column stages near the spine's mean arrival. They can climb no higher than the trunk
 behind the first buffer, and from there the farthest slices still came 50 ps late (run engine-route-4), so delay
 buffers on the trunk behind the slices' taps hold the spine back, about 16 ps each, until the latest slice is level
-with it, and delay buffers in front of the nearer slices level those. ``clk_reg`` has its own small tree at the
+with it, and delay buffers in front of the nearer slices level those. The fabric inputs' registers then climb the
+tree a buffer at a time toward 8 ps ahead of the mean at the fast corner, never more than 17 ps ahead (about 30 ps
+at the slow corner, the band the port registers must keep), because their hold counts from the mean arrival and the
+5% derate on some 300 ps of tree takes about 30 ps of it (run engine-route-4). ``clk_reg`` has its own small tree at the
 west end.
 
 RTL freeze
