@@ -87,8 +87,8 @@ include tools/handoff.mk
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command at each level (the slice first, since the engine's run reads
-# the slice's), and the project's own checks with the final netlists. It runs outside CI; every miss is
-# listed at the end and fails the target.
+# the slice's), the project's own checks with the final netlists, and the hand-off folder with its checks. It
+# runs outside CI; every miss is listed at the end and fails the target.
 OWN_CHECKS = equiv-rsv_slice equiv-rsv_engine scan-flush-rsv_slice scan-flush-rsv_engine \
              four-state-rsv_slice four-state-rsv_engine flat-timing level-figures
 .PHONY: signoff
@@ -101,5 +101,6 @@ signoff:
 	for level in $(LEVELS); do \
 	  $(MAKE) census-$$level NETLIST_$$level=$(BUILD)/$$level/final.v || failed="$$failed census-$$level"; \
 	done; \
+	$(MAKE) handoff HANDOFF_LAYOUT= HANDOFF_EQUIV= || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"

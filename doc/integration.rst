@@ -356,7 +356,8 @@ content sum from its stamp), the commit with any modified files, and the result 
 first makes the layouts (``gds-rsv_slice``, ``views-rsv_slice`` and ``gds-rsv_engine``), which rerun nothing when
 their inputs are unchanged. It then makes the engine's views, runs both equivalence proofs and the checks, and
 fails when a view is missing, when a check fails or leaves no result, or when a proof was made on another netlist.
-It runs outside CI, because CI stops at the engine's final stage and makes no GDS.
+It runs at the end of ``make signoff``, after the layouts and proofs, and outside CI, because CI stops at the
+engine's final stage and makes no GDS.
 
 .. list-table::
    :header-rows: 1
@@ -445,20 +446,15 @@ half the clock uncertainty.
      - View against flat, all corners
    * - ``rsv_engine``
      - ``rdret_data[0]``, ``wr_ready``, ``reg_wdata[0]`` (``clk_reg``), ``wr_data[0]``, ``reg_rdata[0]`` (``clk_reg``)
-     - 0.00 to 0.73 ps worse
+     - 0.01 ps better to 1.10 ps worse
    * - ``rsv_slice``
      - ``tile_data[0]``, ``pix_ready``, ``pix_data[0]``, ``tile_ready``
      - 0.60 ps better to 5.16 ps worse
 
-The figures come from ``make handoff`` with the scripts of commit 68a2b12, run with ``HANDOFF_LAYOUT`` and
-``HANDOFF_EQUIV`` empty on a copy of the build folder whose layouts were made with the engine constraints of
-commit d9e9f06 (the engine's final stage of 24 December, 00:56 UTC). The proofs were run on the same copy just
-before, by ``make equiv-LEVEL`` with the RTL of 68a2b12. Both abstracts passed (1,119 pins and 2,655 pin shapes at
-the engine, 590 and 632 at the slice), and so did every timing view and census. The engine with its slices holds
-755,759 instances, none off the list, with 6.7% SLVT among the logic cells. ``pix_ready``'s rising setup at the
-slow corner reads 5.16 ps worse in the slice's view than flat, and the cause has not been found.
-
-The slice's proof passed. The engine's ended not equivalent, with 2,023 registers unpaired, because the RTL had
-gained the fabric ports' output FIFO (commit b56f2f0) after the copied layout was made, so the target failed as it
-should. Against the RTL as it stood before b56f2f0, the same netlist was proved in 37 s. The target took 3.4 minutes
-on 4 threads with the engine's views redone, and 40 s when nothing had changed.
+The figures come from ``make handoff HANDOFF_LAYOUT= HANDOFF_EQUIV=`` at commit 92f88ac on the layouts of
+engine-route-6 (commit fddae7d) and slice-whole-2, after ``make equiv-rsv_engine`` and ``make equiv-rsv_slice``
+had proved both final netlists. Every check passed: both abstracts (1,119 pins and 2,655 pin shapes at the engine,
+590 and 632 at the slice), every timing view, both proofs and the three censuses. The engine with its slices holds
+757,175 instances, none off the list and none in no view, with 6.1% SLVT among all instances and 6.8% among the
+logic cells. The folder holds 94 files (1,234 MB), and the target took 2.8 minutes. ``pix_ready``'s rising setup
+at the slow corner reads 5.16 ps worse in the slice's view than flat, and the cause has not been found.
