@@ -14,6 +14,8 @@ ENGINE_BASE_INPUTS = $(ENGINE_FLOW)/config.tcl $(ENGINE_FLOW)/load_engine.tcl fl
 ENGINE_PICTURE = doc/images/rsv_engine_placed.png
 ENGINE_PICTURE_FULL = $(ENGINE_BUILD)/placed_full.png
 ENGINE_PICTURE_MAX_BYTES = 300000
+ENGINE_ROUTED_PICTURE = doc/images/rsv_engine_routed.png
+ENGINE_ROUTED_PICTURE_FULL = $(ENGINE_BUILD)/routed_full.png
 
 # $(call engine_stage,STAGE,SCRIPT,INPUTS,OUTPUTS[,ENVIRONMENT])
 engine_stage = mkdir -p $(ENGINE_BUILD)/logs && \
@@ -25,7 +27,7 @@ engine_stage = mkdir -p $(ENGINE_BUILD)/logs && \
      $(ENGINE_FLOW)/$(2)
 
 .PHONY: floorplan-rsv_engine place-rsv_engine cts-rsv_engine route-rsv_engine eco-rsv_engine final-rsv_engine \
-        gds-rsv_engine picture-rsv_engine check-floorplan-rsv_engine \
+        gds-rsv_engine picture-rsv_engine picture-routed-rsv_engine check-floorplan-rsv_engine \
         rsv_engine-2_1_floorplan rsv_engine-2_2_power rsv_engine-3_1_global_place rsv_engine-5_1_grt
 
 # FLOORPLAN
@@ -132,6 +134,20 @@ picture-rsv_engine: place-rsv_engine
 	       $(OPENROAD) -no_splash -exit $(ENGINE_FLOW)/picture.tcl && \
 	     convert $(ENGINE_PICTURE_FULL) -resize 1000x -colors 48 PNG8:$(ENGINE_PICTURE) && \
 	     test $$(stat -c %s $(ENGINE_PICTURE)) -lt $(ENGINE_PICTURE_MAX_BYTES)'
+
+# The routed engine, from its final DEF, for the README
+picture-routed-rsv_engine: final-rsv_engine
+	@mkdir -p $(ENGINE_BUILD)/logs $(dir $(ENGINE_ROUTED_PICTURE))
+	@$(STAGE) --name rsv_engine-picture-routed --stamp $(ENGINE_BUILD)/picture_routed.stamp \
+	  --log $(ENGINE_BUILD)/logs/picture_routed.log \
+	  $(addprefix --in ,$(ENGINE_FLOW)/picture.tcl flow/common/load.tcl $(ENGINE_FLOW)/config.tcl \
+	    $(ENGINE_BUILD)/final.def $(LIB_DIR)/manifest.json $(TECH_LEF) $(SLICE_BUILD)/rsv_slice.lef) \
+	  --param "$(OPENROAD_VERSION)" --param "$$(convert -version | head -1)" --out $(ENGINE_ROUTED_PICTURE) \
+	  -- sh -c 'env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	       PICTURE_DEF=$(ENGINE_BUILD)/final.def PICTURE_IMAGE=$(ENGINE_ROUTED_PICTURE_FULL) PICTURE_RESOLUTION=0.25 \
+	       $(OPENROAD) -no_splash -exit $(ENGINE_FLOW)/picture.tcl && \
+	     convert $(ENGINE_ROUTED_PICTURE_FULL) -resize 800x -colors 48 PNG8:$(ENGINE_ROUTED_PICTURE) && \
+	     test $$(stat -c %s $(ENGINE_ROUTED_PICTURE)) -lt $(ENGINE_PICTURE_MAX_BYTES)'
 
 # CHECK
 # The engine's part of the floorplan check, on its placed layout and on the faults made from it.
