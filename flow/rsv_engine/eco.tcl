@@ -142,10 +142,77 @@ proc eco_reroute {before before_nets} {
   }
 }
 
-# FIRST ROUND: design rules, the reset inputs, setup and hold
+# CLOCK LEAVES
+# The fabric input registers that climbed the tree (cts.tcl) load a few leaf nets with up to 90 clock
+# pins, and sign-off read 66 ps of clock slew at the typical corner there against its 60 ps
+# (engine-whole-3; 87 ps at the slow corner). The driver of each leaf net with a register over the target
+# at the slow corner becomes the largest tree buffer, and where the net has more pins than the split
+# count, a twin of the driver on the same input takes the half of them farthest from it.
+set clock_slew_target 65.0
+set clock_split_pins 40
+set clock_leaf_buffer BUFx16f_ASAP7_75t_L
+proc repair_clock_leaves {} {
+  global clock_slew_target clock_split_pins clock_leaf_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $clock_leaf_buffer]
+  set nets {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_target} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set nets [$net getName] $net
+    }
+  }
+  set twins 0
+  dict for {name net} $nets {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || [repeater_kind [$driver getInst]] ne "buffer"} {
+      continue
+    }
+    set inst [$driver getInst]
+    $inst swapMaster $master
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $clock_split_pins} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set ranked [lsort -integer -index 0 [lmap iterm $loads {
+      lassign [[$iterm getInst] getLocation] lx ly
+      list [expr {abs($lx - $x) + abs($ly - $y)}] $iterm
+    }]]
+    set far [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] lx ly
+      incr sum_x $lx
+      incr sum_y $ly
+    }
+    set twin [odb::dbInst_create $block $master "[$inst getName]_twin"]
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block "${name}_twin"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    incr twins
+  }
+  puts "eco: [dict size $nets] clock leaf nets over $clock_slew_target ps, $twins split"
+}
+
+# FIRST ROUND: clock leaves, design rules, the reset inputs, setup and hold
 set before [cell_states]
 set before_nets [cell_nets]
 global_route -start_incremental
+repair_clock_leaves
 repair_design
 foreach port $reset_ports {
   drop_second_port_buffer $port
