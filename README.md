@@ -7,24 +7,26 @@ coverage-weighted box or, on a luma edge, a programmable 3x3-pixel filter. The t
 that reads, classifies, distributes and writes. The slice, `rsv_slice`, holds ten SRAMs and is placed six times.
 Both are implemented on ASAP7 with the restricted cell list at 1.45 GHz (690 ps).
 
-![The engine after placement: six slices in two rows either side of the spine, the reserved M7 bands dark](doc/images/rsv_engine_placed.png)
+![The routed engine (run engine-route-6): six slices in two rows either side of the spine, the fabric pins' M7 runs over the south row, the reserved M7 bands dark](doc/images/rsv_engine_routed.png)
 
-**The design is not signed off.** Both levels are routed to GDS at full size, and each has had a whole sign-off
-run. The slice gives SIGNOFF PASS (run slice-whole-2, commit ba426c7). The engine's run (engine-whole-2, commit
-52d4b07) misses setup on one endpoint by 2.6 ps. Its other checks pass, DRC and the 2.0% drop limit included,
-but for four pending rows that it found stale, which are removed. Every open item stands in `signoff/pending`
-with its figure and cause. RTL freeze is declared at commit 0ab2328 (see the specification's section on it); every later
-RTL change names its reason.
+**The design is not signed off.** The slice gives SIGNOFF PASS (run slice-whole-3, commit d9133de, with the locked
+die-area goal). The engine's run engine-whole-3 (layout engine-route-6, commit d9133de) passes setup (+5.8 ps), hold
+(+12.0 ps), IR, DRC, LVS, the bench, gate simulation, mutants and every other check but two: register clock slew
+(66.0 ps at the typical corner against 60, on 164 pins) and levels, which read the slice's folder while the slice's
+own run was still going. The ECO stage of commit 9bd7881 splits the overloaded clock leaves; sign-off's clock check
+on that layout passes the slew and misses the port registers' band by 1.6 ps (36.1 ps against 34.5). Every open item
+stands in `signoff/pending` with its figure. RTL freeze is at commit 0ab2328; the one later RTL change (commit
+b56f2f0, the fabric ports' FIFO) names its reason in the specification.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.075 on the RTL (one-band frame 1.906); the workload passes in gate simulation on the engine's synthesized and final netlists | engine-whole-2, 52d4b07 |
-| Core clock, setup at SS | 690 ps | slice +14.9 ps; engine -2.6 ps on one endpoint (`wr_ready` into a write lane), every other endpoint met; flat timing -4.5 ps on 5 endpoints by the flow's extraction | slice-whole-2, ba426c7; engine-whole-2, 52d4b07; flat timing on engine-route-2, 52d4b07 |
-| Hold at FF | met | slice +8.9 ps; engine +12.6 ps; flat timing +9.1 ps | slice-whole-2, ba426c7; engine-whole-2, 52d4b07; flat timing on engine-route-2, 52d4b07 |
-| Off-list cells, every level | 0 | slice 0 of 91,027 instances; engine 0 of 209,603 | census of the final layouts, 52d4b07 |
-| SLVT share, every level | at most 25% | slice 6.6% of logic cells; engine 7.0% | census of the final layouts, 52d4b07 |
+| Core clock, setup at SS | 690 ps | slice +14.9 ps; engine +5.8 ps; flat timing +1.7 ps | slice-whole-3, d9133de; engine-whole-3, d9133de; flat timing on engine-route-6, fddae7d |
+| Hold at FF | met | slice +8.9 ps; engine +12.0 ps; flat timing +9.1 ps | slice-whole-3, d9133de; engine-whole-3, d9133de; flat timing on engine-route-6, fddae7d |
+| Off-list cells, every level | 0 | slice 0; engine 0; engine flat with its six slices 0 of 757,175 instances | make handoff on engine-route-6, 92f88ac |
+| SLVT share, every level | at most 25% | slice 6.6%; engine 7.3%; flat 6.8% of logic cells | make handoff on engine-route-6, 92f88ac |
 | Slice floorplan | 1.2:1 at 63% | 1.200, 63.0% placed, 65.4% routed | slice-whole-2, ba426c7 |
 | Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 9.9 um channels, 7.2 um end margins, spine 69.4 um; 85.6% of the core with the slices, routed | engine-route-2, 52d4b07 |
 | M7 kept free for the GPU's buses | a third of the tracks | 34.3% (20 bands of 8 um at 24 um), no engine shape in a band | level figures of engine-route-2, 52d4b07 |
