@@ -48,9 +48,9 @@ The locked limits state 92,000 planned cells for the slice and 58,000 for the en
 estimates of 46,000 and 29,000. Both levels are within 1.5 times either figure (37,822 and 66,869 synthesized
 cells in slice-whole-2 and engine-whole-2), so the size check passes and no pending row stands for it.
 
-Surviving mutants (engine 24, 26, 29, 95, 105 and 106; slice 17, 24 and 29) have no better test yet: reading the
-RTL, each changes only timing or order that the interface leaves free, reads that no output uses, or `reg_rdata`
-while `reg_ack` is low, and no run caught them. This rests on reasoning, not on a proof.
+Surviving mutants and their tests are listed in `tb/README.rst`: engine 24 and 95 are now caught, slice 17, 24
+and 29 and the engine's centre-bank and corner-flag mutants are argued equivalent there, and two engine mutants
+(`port_rst_n` in `port_reset_seen_n`, and `slot_filled`) stay alive with no test that shows them.
 
 ## Own checks
 
