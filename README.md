@@ -31,16 +31,17 @@ b56f2f0, the fabric ports' FIFO) names its reason in the specification.
 | Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 9.9 um channels, 7.2 um end margins, spine 69.4 um; 85.6% of the core with the slices, routed | engine-route-2, 52d4b07 |
 | M7 kept free for the GPU's buses | a third of the tracks | 34.3% (20 bands of 8 um at 24 um), no engine shape in a band | level figures of engine-route-2, 52d4b07 |
 | Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,250; engine 23 of 1,491 to 1,492 on `clk`, 1 of 233 on `clk_reg`; every chain flushes at gate level | slice-whole-2, ba426c7; engine-route-2, 52d4b07; CI, 5c439b9 |
-| Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice 0.55%, fed only at the engine's M7 crossings; engine 1.99% on VDD, 1.87% on VSS | slice-whole-2, ba426c7; engine-whole-2, 52d4b07 |
+| Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice 0.55%, fed only at the engine's M7 crossings; engine 1.99% on VDD, 1.87% on VSS (engine-whole-2, 52d4b07; engine-route-6 has the same grid, and our own analysis of it reads the same). engine-whole-3 read 0.90% because its run found no slice power to add (see below), so that figure is not a result | slice-whole-3, d9133de; engine-whole-2, 52d4b07; own analysis of engine-route-6, fddae7d |
 | Power, workload | (reported) | slice 73.7 mW, 55.0 of it the SRAMs' stated figure; engine 471.7 mW, 29.5 mW of it in its own cells and 73.7 mW for each slice | slice-whole-2, ba426c7; engine-whole-2, 52d4b07 |
 | Equivalence, last netlist to RTL | proved | both levels' final netlists proved, in sign-off and in CI | slice-whole-2, ba426c7; engine-whole-2, 52d4b07; CI, 5c439b9 |
 | Bench, mutants | pass; 26 of 30 and 14 of 20 caught | slice 90% and 100% of control mutants; engine 90% and 85% | slice-whole-2, ba426c7; engine-whole-2, 52d4b07 |
 | Coverage | 90% lines and branches | slice 99.7% and 99.6%; engine 99.9% and 99.7% (the check passes in engine-whole-2) | slice-whole-2, ba426c7; CI, 5c439b9 |
 
-The figures of both whole runs are in `runs/signoff.csv`, and each run has a record in `runs/`. The SRAMs have a
-typical view alone and a stated power, so timing through them and the power and IR figures are estimates. The
-engine's drop passes by 0.01 points, and its miss is structural: `wr_ready` crosses 121 um of M7 over the south
-slice row before its first buffer and then fans out to every write lane. The cell counts come from the sizing run
+The figures of the whole runs are in `runs/signoff.csv`, and each run has a record in `runs/`. The SRAMs have a
+typical view alone and a stated power, so timing through them and the power and IR figures are estimates.
+engine-whole-3 started while slice-whole-3 was running, found the slice's results folder empty, and so failed its
+levels check and counted no slice power (24.96 mW and 0.90% drop for the engine's own cells alone); the engine's
+IR and power figures above therefore come from engine-whole-2 and our own analysis. The cell counts come from the sizing run
 (`runs/sizing.rst`, commit d2cda69): 37,969 cells a slice at 4 taps, below the 46,000 the requirements estimate,
 so `TAPS` stays at 4.
 
@@ -61,7 +62,7 @@ These cover what the sign-off command does not, and each is shown failing on a b
 | Equivalence of the last layout netlist with the RTL, function mode (scan held off) | `make equiv-rsv_slice`, `make equiv-rsv_engine` | both final netlists equal (CI, 5c439b9) |
 | Scan flush through every chain, gate level, the engine with the slices' netlists | `make scan-flush-NAME` | 8 of 8 and 72 of 72 chains (CI, 5c439b9) |
 | Four-state run from X: every control output known after reset | `make four-state-NAME` | pass at both levels (CI, 5c439b9) |
-| Flat timing of the engine with its six slices, both modes and corners | `make flat-timing` | fails: func setup -4.5 ps on 5 endpoints; shift +7.9 ps, hold +9.1 ps (engine-route-2, 52d4b07) |
+| Flat timing of the engine with its six slices, both modes and corners | `make flat-timing` | passes: func setup +1.7 ps, hold +9.1 ps; shift setup +189.1 ps (engine-route-6, fddae7d) |
 | Utilization and M7 reservation from the layouts | `make level-figures` | pass (engine-route-2, 52d4b07) |
 | Census of every level | `make census-NAME` | pass at both levels (final layouts of slice-whole-2 and engine-route-2, 52d4b07) |
 | Floorplan and scan targets | `make check-floorplan` | pass (CI, 5c439b9) |
