@@ -66,7 +66,7 @@ place-rsv_engine: rsv_engine-3_1_global_place
 # across the south row with 280 ps of slew and spent 166 ps on the first stage alone.
 ENGINE_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 ENGINE_CTS_ARGS = -max_skew 25 -max_sink_slew 60 -buf_list {$(ENGINE_CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L
-ENGINE_CTS_IN = flow/common/clock_tree.tcl flow/common/parasitics.tcl flow/common/timing_report.tcl \
+ENGINE_CTS_IN = flow/common/clock_tree.tcl flow/common/parasitics.tcl flow/common/timing_report.tcl $(ENGINE_FLOW)/port_band.tcl \
                 flow/common/scan_stitch.tcl $(ENGINE_SDC) $(ENGINE_BUILD)/3_place.odb $(ENGINE_BUILD)/scan_chains.txt
 ENGINE_CTS_OUT = $(ENGINE_BUILD)/4_cts.odb $(ENGINE_BUILD)/4_cts.def $(ENGINE_BUILD)/scan_chains_cts.txt
 
@@ -74,7 +74,7 @@ cts-rsv_engine: place-rsv_engine
 	@$(call engine_stage,4_cts,cts.tcl,$(ENGINE_CTS_IN),$(ENGINE_CTS_OUT),CTS_ARGS='$(ENGINE_CTS_ARGS)')
 
 # ROUTING
-ENGINE_ROUTE_COMMON = flow/common/clock_tree.tcl flow/common/timing_report.tcl $(ENGINE_SDC)
+ENGINE_ROUTE_COMMON = flow/common/clock_tree.tcl flow/common/timing_report.tcl $(ENGINE_FLOW)/port_band.tcl $(ENGINE_SDC)
 ENGINE_GRT_IN = $(ENGINE_ROUTE_COMMON) $(ENGINE_FLOW)/mesh.tcl $(ENGINE_BUILD)/4_cts.odb
 ENGINE_GRT_OUT = $(ENGINE_BUILD)/5_1_grt.odb $(ENGINE_BUILD)/5_1_grt.def
 ENGINE_DRT_IN = $(ENGINE_ROUTE_COMMON) flow/common/parasitics.tcl $(KIT)/rcx_patterns.rules $(ENGINE_BUILD)/5_1_grt.odb
