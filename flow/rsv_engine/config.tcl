@@ -150,12 +150,20 @@ set slice_trim_tolerance 15.0
 set slice_trim_steps 12
 set spine_delay_buffer BUFx12f_ASAP7_75t_L
 set spine_delay_steps 4
-# Input port registers climb the tree until they stand the target ahead of the spine's mean (ps, fast
-# corner), by at most the lead (17 ps at fast is about 30 ps at slow, the band the port registers must keep)
-# and the levels.
+# Sign-off holds the registers on port paths within 5% of the period (34.5 ps) of the mean clock arrival
+# at every corner. The flow keeps them within the band limit once routed, and within the tree limit on
+# placement parasitics, since routing moved the earliest of them by up to 4 ps (engine-route-6).
+set port_band_limit 30.0
+set port_band_tree_limit 24.0
+# Input port registers get leaves of their own, which climb the tree until the registers stand the
+# target ahead of the mean at the fast corner (ps), by at most the levels.
 set port_register_target 8.0
-set port_register_lead 17.0
 set port_register_levels 3
+set port_leaf_masters {8 BUFx4_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 32 BUFx12f_ASAP7_75t_L}
+# A leaf that one more level takes beyond the tree limit is held back by delay buffers, about 12 ps each
+# at the slow corner and 7 at the fast.
+set port_trim_master BUFx2_ASAP7_75t_R
+set port_trim_steps 3
 
 # TIMING REPAIR
 # Repair sees func and shift at once: scan enable and test mode are free of their case analysis there,

@@ -5,6 +5,7 @@ source $common_dir/scan_stitch.tcl
 source $common_dir/parasitics.tcl
 source $common_dir/timing_report.tcl
 source [file join [file dirname [info script]] load_engine.tcl]
+source [file join [file dirname [info script]] port_band.tcl]
 set_thread_count $thread_count
 
 load_engine_views $corners_placement
@@ -138,63 +139,179 @@ foreach twin $twins inst [lmap {iterm net} $slice_clocks {$iterm getInst}] {
 set_propagated_clock [all_clocks]
 
 # INPUT PORT REGISTERS
-# A fabric input's hold counts from the spine's mean arrival, and at the fast corner the 5% derate on
-# some 300 ps of tree takes another 30 ps off it: the return router's beat register stood 24 ps after the
-# mean and missed hold by up to 36 ps (engine-route-4), and its 521 inputs took some 1,500 hold buffers in
-# the spine's lowest rows, where global routing overflowed. Each input's register climbs the tree a
-# buffer at a time while it stands later than the target ahead of the mean, as long as the next step
-# keeps it within the lead that the port registers' band round the mean allows.
+# A fabric input's hold counts from the mean clock arrival, and at the fast corner the 5% derate on some
+# 300 ps of tree takes another 30 ps off it: the return router's beat register stood 24 ps after the mean
+# and missed hold by up to 36 ps (engine-route-4), and its 521 inputs took some 1,500 hold buffers in the
+# spine's lowest rows, where global routing overflowed. The input registers of a leaf that stand later
+# than the target ahead of the mean at the fast corner move to a leaf buffer of their own, fed from one
+# level up the tree, and its feed climbs further while they are still short of the target. A step that
+# takes one of them beyond the tree limit at a loaded corner is taken back.
+# Their clock pins once hung on the upper nets themselves, which overloaded those nets (66 ps of slew,
+# engine-whole-3); the ECO stage then split the nets and moved the registers up to 36 ps ahead of the mean
+# at the slow corner, outside sign-off's band.
+# The SDC helper gives the mean arrival only once the tree is marked as built.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set fast_mean [spine_clock_mean fast]
-set climbs 0
-set leaves {}
-for {set level 0} {$level < $port_register_levels} {incr level} {
-  set moved 0
-  dict for {name bterm} [fabric_ports] {
-    set flop [port_flop $bterm]
-    if {[$bterm getIoType] ne "INPUT" || $flop eq ""} {
-      continue
-    }
-    set clock_pin [$flop findITerm CLK]
-    set driver [driver_iterm [$clock_pin getNet]]
-    if {$driver eq "" || [repeater_kind [$driver getInst]] ne "buffer"} {
-      continue
-    }
-    set buffer [$driver getInst]
-    set buffer_input [input_iterm $buffer]
-    set arrival [lindex [clock_arrival [sta::db_to_sta_pin $clock_pin] fast] 1]
-    set earlier [lindex [clock_arrival [sta::db_to_sta_pin $buffer_input] fast] 1]
-    if {$arrival - $fast_mean <= -$port_register_target || $earlier - $fast_mean < -$port_register_lead} {
-      continue
-    }
-    $clock_pin disconnect
-    $clock_pin connect [$buffer_input getNet]
-    dict set leaves [$buffer getName] $buffer
-    incr moved
+set fast_mean [mean_clock_arrival clk fast]
+set groups {}
+dict for {name bterm} [fabric_ports] {
+  set flop [port_flop $bterm]
+  if {[$bterm getIoType] ne "INPUT" || $flop eq ""} {
+    continue
   }
-  incr climbs $moved
+  set clock_pin [$flop findITerm CLK]
+  set driver [driver_iterm [$clock_pin getNet]]
+  if {$driver eq "" || [repeater_kind [$driver getInst]] ne "buffer"} {
+    continue
+  }
+  if {[clock_offset $clock_pin fast $fast_mean] > -$port_register_target} {
+    dict lappend groups [[$clock_pin getNet] getName] $clock_pin
+  }
+}
+
+set db [ord::get_db]
+set port_leaves {}
+dict for {leaf_name members} $groups {
+  set leaf_net [$block findNet $leaf_name]
+  set feed [[input_iterm [[driver_iterm $leaf_net] getInst]] getNet]
+  set x 0
+  set y 0
+  foreach iterm $members {
+    lassign [[$iterm getInst] getLocation] member_x member_y
+    incr x $member_x
+    incr y $member_y
+  }
+  set name port_clock_leaf_[dict size $port_leaves]
+  set leaf [odb::dbInst_create $block [$db findMaster [port_leaf_master [llength $members]]] $name]
+  $leaf setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+  $leaf setPlacementStatus PLACED
+  [$leaf findITerm A] connect $feed
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$leaf findITerm Y] connect $net
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set port_leaves $name [list $leaf $leaf_net [list $feed] $members open $leaf_name {}]
+}
+
+# A leaf that stands beyond the tree limit gets delay buffers in front of it, one a round; one that
+# still does after the last of them goes back to its old leaf. A leaf climbs no further once trimmed.
+set rounds [expr {$port_register_levels + $port_trim_steps + 2}]
+for {set round 0} {$round < $rounds} {incr round} {
   estimate_parasitics -placement
-  if {!$moved} {
+  set means {}
+  foreach corner $corners_placement {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  set changed 0
+  dict for {name entry} $port_leaves {
+    lassign $entry leaf leaf_net feeds members state leaf_name trims
+    if {$state eq "back"} {
+      continue
+    }
+    set earliest 0.0
+    set latest_fast -1e9
+    foreach corner $corners_placement {
+      foreach iterm $members {
+        set offset [clock_offset $iterm $corner [dict get $means $corner]]
+        set earliest [expr {min($earliest, $offset)}]
+        if {$corner eq "fast"} {
+          set latest_fast [expr {max($latest_fast, $offset)}]
+        }
+      }
+    }
+    set input [$leaf findITerm A]
+    if {-$earliest > $port_band_tree_limit} {
+      if {[llength $trims] < $port_trim_steps} {
+        set trim_name ${name}_trim_[llength $trims]
+        set trim [odb::dbInst_create $block [$db findMaster $port_trim_master] $trim_name]
+        lassign [$leaf getLocation] leaf_x leaf_y
+        $trim setLocation $leaf_x $leaf_y
+        $trim setPlacementStatus PLACED
+        [$trim findITerm A] connect [$input getNet]
+        set trim_net [odb::dbNet_create $block ${trim_name}_net]
+        $trim_net setSigType CLOCK
+        [$trim findITerm Y] connect $trim_net
+        $input disconnect
+        $input connect $trim_net
+        lappend trims $trim
+        set state trimmed
+      } else {
+        foreach iterm $members {
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+        foreach cell [concat [list $leaf] $trims] {
+          set net [[$cell findITerm Y] getNet]
+          odb::dbInst_destroy $cell
+          odb::dbNet_destroy $net
+        }
+        set trims {}
+        set state back
+      }
+      incr changed
+    } elseif {$latest_fast <= -$port_register_target} {
+      set state met
+    } elseif {$state eq "trimmed" || $round >= $port_register_levels} {
+      set state [expr {$state eq "trimmed" ? "trimmed" : "short"}]
+    } else {
+      set driver [driver_iterm [lindex $feeds end]]
+      if {$driver eq "" || [repeater_kind [$driver getInst]] ne "buffer"} {
+        set state top
+      } else {
+        lappend feeds [[input_iterm [$driver getInst]] getNet]
+        $input disconnect
+        $input connect [lindex $feeds end]
+        incr changed
+      }
+    }
+    dict set port_leaves $name [list $leaf $leaf_net $feeds $members $state $leaf_name $trims]
+  }
+  if {!$changed} {
     break
   }
 }
-# Buffers left without a load go.
+
+# Leaf buffers left without a load go.
 set removed 0
-foreach buffer [dict values $leaves] {
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
-    }
+foreach entry [dict values $port_leaves] {
+  set leaf_net [lindex $entry 1]
+  if {[$leaf_net isSpecial] || [llength [$leaf_net getITerms]] != 1} {
+    continue
   }
-  if {[llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    incr removed
-  }
+  set buffer [[driver_iterm $leaf_net] getInst]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $leaf_net
+  incr removed
 }
 estimate_parasitics -placement
-puts [format "input port registers: %d climbs of one buffer, %d buffers removed, fast mean %.1f" \
-  $climbs $removed $fast_mean]
+set means {}
+foreach corner $corners_placement {
+  dict set means $corner [mean_clock_arrival clk $corner]
+}
+set states {}
+set levels {}
+dict for {name entry} $port_leaves {
+  lassign $entry leaf leaf_net feeds members state leaf_name trims
+  dict incr states $state
+  set figures {}
+  foreach corner $corners_placement {
+    set offsets [lmap iterm $members {clock_offset $iterm $corner [dict get $means $corner]}]
+    lappend figures [format "%s %+.1f to %+.1f" $corner [tcl::mathfunc::min {*}$offsets] \
+      [tcl::mathfunc::max {*}$offsets]]
+  }
+  if {$state ne "back"} {
+    dict incr levels [llength $feeds]
+  }
+  puts [format "input port registers: %s, %d registers from %s, %s, %d levels up, %d delay buffers, %s" $name \
+    [llength $members] $leaf_name $state [llength $feeds] [llength $trims] [join $figures ", "]]
+}
+puts "input port registers: [dict size $port_leaves] own leaves ($states), levels climbed ($levels),\
+  $removed old leaf buffers removed"
+report_port_band $build_dir/reports/4_1_cts $corners_placement
 
 # SCAN ORDER
 # Chains stitched by location cross clock leaves at random, and 4,411 of the 4,763 hold misses before
@@ -229,5 +346,6 @@ foreach clock $clock_names {
   report_clock_tree $build_dir/reports/4_cts_$clock $clock $corners_placement
 }
 report_slice_clocks $build_dir/reports/4_cts $corners_placement
+report_port_band $build_dir/reports/4_cts $corners_placement
 report_design_area
 report_mode_timing $build_dir/reports/4_cts

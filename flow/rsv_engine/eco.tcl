@@ -4,6 +4,7 @@ source $common_dir/clock_tree.tcl
 source $common_dir/parasitics.tcl
 source $common_dir/timing_report.tcl
 source [file join [file dirname [info script]] load_engine.tcl]
+source [file join [file dirname [info script]] port_band.tcl]
 set_thread_count $thread_count
 
 load_engine_views $corners_placement
@@ -143,11 +144,12 @@ proc eco_reroute {before before_nets} {
 }
 
 # CLOCK LEAVES
-# The fabric input registers that climbed the tree (cts.tcl) load a few leaf nets with up to 90 clock
-# pins, and sign-off read 66 ps of clock slew at the typical corner there against its 60 ps
-# (engine-whole-3; 87 ps at the slow corner). The driver of each leaf net with a register over the target
-# at the slow corner becomes the largest tree buffer, and where the net has more pins than the split
-# count, a twin of the driver on the same input takes the half of them farthest from it.
+# The driver of each leaf net with a register over the target at the slow corner becomes the largest tree
+# buffer, and where the net has more pins than the split count, a twin of the driver on the same input
+# takes the half of them farthest from it. This once mended the upper nets on which the fabric input
+# registers hung their clock pins (up to 90 pins, 66 ps at the typical corner against sign-off's 60 in
+# engine-whole-3), and moved those registers out of the port band. They now have leaves of their own
+# (cts.tcl), so the stage should find no such net; it stays as a guard and says what it finds.
 set clock_slew_target 65.0
 set clock_split_pins 40
 set clock_leaf_buffer BUFx16f_ASAP7_75t_L
@@ -247,3 +249,4 @@ save_stage 5_3_eco
 read_extracted_parasitics $extraction_rules $build_dir/5_3_eco.spef $corners_placement
 report_stage_timing $build_dir/reports/5_3_eco $route_setup_target
 report_mode_timing $build_dir/reports/5_3_eco
+report_port_band $build_dir/reports/5_3_eco $corners_placement

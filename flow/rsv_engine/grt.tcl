@@ -3,6 +3,7 @@ source $common_dir/load.tcl
 source $common_dir/clock_tree.tcl
 source $common_dir/timing_report.tcl
 source [file join [file dirname [info script]] load_engine.tcl]
+source [file join [file dirname [info script]] port_band.tcl]
 source [file join [file dirname [info script]] mesh.tcl]
 set_thread_count $thread_count
 
@@ -24,10 +25,11 @@ set global_route_iterations 150
 # Three of the edges that stay over are pin cells of south-edge fabric ports, where the slices leave no
 # horizontal track and the global router models no M7 jog; the detailed router has it. The rest are
 # single tracks in the spine between x = 180 and 220 um, where the east-west traffic of the west column and
-# the classifier passes the fabric end, from 21 to 233 edges as placement varies. With 73 the detailed
-# router ended with no violation (engine-route-2); with 56, its second call cleared the 324 violations
-# there (engine-route-5).
-set global_route_overflow_allowed 150
+# the classifier passes the fabric end, from 21 to 1,331 edges as placement and the tree vary. The report
+# counts an edge against its tracks less the layer adjustment. With 73 the detailed router ended with no
+# violation (engine-route-2); with 56, its second call cleared the 324 violations there (engine-route-5);
+# with 1,331, of which 3 edges lacked tracks outright, its first call ended with none (engine-route-7).
+set global_route_overflow_allowed 1500
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -88,5 +90,6 @@ foreach clock $clock_names {
   report_clock_tree $build_dir/reports/5_1_grt_$clock $clock $corners_placement
 }
 report_slice_clocks $build_dir/reports/5_1_grt $corners_placement
+report_port_band $build_dir/reports/5_1_grt $corners_placement
 report_design_area
 report_mode_timing $build_dir/reports/5_1_grt

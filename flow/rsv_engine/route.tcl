@@ -4,6 +4,7 @@ source $common_dir/clock_tree.tcl
 source $common_dir/parasitics.tcl
 source $common_dir/timing_report.tcl
 source [file join [file dirname [info script]] load_engine.tcl]
+source [file join [file dirname [info script]] port_band.tcl]
 set_thread_count $thread_count
 
 load_engine_views $corners_placement
@@ -42,4 +43,5 @@ foreach clock $clock_names {
   report_clock_tree $build_dir/reports/5_2_route_$clock $clock $corners_placement
 }
 report_slice_clocks $build_dir/reports/5_2_route $corners_placement
+report_port_band $build_dir/reports/5_2_route $corners_placement
 report_mode_timing $build_dir/reports/5_2_route
