@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
 plan. Each finding below was shown with a failing case, and the plan was changed where a fix is given. A second reading
 of the plan added cases 14 to 16, and a reading of the implementation after run engine-whole-2 added cases 17 to
-21. The last column names the test or run that covers each finding; a run that is
+21, and one after run engine-whole-3 case 22. The last column names the test or run that covers each finding; a run that is
 not yet in the testbench is marked as planned.
 
 .. list-table::
@@ -179,3 +179,13 @@ not yet in the testbench is marked as planned.
      - The drc check judged 292 of the engine's 1,457 windows in a run.
      - Another draw of windows on the final layout.
      - drc of engine-whole-3
+   * - 22
+     - high
+     - The fabric input registers moved up the clock tree by their clock pins, judged at the fast corner alone and by
+       the flow's own mean. The upper nets took up to 90 more pins (66 ps of clock slew), and once the ECO stage
+       mended them, 25 port registers stood up to 36.1 ps ahead of the mean at the slow corner against 34.5.
+     - The registers of a leaf get a leaf buffer of their own, fed from the level that gives them their lead, with
+       delay buffers in front where a level takes them past 24 ps at either loaded corner, against the SDC helper's
+       mean; every stage reports the band (commit f03b531).
+     - port band reports of engine-route-7 (-26.8 to +30.5 ps at the slow corner, 45.5 ps of slew at most);
+       sign-off ``clocks`` on that layout (28.7 ps from the mean at the slow corner, slew 35.8 ps)

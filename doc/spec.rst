@@ -398,11 +398,18 @@ the spine's registers by the slice's own tree delay, read from its timing view (
 slices' registers meet the column stages near the spine's mean arrival. They can climb no higher than the trunk
 behind the first buffer, and from there the farthest slices still came 50 ps late (run engine-route-4), so delay
 buffers on the trunk behind the slices' taps hold the spine back, about 16 ps each, until the latest slice is level
-with it, and delay buffers in front of the nearer slices level those. The fabric inputs' registers then climb the
-tree a buffer at a time toward 8 ps ahead of the mean at the fast corner, never more than 17 ps ahead (about 30 ps
-at the slow corner, the band the port registers must keep), because their hold counts from the mean arrival and the
-5% derate on some 300 ps of tree takes about 30 ps of it (run engine-route-4). ``clk_reg`` has its own small tree at the
-west end.
+with it, and delay buffers in front of the nearer slices level those.
+
+The fabric inputs' registers are clocked early, toward 8 ps ahead of the mean arrival at the fast corner, because
+their hold counts from the mean arrival and the 5% derate on some 300 ps of tree takes about 30 ps of it (run
+engine-route-4). The registers of one leaf that stand later than that move to a leaf buffer of their own, sized for
+them and fed from the tree one level above their old leaf, or higher while they are still short of the lead. Where
+a level takes them past 24 ps ahead of the mean at either corner of the tree stage, delay buffers in front of the
+leaf hold them back. Every port register must stay within 5% of the period (34.5 ps) of the mean at every corner,
+and the flow keeps 30 ps once routed. The mean is the one the SDC's port budgets count from. On engine-route-7 (commit
+f03b531) 15 of the 28 new leaves reach the lead and 13 stand short of it by up to 8 ps at the fast corner. The flow
+then reads the port registers at -26.8 to +30.5 ps at the slow corner and -19.9 to +15.1 ps at the fast corner.
+``clk_reg`` has its own small tree at the west end.
 
 RTL freeze
 ----------

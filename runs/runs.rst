@@ -166,3 +166,43 @@ One row for each run that decided something. Figures are from the run's own repo
      - 116 edges, 150 allowed
      - 0
      - 142,852 die
+   * - slice-whole-3
+     - rsv_slice
+     - d9133de
+     - whole sign-off run: SIGNOFF PASS, die-area goal met
+     - +14.9
+     - 0
+     - +8.9
+     - -
+     - 0
+     - 17,013 die
+   * - engine-whole-3
+     - rsv_engine
+     - d9133de
+     - whole sign-off run: SIGNOFF FAIL (clock slew 66.0 ps on 164 pins; levels read while slice-whole-3 ran)
+     - +5.8
+     - 0
+     - +12.0
+     - 116 edges, 150 allowed
+     - 0
+     - 142,852 die
+   * - slice-whole-4
+     - rsv_slice
+     - c47e76f
+     - whole sign-off run: SIGNOFF PASS, die-area goal met
+     - +14.9
+     - 0
+     - +8.9
+     - -
+     - 0
+     - 17,013 die
+   * - engine-route-7
+     - rsv_engine
+     - f03b531
+     - GDS after the ECO stage (0 router violations, first detailed-route call); own clock leaves for the fabric inputs
+     - +2.4
+     - 0
+     - +11.2
+     - 1,331 edges, 1,500 allowed
+     - 0
+     - 142,852 die
