@@ -159,7 +159,7 @@ Clocks
 The two are asynchronous, and the only crossings are the register port's Gray-coded FIFOs and the reset
 synchronisers (Fisher-RSV specification, Clocks, resets and modes).
 
-.. list-table:: Clock arrival at the registers, from the clock pin, engine-route-6 (commit fddae7d), final stage
+.. list-table:: Clock arrival at the registers, from the clock pin, engine-route-7 (commit f03b531), final stage
    :header-rows: 1
 
    * - Clock
@@ -169,33 +169,35 @@ synchronisers (Fisher-RSV specification, Clocks, resets and modes).
      - Registers
    * - ``clk``
      - slow
-     - 482.2 to 537.2
-     - 510.6
+     - 486.1 to 547.1
+     - 512.9
      - 34,311 in the spine
    * - ``clk``
      - fast
-     - 273.8 to 311.3
-     - 294.1
+     - 276.1 to 317.3
+     - 296.0
      - 34,311 in the spine
    * - ``clk_reg``
      - slow
-     - 217.6 to 219.5
-     - 218.4
+     - 218.4 to 221.5
+     - 219.7
      - 233
    * - ``clk_reg``
      - fast
-     - 135.4 to 137.5
-     - 136.4
+     - 135.9 to 138.7
+     - 137.3
      - 233
 
-The slices' clock pins are reached at 264.4 to 279.4 ps at the slow corner, and their registers, by the slice's own
-timing view, stand within -3.9 to +11.3 ps of the spine's mean there. The registers on port paths stand at most 28.4
-ps from the mean. The worst register clock slew is 87.0 ps on ``clk``, at the return router's beat register, which
-hangs one buffer higher in the tree than its neighbours (Fisher-RSV specification, Clock trees). These figures come
-from the flow's own extraction.
+The slices' clock pins are reached at 262.3 to 277.4 ps at the slow corner, and their registers, by the slice's own
+timing view, stand within -8.2 to +7.0 ps of the spine's mean there. The registers on port paths stand from 26.8 ps
+ahead of the mean to 30.5 ps after it at the slow corner, and within 19.9 ps at the fast corner. The fabric input
+registers stand early on leaves of their own (Fisher-RSV specification, Clock trees). The worst register clock slew
+is 45.5 ps. These figures come from the flow's own extraction. Sign-off's clocks check of the same layout reads the
+port registers within 28.7 ps of the mean at the slow corner, 21.6 ps at the typical and 19.3 ps at the fast, and
+35.8 ps of slew at the typical corner.
 
 The port budgets count from a register near the mean arrival of the port's clock. The top should therefore time the
-engine with its mean latency as the insertion delay (510.6 ps on ``clk`` at the slow corner), and its own fabric
+engine with its mean latency as the insertion delay (512.9 ps on ``clk`` at the slow corner), and its own fabric
 registers must be clocked at that time for the budgets below to hold. Hold counts from zero on every port.
 
 .. list-table::
