@@ -7,7 +7,7 @@ coverage-weighted box or, on a luma edge, a programmable 3x3-pixel filter. The t
 that reads, classifies, distributes and writes. The slice, `rsv_slice`, holds ten SRAMs and is placed six times.
 Both are implemented on ASAP7 with the restricted cell list at 1.45 GHz (690 ps).
 
-![The routed engine (run engine-route-6): six slices in two rows either side of the spine, the fabric pins' M7 runs over the south row, the reserved M7 bands dark](doc/images/rsv_engine_routed.png)
+![The routed engine (run engine-route-7): six slices in two rows either side of the spine, the fabric pins' M7 runs over the south row, the reserved M7 bands dark](doc/images/rsv_engine_routed.png)
 
 **The design is not signed off.** The slice gives SIGNOFF PASS (run slice-whole-3, commit d9133de, with the locked
 die-area goal). The engine's run engine-whole-3 (layout engine-route-6, commit d9133de) passes setup (+5.8 ps), hold
@@ -59,13 +59,13 @@ These cover what the sign-off command does not, and each is shown failing on a b
 
 | Check | Entry | Last result |
 |---|---|---|
-| Equivalence of the last layout netlist with the RTL, function mode (scan held off) | `make equiv-rsv_slice`, `make equiv-rsv_engine` | both final netlists equal (CI, 5c439b9) |
-| Scan flush through every chain, gate level, the engine with the slices' netlists | `make scan-flush-NAME` | 8 of 8 and 72 of 72 chains (CI, 5c439b9) |
-| Four-state run from X: every control output known after reset | `make four-state-NAME` | pass at both levels (CI, 5c439b9) |
-| Flat timing of the engine with its six slices, both modes and corners | `make flat-timing` | passes: func setup +1.7 ps, hold +9.1 ps; shift setup +189.1 ps (engine-route-6, fddae7d) |
-| Utilization and M7 reservation from the layouts | `make level-figures` | pass (engine-route-2, 52d4b07) |
-| Census of every level | `make census-NAME` | pass at both levels (final layouts of slice-whole-2 and engine-route-2, 52d4b07) |
-| Floorplan and scan targets | `make check-floorplan` | pass (CI, 5c439b9) |
+| Equivalence of the last layout netlist with the RTL, function mode (scan held off) | `make equiv-rsv_slice`, `make equiv-rsv_engine` | both final netlists equal (engine-route-7, f03b531; CI, 5c439b9) |
+| Scan flush through every chain, gate level, the engine with the slices' netlists | `make scan-flush-NAME` | 8 of 8 and 72 of 72 chains (engine-route-7, f03b531; CI, 5c439b9) |
+| Four-state run from X: every control output known after reset | `make four-state-NAME` | pass at both levels (engine-route-7, f03b531; CI, 5c439b9) |
+| Flat timing of the engine with its six slices, both modes and corners | `make flat-timing` | passes: func setup +0.3 ps, hold +9.1 ps; shift setup +160.5 ps (engine-route-7, f03b531) |
+| Utilization and M7 reservation from the layouts | `make level-figures` | pass (engine-route-7, f03b531) |
+| Census of every level | `make census-NAME` | pass at both levels (final layouts of slice-route-2 and engine-route-7, f03b531) |
+| Floorplan and scan targets | `make check-floorplan` | pass (engine-route-7, f03b531; CI, 5c439b9) |
 | Routing: unrouted nets, router violations, unlisted negative slack | `scripts/check_route.py`, in `make test` | pass at both levels, the engine's flow slack listed as `route:rsv_engine` (CI, 5c439b9) |
 | Upper mesh: every M8 and M9 strap asked for, nothing in a band | the engine's global-route stage | pass (engine-route-2, 52d4b07) |
 
