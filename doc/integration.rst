@@ -147,9 +147,9 @@ the routed DEF, which matters only where the top abuts the engine.
   them past the north and south edges on M9 with the same positions and nets. No other M9 of the top may cross the
   outline.
 * Every strap must be connected. The sign-off drop analysis feeds each net over all of its M9 pins, and gave 1.99%
-  on VDD and 1.87% on VSS in engine-whole-2 against the engine's limit of 2.0%. The slices' own 1.0% takes the
+  on VDD and 1.87% on VSS in engine-whole-4 (commit 30b83f4) against the engine's limit of 2.0%. The slices' own 1.0% takes the
   rest of the 3% per rail, so the top's drop up to the straps is not part of this budget.
-* The engine drew 471.7 mW on the reference workload at the typical corner in engine-whole-2 (29.5 mW in its own
+* The engine drew 467.6 mW on the reference workload at the typical corner in engine-whole-4 (25.4 mW in its own
   cells, 73.7 mW in each slice), about 0.67 A at 0.7 V.
 
 Clocks

@@ -106,15 +106,15 @@ the SRAMs, the slice instances, and the taps, fill and repair cells that layout 
    * - ``rsv_slice``
      - 46,000
      - 38,000
-     - 37,822 (slice-whole-2, ba426c7)
+     - 37,822 (slice-whole-4, c47e76f)
    * - ``rsv_engine``, own cells
      - 29,000
      - 67,000
-     - 66,869 (engine-whole-2, 52d4b07)
+     - 66,945 (engine-whole-4, 30b83f4)
    * - six slices and the engine
      - 305,000
      - 295,000
-     - 293,801
+     - 293,877
 
 The two levels miss their estimates in opposite directions:
 

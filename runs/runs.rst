@@ -206,3 +206,13 @@ One row for each run that decided something. Figures are from the run's own repo
      - 1,331 edges, 1,500 allowed
      - 0
      - 142,852 die
+   * - engine-whole-4
+     - rsv_engine
+     - 30b83f4
+     - whole sign-off run: SIGNOFF PASS, die-area goal met
+     - +17.6
+     - 0
+     - +8.4
+     - 1,331 edges, 1,500 allowed
+     - 0
+     - 142,852 die

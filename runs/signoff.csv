@@ -23,19 +23,19 @@ rsv_engine,bench_slice5_write_share,0.025
 rsv_engine,bench_tiles_with_known_slice,64
 rsv_engine,bench_weight_write_hold_cycles,1094
 rsv_engine,bench_write_stall_cycles,7827
-rsv_engine,cell_area_um2,19997.3
+rsv_engine,cell_area_um2,19901.6
 rsv_engine,core_area_um2,32119.8
 rsv_engine,die_area_um2,142852
 rsv_engine,excepted_endpoints,452
 rsv_engine,exceptions,9
-rsv_engine,hold_slack_ns,0.011999
+rsv_engine,hold_slack_ns,0.008425
 rsv_engine,max_delays_ns,0.69
 rsv_engine,period_ns,0.69
-rsv_engine,power_mw,24.9586
-rsv_engine,setup_slack_ns,0.005847
+rsv_engine,power_mw,467.646
+rsv_engine,setup_slack_ns,0.017572
 rsv_engine,synth_cells,66945
 rsv_engine,timed_endpoints,144254
-rsv_engine,wire_length_um,1.3834e+06
+rsv_engine,wire_length_um,1.39835e+06
 rsv_slice,cell_area_um2,7276.24
 rsv_slice,core_area_um2,16731.5
 rsv_slice,die_area_um2,17013.2

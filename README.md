@@ -9,49 +9,65 @@ Both are implemented on ASAP7 with the restricted cell list at 1.45 GHz (690 ps)
 
 ![The routed engine (run engine-route-7): six slices in two rows either side of the spine, the fabric pins' M7 runs over the south row, the reserved M7 bands dark](doc/images/rsv_engine_routed.png)
 
-**The design is not signed off.** The slice gives SIGNOFF PASS (run slice-whole-3, commit d9133de, with the locked
-die-area goal). The engine's run engine-whole-3 (layout engine-route-6, commit d9133de) passes setup (+5.8 ps), hold
-(+12.0 ps), IR, DRC, LVS, the bench, gate simulation, mutants and every other check but two: register clock slew
-(66.0 ps at the typical corner against 60, on 164 pins) and levels, which read the slice's folder while the slice's
-own run was still going. The ECO stage of commit 9bd7881 splits the overloaded clock leaves; sign-off's clock check
-on that layout passes the slew and misses the port registers' band by 1.6 ps (36.1 ps against 34.5). Every open item
-stands in `signoff/pending` with its figure. RTL freeze is at commit 0ab2328; the one later RTL change (commit
-b56f2f0, the fabric ports' FIFO) names its reason in the specification.
+Both levels are signed off. The slice gives SIGNOFF PASS in run slice-whole-4 (commit c47e76f, with the locked
+die-area goal), and the engine with its six slices in run engine-whole-4 (commit 30b83f4, layout engine-route-7),
+whose levels check reads the slice's passing run. No slice file has changed between the two commits. RTL freeze is
+at commit 0ab2328; the one later RTL change (commit b56f2f0, the fabric ports' FIFO) names its reason in the
+specification. `signoff/pending` is empty.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.075 on the RTL (one-band frame 1.906); the workload passes in gate simulation on the engine's synthesized and final netlists | engine-whole-2, 52d4b07 |
-| Core clock, setup at SS | 690 ps | slice +14.9 ps; engine +5.8 ps; flat timing +1.7 ps | slice-whole-3, d9133de; engine-whole-3, d9133de; flat timing on engine-route-6, fddae7d |
-| Hold at FF | met | slice +8.9 ps; engine +12.0 ps; flat timing +9.1 ps | slice-whole-3, d9133de; engine-whole-3, d9133de; flat timing on engine-route-6, fddae7d |
-| Off-list cells, every level | 0 | slice 0; engine 0; engine flat with its six slices 0 of 757,175 instances | make handoff on engine-route-6, 92f88ac |
-| SLVT share, every level | at most 25% | slice 6.6%; engine 7.3%; flat 6.8% of logic cells | make handoff on engine-route-6, 92f88ac |
-| Slice floorplan | 1.2:1 at 63% | 1.200, 63.0% placed, 65.4% routed | slice-whole-2, ba426c7 |
-| Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 9.9 um channels, 7.2 um end margins, spine 69.4 um; 85.6% of the core with the slices, routed | engine-route-2, 52d4b07 |
-| M7 kept free for the GPU's buses | a third of the tracks | 34.3% (20 bands of 8 um at 24 um), no engine shape in a band | level figures of engine-route-2, 52d4b07 |
-| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,250; engine 23 of 1,491 to 1,492 on `clk`, 1 of 233 on `clk_reg`; every chain flushes at gate level | slice-whole-2, ba426c7; engine-route-2, 52d4b07; CI, 5c439b9 |
-| Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice 0.55%, fed only at the engine's M7 crossings; engine 1.99% on VDD, 1.87% on VSS (engine-whole-2, 52d4b07; engine-route-6 has the same grid, and our own analysis of it reads the same). engine-whole-3 read 0.90% because its run found no slice power to add (see below), so that figure is not a result | slice-whole-3, d9133de; engine-whole-2, 52d4b07; own analysis of engine-route-6, fddae7d |
-| Power, workload | (reported) | slice 73.7 mW, 55.0 of it the SRAMs' stated figure; engine 471.7 mW, 29.5 mW of it in its own cells and 73.7 mW for each slice | slice-whole-2, ba426c7; engine-whole-2, 52d4b07 |
-| Equivalence, last netlist to RTL | proved | both levels' final netlists proved, in sign-off and in CI | slice-whole-2, ba426c7; engine-whole-2, 52d4b07; CI, 5c439b9 |
-| Bench, mutants | pass; 26 of 30 and 14 of 20 caught | slice 90% and 100% of control mutants; engine 90% and 85% | slice-whole-2, ba426c7; engine-whole-2, 52d4b07 |
-| Coverage | 90% lines and branches | slice 99.7% and 99.6%; engine 99.9% and 99.7% (the check passes in engine-whole-2) | slice-whole-2, ba426c7; CI, 5c439b9 |
+| Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.075 (one-band frame 1.906); the workload passes in gate simulation on the engine's synthesized and final netlists | engine-whole-4, 30b83f4 |
+| Core clock, setup at SS | 690 ps | slice +14.9 ps; engine +17.6 ps; flat timing +0.3 ps | slice-whole-4, c47e76f; engine-whole-4, 30b83f4; flat timing on engine-route-7, f03b531 |
+| Hold at FF | met | slice +8.9 ps; engine +8.4 ps; flat timing +9.1 ps | slice-whole-4, c47e76f; engine-whole-4, 30b83f4; flat timing on engine-route-7, f03b531 |
+| Register clock slew, port registers against the mean | 60 ps at TT; 5% of the period (34.5 ps) at every corner | engine 35.8 ps; 28.7 ps at SS, 21.6 at TT, 19.3 at FF | engine-whole-4, 30b83f4 |
+| Off-list cells, every level | 0 | slice 0; engine 0; engine flat with its six slices 0 of 755,369 instances | make handoff on engine-route-7, f03b531 |
+| SLVT share, every level | at most 25% | slice 6.6%; engine 10.3%; flat 7.6% of logic cells | make handoff on engine-route-7, f03b531 |
+| Slice floorplan | 1.2:1 at 63% | 1.200, 63.0% placed, 65.4% routed | slice-whole-4, c47e76f |
+| Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 9.9 um channels, 7.2 um end margins, spine 69.4 um; 85.5% of the core with the slices, routed; die 142,852 um2 (goal met) | engine-whole-4, 30b83f4; census of engine-route-7 |
+| M7 kept free for the GPU's buses | a third of the tracks | 34.3% (20 bands of 8 um at 24 um), no engine shape in a band | level figures of engine-route-7, f03b531 |
+| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,250; engine 23 of 1,491 to 1,492 on `clk`, 1 of 233 on `clk_reg`; every chain flushes at gate level | scan flush on engine-route-7, f03b531 |
+| Static IR drop | slice 1.0%, engine 2.0% (3% shared) | slice 0.55%, fed only at the engine's M7 crossings; engine 1.99% on VDD, 1.87% on VSS | slice-whole-4, c47e76f; engine-whole-4, 30b83f4 |
+| Power, workload | (reported) | slice 73.7 mW, 55.0 of it the SRAMs' stated figure; engine 467.6 mW, 25.4 mW of it in its own cells and 73.7 mW for each slice | slice-whole-4, c47e76f; engine-whole-4, 30b83f4 |
+| Equivalence, last netlist to RTL | proved | both levels' final netlists proved, in sign-off and in CI | slice-whole-4, c47e76f; engine-whole-4, 30b83f4 |
+| Bench, mutants | pass; 26 of 30 and 14 of 20 caught | slice 90% and 100% of control mutants; engine 96.7% and 90% | slice-whole-4, c47e76f; engine-whole-4, 30b83f4 |
+| Coverage | 90% lines and branches | slice 99.7% and 99.6%; engine 99.9% and 99.7% | slice-whole-4, c47e76f; engine-whole-4, 30b83f4 |
+| DRC | clean | 0 violations on the 292 of 1,457 windows that the default seed draws, at both levels | slice-whole-4, c47e76f; engine-whole-4, 30b83f4 |
 
 The figures of the whole runs are in `runs/signoff.csv`, and each run has a record in `runs/`. The SRAMs have a
-typical view alone and a stated power, so timing through them and the power and IR figures are estimates.
-engine-whole-3 started while slice-whole-3 was running, found the slice's results folder empty, and so failed its
-levels check and counted no slice power (24.96 mW and 0.90% drop for the engine's own cells alone); the engine's
-IR and power figures above therefore come from engine-whole-2 and our own analysis. The cell counts come from the sizing run
-(`runs/sizing.rst`, commit d2cda69): 37,969 cells a slice at 4 taps, below the 46,000 the requirements estimate,
-so `TAPS` stays at 4.
+typical view alone and a stated power, so timing through them and the power and IR figures are estimates. The cell
+counts come from the sizing run (`runs/sizing.rst`, commit d2cda69): 37,969 cells a slice at 4 taps, below the
+46,000 the requirements estimate, so `TAPS` stays at 4.
 
 The locked limits state 92,000 planned cells for the slice and 58,000 for the engine, twice the requirements'
-estimates of 46,000 and 29,000. Both levels are within 1.5 times either figure (37,822 and 66,869 synthesized
-cells in slice-whole-2 and engine-whole-2), so the size check passes and no pending row stands for it.
+estimates of 46,000 and 29,000. Both levels are within 1.5 times either figure (37,822 and 66,945 synthesized
+cells in slice-whole-4 and engine-whole-4), so the size check passes and no pending row stands for it.
 
-Surviving mutants and their tests are listed in `tb/README.rst`: engine 24 and 95 are now caught, slice 17, 24
-and 29 and the engine's centre-bank and corner-flag mutants are argued equivalent there, and two engine mutants
-(`port_rst_n` in `port_reset_seen_n`, and `slot_filled`) stay alive with no test that shows them.
+## Release 1.0
+
+Tag `v1.0` marks the commit whose figures the table above gives. It contains:
+
+* both levels' RTL, testbenches, constraints and layout flows, from which `make signoff` rebuilds the layouts and
+  runs both whole sign-off runs (slice first), the own checks and the hand-off folder;
+* the hand-off folder (`make handoff`): LEF, Liberty at three corners, netlists, SPEF and SDC of both levels, each
+  checked, with a manifest naming the commit;
+* the run records in `runs/`, the specification, the interface note, the integration notes and the review table.
+
+Known limits of 1.0:
+
+* DRC is judged on a sample of windows in each run: 292 of the engine's 1,457 with the default seed. Another draw is
+  recorded in `runs/engine-whole-4.rst`.
+* Two engine mutants stay alive with no test that shows them (`port_rst_n` in `port_reset_seen_n`, and the fill's
+  `slot_filled`); `tb/README.rst` says what was tried. Slice 17, 24 and 29 and the engine's centre-bank and
+  corner-flag mutants are argued equivalent there, not proved.
+* The engine's VDD drop passes its 2.0% share by 0.01 points; a third pair of M7 straps would bring it to about 1.6%
+  but left the router unable to close at the south-edge pins (engine-route-5).
+* Flat timing of the engine with its slices passes setup by 0.3 ps, on the walker's read pointer to `rdreq_shape[8]`.
+* The slice's timing view reads `pix_ready` 5.16 ps pessimistic against flat timing, with no cause found.
+* CI took 51 minutes at commit 5c439b9 and 81 minutes in a clean-clone run of commit 30b83f4 beside a whole
+  sign-off run, against the 30 minutes the requirements aim at.
 
 ## Own checks
 
@@ -66,8 +82,8 @@ These cover what the sign-off command does not, and each is shown failing on a b
 | Utilization and M7 reservation from the layouts | `make level-figures` | pass (engine-route-7, f03b531) |
 | Census of every level | `make census-NAME` | pass at both levels (final layouts of slice-route-2 and engine-route-7, f03b531) |
 | Floorplan and scan targets | `make check-floorplan` | pass (engine-route-7, f03b531; CI, 5c439b9) |
-| Routing: unrouted nets, router violations, unlisted negative slack | `scripts/check_route.py`, in `make test` | pass at both levels, the engine's flow slack listed as `route:rsv_engine` (CI, 5c439b9) |
-| Upper mesh: every M8 and M9 strap asked for, nothing in a band | the engine's global-route stage | pass (engine-route-2, 52d4b07) |
+| Routing: unrouted nets, router violations, unlisted negative slack | `scripts/check_route.py`, in `make test` | pass at both levels (clean-clone CI run of 30b83f4) |
+| Upper mesh: every M8 and M9 strap asked for, nothing in a band | the engine's global-route stage | pass (engine-route-7, f03b531) |
 
 ## Using it
 
@@ -81,7 +97,8 @@ make place-rsv_engine
 ```
 
 A CI run of commit 5c439b9 took 51 minutes on this machine's 15 cores, against the 30 minutes the requirements aim
-at; the engine's layout is 27 minutes of it.
+at; the engine's layout is 27 minutes of it. A clean-clone run of commit 30b83f4 with an empty HOME passed its 21
+steps in 81 minutes, beside the engine's whole sign-off run; it rebuilt the engine's layout bit for bit.
 
 The build folder `build/` can be a link to a cache folder. The project needs the sign-off command `signoff`, the
 installed ASAP7 platform of the OpenROAD flow (`$FLOW_HOME/platforms/asap7`), Python 3 with KLayout's module
