@@ -61,5 +61,12 @@ the tree change did not move it. The surviving mutants are the three that ``tb/R
 port's ``port_rst_n`` and the fill's ``slot_filled`` with no test, and the scheduler's centre-bank request, argued
 equivalent there.
 
-The drc check judges a sample of 292 of the 1,457 windows with the default seed; a run with another seed is recorded
-below when it has ended.
+The drc check judges a sample of 292 of the 1,457 windows with the default seed. A second run on the same layout,
+``signoff run signoff/rsv_engine.toml --only drc --seed 7 -j 12`` with its own output folder (58 minutes), drew
+another 292 windows and passed too; we did not count how many windows the two draws share.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3492 s
+           note: the deck ran on 292 of the die's 1457 windows; --seed draws others
+           note: 325479 markers lie in 14 rules that stock blocks break too, and are not judged

@@ -47,7 +47,8 @@ cells in slice-whole-4 and engine-whole-4), so the size check passes and no pend
 
 ## Release 1.0
 
-Tag `v1.0` marks the commit whose figures the table above gives. It contains:
+Tag `v1.0` marks the commit whose figures the table above gives; `make signoff` from a clean checkout of it is
+expected to give them again, since the layouts rebuild bit for bit at the pinned thread count. It contains:
 
 * both levels' RTL, testbenches, constraints and layout flows, from which `make signoff` rebuilds the layouts and
   runs both whole sign-off runs (slice first), the own checks and the hand-off folder;
@@ -57,8 +58,8 @@ Tag `v1.0` marks the commit whose figures the table above gives. It contains:
 
 Known limits of 1.0:
 
-* DRC is judged on a sample of windows in each run: 292 of the engine's 1,457 with the default seed. Another draw is
-  recorded in `runs/engine-whole-4.rst`.
+* DRC is judged on a sample of windows in each run: 292 of the engine's 1,457 with the default seed. A second draw
+  (seed 7) on the release layout also passed (`runs/engine-whole-4.rst`); most windows have still not been checked.
 * Two engine mutants stay alive with no test that shows them (`port_rst_n` in `port_reset_seen_n`, and the fill's
   `slot_filled`); `tb/README.rst` says what was tried. Slice 17, 24 and 29 and the engine's centre-bank and
   corner-flag mutants are argued equivalent there, not proved.
