@@ -448,15 +448,14 @@ half the clock uncertainty.
      - View against flat, all corners
    * - ``rsv_engine``
      - ``rdret_data[0]``, ``wr_ready``, ``reg_wdata[0]`` (``clk_reg``), ``wr_data[0]``, ``reg_rdata[0]`` (``clk_reg``)
-     - 0.01 ps better to 1.10 ps worse
+     - equal to 0.86 ps worse
    * - ``rsv_slice``
      - ``tile_data[0]``, ``pix_ready``, ``pix_data[0]``, ``tile_ready``
      - 0.60 ps better to 5.16 ps worse
 
-The figures come from ``make handoff HANDOFF_LAYOUT= HANDOFF_EQUIV=`` at commit 92f88ac on the layouts of
-engine-route-6 (commit fddae7d) and slice-whole-2, after ``make equiv-rsv_engine`` and ``make equiv-rsv_slice``
-had proved both final netlists. Every check passed: both abstracts (1,119 pins and 2,655 pin shapes at the engine,
-590 and 632 at the slice), every timing view, both proofs and the three censuses. The engine with its slices holds
-757,175 instances, none off the list and none in no view, with 6.1% SLVT among all instances and 6.8% among the
-logic cells. The folder holds 94 files (1,234 MB), and the target took 2.8 minutes. ``pix_ready``'s rising setup
-at the slow corner reads 5.16 ps worse in the slice's view than flat, and the cause has not been found.
+The figures come from ``make handoff`` at commit d62c1fe on the release layouts, engine-route-7 (commit f03b531)
+and slice-route-2, whose final netlists the target proved first. Every check passed: both abstracts (1,119 pins and
+2,655 pin shapes at the engine, 590 and 632 at the slice), every timing view, both proofs and the three censuses.
+The engine with its slices holds 755,369 instances, none off the list and none in no view, with 6.8% SLVT among all
+instances and 7.6% among the logic cells. The folder holds 94 files (1,184 MB). ``pix_ready``'s rising setup at the
+slow corner reads 5.16 ps worse in the slice's view than flat, and the cause has not been found.
