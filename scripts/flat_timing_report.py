@@ -11,9 +11,9 @@ class InputError(Exception):
 
 # Record lines: key, then the number of fields after it (None: at least one).
 FIELDS = {
-    "session": 2, "input": 2, "engine_parasitics": 1, "libraries": 3, "slices": None, "unannotated": None,
-    "exceptions": 4, "budget_reference": 1, "sram_derate": 2, "unit": 1, "slack": 4, "path": 5, "crossing": 5, "clock": 6,
-    "port_registers": 6, "end": 0,
+    "session": 2, "input": 2, "engine_parasitics": 1, "timer_settings": 1, "libraries": 3, "slices": None,
+    "unannotated": None, "exceptions": 4, "budget_reference": 1, "sram_derate": 2, "unit": 1, "slack": 4, "path": 5,
+    "crossing": 5, "clock": 6, "port_registers": 6, "end": 0,
 }
 
 
@@ -50,6 +50,8 @@ def read_part(path):
             if values[0] not in ("extracted", "estimated"):
                 raise InputError(f"{path}:{line_number}: engine parasitics '{values[0]}'")
             part["engine_parasitics"] = values[0]
+        elif key == "timer_settings":
+            part["timer_settings"] = values[0]
         elif key == "libraries":
             part["libraries"] = values
         elif key == "slices":
@@ -88,7 +90,8 @@ def read_part(path):
             part["ended"] = True
     if not part["ended"]:
         raise InputError(f"{path}: the record stops before its end")
-    for key in ("mode", "engine_parasitics", "slices", "unannotated", "exceptions", "budget_reference", "unit"):
+    for key in ("mode", "engine_parasitics", "timer_settings", "slices", "unannotated", "exceptions", "budget_reference",
+                "unit"):
         if key not in part:
             raise InputError(f"{path}: no {key} line")
     for check in ("setup", "hold"):
@@ -188,7 +191,7 @@ def report(parts, slice_count, timer, source):
         exceptions = ", ".join(f"{k} {v}" for k, v in part["exceptions"].items())
         notes.append(f"  {part['mode']} {part['corner']}: port budgets from the mean of the "
                      f"{part['budget_reference'].replace('_', ' ')}; SRAM cell derate {derates}; "
-                     f"SDC matched {exceptions}")
+                     f"SDC matched {exceptions}; timer settings: {part['timer_settings']}")
     out.append("Constraints")
     out += notes
     out.append("")

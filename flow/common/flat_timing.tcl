@@ -2,6 +2,33 @@ source [file join [file dirname [info script]] .. rsv_engine config.tcl]
 source $common_dir/load.tcl
 set_thread_count [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 1}]
 
+# EXTRACTION
+# With FLAT_EXTRACT_DEF set, the session extracts that one layout and ends. It is run in openroad, whose
+# extraction gives the wires that sign-off times. The router's own extraction put up to 1.7 fF more on a
+# net of the engine and read one path 15 ps slower (engine-route-7). The tech LEF gives the cut layers no
+# resistance, so the vias take the platform's values from setRC.tcl.
+if {[info exists ::env(FLAT_EXTRACT_DEF)]} {
+  set macro_masters $::env(FLAT_MACROS)
+  load_lefs
+  foreach lef $::env(FLAT_EXTRACT_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(FLAT_EXTRACT_DEF)
+  set channel [open $platform_dir/setRC.tcl]
+  set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $channel]]
+  close $channel
+  if {![llength $vias]} {
+    error "flat timing: no via resistance in $platform_dir/setRC.tcl"
+  }
+  foreach {line layer resistance} $vias {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$resistance * 1000.0}]
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $::env(FLAT_EXTRACT_SPEF)
+  exit
+}
+
 # One mode and one corner a session: the SDC of the other mode and the views of another corner leave
 # nothing behind that could colour this one.
 set mode $::env(FLAT_MODE)
@@ -40,6 +67,15 @@ record input slice_netlist [file normalize $slice_netlist]
 record input slice_spef [file normalize $slice_spef]
 record input sdc [file normalize $sdc]
 record engine_parasitics $engine_parasitics
+
+# TIMER SETTINGS
+# Settings of the timer's own that the make include passes in, such as the switching model of a gate's
+# inputs. Sign-off reads each arc by its Liberty table alone.
+set timer_settings [expr {[info exists ::env(FLAT_TIMER_SETTINGS)] ? [string trim $::env(FLAT_TIMER_SETTINGS)] : ""}]
+if {$timer_settings ne ""} {
+  uplevel #0 $timer_settings
+}
+record timer_settings [expr {$timer_settings eq "" ? "none" : [string map {\t " " \n "; "} $timer_settings]}]
 
 # VIEWS
 # Cell views of the Vt flavours of both netlists, and the SRAMs' typical view, which the SDC derates.
