@@ -7,21 +7,30 @@
 # FLAT TIMING
 # The engine with every slice copy timed through the slice's routed netlist and SPEF, one laypnr session
 # for each mode and corner (laypnr's hierarchical link reads a SPEF under an instance path in seconds,
-# where sta took minutes). A % in a SPEF path stands for the corner. The engine is read with its final
-# netlist and SPEF by default; with FLAT_ENGINE_SPEF empty its nets are estimated from FLAT_ENGINE_DEF,
-# its netlist written from the same DEF, and the report says so.
+# where sta took minutes). Both SPEF files are extracted here from the final DEF files by openroad, as
+# sign-off extracts them. laypnr's own extraction (final.spef) read the engine's splitter path 15 ps and a
+# slice path 6 ps slower than sign-off on engine-route-7. ASAP7 has one set of rules, so one extraction
+# serves both corners. A % in a SPEF path stands for the corner; a SPEF given by hand is read as it is.
+# With FLAT_ENGINE_SPEF empty the engine's nets are estimated from FLAT_ENGINE_DEF, its netlist written
+# from the same DEF, and the report says so.
 FLAT_MODES          ?= func shift
 FLAT_CORNERS        ?= slow fast
 FLAT_SLICE_NETLIST  ?= $(BUILD)/rsv_slice/final.v
-FLAT_SLICE_SPEF     ?= $(BUILD)/rsv_slice/rsv_slice_%.spef
+FLAT_SLICE_LAYOUT   ?= $(BUILD)/rsv_slice/final.def
+FLAT_SLICE_SPEF     ?= $(FLAT_DIR)/rsv_slice.spef
 FLAT_SLICE_LEF      ?= $(BUILD)/rsv_slice/rsv_slice.lef
 FLAT_ENGINE_NETLIST ?= $(BUILD)/rsv_engine/final.v
-FLAT_ENGINE_SPEF    ?= $(BUILD)/rsv_engine/final.spef
+FLAT_ENGINE_LAYOUT  ?= $(BUILD)/rsv_engine/final.def
+FLAT_ENGINE_SPEF    ?= $(FLAT_DIR)/rsv_engine.spef
 FLAT_ENGINE_DEF     ?= $(BUILD)/rsv_engine/4_cts.def
 FLAT_SDC_DIR        ?= constraints
 FLAT_SLICE_COUNT    ?= 6
 FLAT_PATHS          ?= 5
 FLAT_THREADS        ?= 1
+# laypnr times the inputs of a gate that carry one signal as switching together, which took 6.7 ps from a
+# slice path on engine-route-7 (OA33x2 with two inputs on one net). Sign-off reads every arc by its Liberty
+# table alone, and so does this check.
+FLAT_TIMER_SETTINGS ?= set_joint_inputs 0
 FLAT_DIR             = $(BUILD)/rsv_engine/flat
 FLAT_REPORT          = $(BUILD)/rsv_engine/flat_timing.txt
 
@@ -29,8 +38,14 @@ FLAT_SESSIONS = $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)-$(c))
 FLAT_ESTIMATED = $(if $(strip $(FLAT_ENGINE_SPEF)),,1)
 FLAT_ENGINE_V = $(if $(FLAT_ESTIMATED),$(FLAT_DIR)/engine_placed.v,$(FLAT_ENGINE_NETLIST))
 flat_engine_spef = $(if $(FLAT_ESTIMATED),$(FLAT_DIR)/engine_estimate.spef,$(subst %,$(1),$(FLAT_ENGINE_SPEF)))
+FLAT_EXTRACTED = $(filter $(FLAT_DIR)/rsv_engine.spef $(FLAT_DIR)/rsv_slice.spef,$(FLAT_ENGINE_SPEF) $(FLAT_SLICE_SPEF))
+flat_layout_rsv_engine = $(FLAT_ENGINE_LAYOUT)
+flat_layout_rsv_slice = $(FLAT_SLICE_LAYOUT)
+flat_lefs_rsv_engine = $(FLAT_SLICE_LEF)
+flat_lefs_rsv_slice =
 
-.PHONY: flat-timing-estimate $(addprefix flat-timing-,$(FLAT_SESSIONS))
+.PHONY: flat-timing-estimate flat-timing-extract-rsv_engine flat-timing-extract-rsv_slice \
+        $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
 flat-timing-estimate:
 	@mkdir -p $(FLAT_DIR)
@@ -41,20 +56,35 @@ flat-timing-estimate:
 	  $(LAYPNR) -threads 1 -no_splash -exit flow/rsv_engine/placed_parasitics.tcl > $(FLAT_DIR)/estimate.log 2>&1 \
 	  || { echo "flat-timing: the engine's estimate from $(FLAT_ENGINE_DEF) failed:"; tail -5 $(FLAT_DIR)/estimate.log; },true)
 
+# A level is extracted only where its SPEF is the default one. A failed extraction leaves no SPEF, which
+# the sessions then refuse.
+flat-timing-extract-rsv_engine flat-timing-extract-rsv_slice: flat-timing-extract-%:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/$*.spef
+	@$(if $(filter $(FLAT_DIR)/$*.spef,$(FLAT_EXTRACTED)),env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+	  FLAT_MACROS="$(MACROS)" FLAT_EXTRACT_DEF=$(flat_layout_$*) FLAT_EXTRACT_LEFS="$(flat_lefs_$*)" \
+	  FLAT_EXTRACT_SPEF=$(FLAT_DIR)/$*.spef \
+	  $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/common/flat_timing.tcl > $(FLAT_DIR)/extract_$*.log 2>&1 \
+	  || { rm -f $(FLAT_DIR)/$*.spef; echo "flat-timing: extraction of $(flat_layout_$*) failed:"; \
+	       grep -m3 -i 'error' $(FLAT_DIR)/extract_$*.log; },true)
+
 # A session that fails leaves no complete record, which the summary then refuses.
-$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: flat-timing-estimate
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: flat-timing-estimate flat-timing-extract-rsv_engine \
+                                                          flat-timing-extract-rsv_slice
 	@rm -f $(FLAT_DIR)/$*.txt
 	@env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 	  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_V) FLAT_ENGINE_SPEF=$(call flat_engine_spef,$(word 2,$(subst -, ,$*))) \
 	  FLAT_ENGINE_PARASITICS=$(if $(FLAT_ESTIMATED),estimated,extracted) \
 	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(subst %,$(word 2,$(subst -, ,$*)),$(FLAT_SLICE_SPEF)) \
 	  FLAT_SDC_DIR=$(FLAT_SDC_DIR) FLAT_MACROS="$(MACROS)" FLAT_PATHS=$(FLAT_PATHS) FLAT_THREADS=$(FLAT_THREADS) \
-	  FLAT_REPORT=$(FLAT_DIR)/$*.txt \
+	  FLAT_TIMER_SETTINGS="$(FLAT_TIMER_SETTINGS)" FLAT_REPORT=$(FLAT_DIR)/$*.txt \
 	  $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit flow/common/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
 	  || { echo "flat-timing: session $* failed:"; grep -m3 -i 'error' $(FLAT_DIR)/$*.log; true; }
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
-	@$(PYTHON) scripts/flat_timing_report.py --slices $(FLAT_SLICE_COUNT) --timer "$(LAYPNR_VERSION)" \
+	@$(PYTHON) scripts/flat_timing_report.py --slices $(FLAT_SLICE_COUNT) \
+	  --timer "$(LAYPNR_VERSION)$(if $(FLAT_EXTRACTED),; $(notdir $(FLAT_EXTRACTED)) extracted by \
+	    openroad $(OPENROAD_VERSION))" \
 	  $(if $(FLAT_ESTIMATED),--estimated-from $(FLAT_ENGINE_DEF)) \
 	  $(addprefix --part $(FLAT_DIR)/,$(addsuffix .txt,$(FLAT_SESSIONS))) --out $(FLAT_REPORT)
 
