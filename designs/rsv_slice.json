@@ -52,7 +52,8 @@
       "+test=config",
       "+test=backpressure",
       "+test=reset",
-      "+test=split"
+      "+test=split",
+      "+test=turn"
     ],
     "timescale": "1ns/1ps"
   },

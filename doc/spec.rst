@@ -172,6 +172,18 @@ banks that the samples select. Results go to the slot's spare words through a tw
 one bank cycle for each. The drain reads four pixels a cycle, fragment 0 for a pixel with mask zero and the result for
 the rest.
 
+A slot is filled once its frame has ended and the fill has picked its last pixel into a queue. The fill picks one
+pixel a cycle into each queue, the older slot's first, so a younger slot's frame never delays an older slot's turn.
+With no other slot computing from its frame's first beat on, ``occ_retire`` shows the slot's first load report at
+most 19 cycles after the later of two cycles: the one in which the frame's last beat moves, and the one Q cycles after
+its second beat moves, where Q is the number of the tile's pixels in the fuller queue.
+
+The second beat carries the masks of rows 4 to 7, whose pixels reach the pick register two cycles after it moves. A
+queue's writes give way to the three reads that fill its head prefetch, so the last pick is made at most Q + 4
+cycles after the second beat. The slot becomes ready two cycles after the last pick and is taken for compute in the
+next. The first pixel's centre read and edge test then take 8 cycles to its refund on ``occ_retire``, or 12 to its
+first taps when it is an edge. From the last beat the same steps take at most 15 cycles.
+
 Streams
 ~~~~~~~
 
