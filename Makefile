@@ -86,21 +86,22 @@ include tools/signoff_own.mk
 include tools/handoff.mk
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command at each level (the slice first, since the engine's run reads
-# the slice's), the project's own checks with the final netlists, and the hand-off folder with its checks. It
+# Both levels to GDS and the engine's supply ECO on release 1.0's routed engine, the sign-off command on
+# the slice and on the ECO's layout (the slice first, since the engine's run reads the slice's), the
+# project's own checks with the released netlists and layouts, and the hand-off folder with its checks. It
 # runs outside CI; every miss is listed at the end and fails the target.
 OWN_CHECKS = equiv-rsv_slice equiv-rsv_engine scan-flush-rsv_slice scan-flush-rsv_engine \
              four-state-rsv_slice four-state-rsv_engine flat-timing level-figures
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) gds-rsv_slice views-rsv_slice gds-rsv_engine || failed="$$failed layout"; \
+	$(MAKE) $(RELEASE_GDS_TARGETS) views-rsv_slice || failed="$$failed layout"; \
 	$(SIGNOFF) run signoff/rsv_slice.toml || failed="$$failed signoff-rsv_slice"; \
-	$(SIGNOFF) run signoff/rsv_engine.toml || failed="$$failed signoff-rsv_engine"; \
+	$(SIGNOFF) run signoff/rsv_engine_eco.toml || failed="$$failed signoff-rsv_engine_eco"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
-	for level in $(LEVELS); do \
-	  $(MAKE) census-$$level NETLIST_$$level=$(BUILD)/$$level/final.v || failed="$$failed census-$$level"; \
-	done; \
+	$(MAKE) census-rsv_slice NETLIST_rsv_slice=$(BUILD)/rsv_slice/$(RELEASE_rsv_slice).v || failed="$$failed census-rsv_slice"; \
+	$(MAKE) census-rsv_engine NETLIST_rsv_engine=$(BUILD)/rsv_engine/$(RELEASE_rsv_engine).v \
+	  || failed="$$failed census-rsv_engine"; \
 	$(MAKE) handoff HANDOFF_LAYOUT= HANDOFF_EQUIV= || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"

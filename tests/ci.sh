@@ -42,15 +42,15 @@ flow_lane() {
         --timing-report build/rsv_slice/reports/6_final_timing.txt --pending signoff/pending
     step equiv-rsv_slice make equiv-rsv_slice JOBS="$jobs"
     step sim-rsv_slice make scan-flush-rsv_slice four-state-rsv_slice
-    # The engine through detailed routing, the ECO stage and fill
-    step flow-rsv_engine make final-rsv_engine JOBS="$jobs"
+    # The engine through detailed routing, the ECO stage and fill, then release 1.1's supply ECO
+    step flow-rsv_engine make grid-eco-rsv_engine JOBS="$jobs"
     step floorplan make check-floorplan JOBS="$jobs"
-    step census-rsv_engine python3 scripts/census.py --netlist build/rsv_engine/final.v --def build/rsv_engine/final.def \
+    step census-rsv_engine python3 scripts/census.py --netlist build/rsv_engine/grid_eco.v --def build/rsv_engine/grid_eco.def \
         --top rsv_engine --views build/lib --block rsv_slice --out "$out/census-rsv_engine.txt"
     step early-rsv_engine signoff run signoff/rsv_engine.toml --early build/rsv_engine/placed.def --out "$out/rsv_engine-early"
-    step route-rsv_engine python3 scripts/check_route.py --level rsv_engine --def build/rsv_engine/final.def \
+    step route-rsv_engine python3 scripts/check_route.py --level rsv_engine --def build/rsv_engine/grid_eco.def \
         --drc-report build/rsv_engine/reports/5_2_route_drc.rpt --drc-report build/rsv_engine/reports/5_3_eco_drc.rpt \
-        --timing-report build/rsv_engine/reports/6_final_timing.txt --timing-report build/rsv_engine/reports/6_final_modes.txt \
+        --timing-report build/rsv_engine/reports/7_grid_eco_timing.txt --timing-report build/rsv_engine/reports/7_grid_eco_modes.txt \
         --pending signoff/pending
     step equiv-rsv_engine make equiv-rsv_engine
     step sim-rsv_engine make scan-flush-rsv_engine four-state-rsv_engine

@@ -13,7 +13,9 @@ if {[info procs load_engine_views] ne ""} {
 } else {
   load_libraries [list $corner]
 }
-read_db $build_dir/final.odb
+# The released layout of the level: final, or the name of the ECO that replaced it
+set layout_name [expr {[info exists ::env(VIEW_LAYOUT)] ? $::env(VIEW_LAYOUT) : "final"}]
+read_db $build_dir/$layout_name.odb
 source $platform_dir/setRC.tcl
 read_spef $build_dir/${design_name}_$corner.spef
 set ::clock_tree_built 1

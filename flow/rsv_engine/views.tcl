@@ -7,7 +7,9 @@ set_thread_count [expr {[info exists ::env(VIEW_THREADS)] ? $::env(VIEW_THREADS)
 # One corner a session (VIEW_CORNER), so that every view takes its own corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
 load_engine_views [list $corner]
-read_db $build_dir/final.odb
+# The released layout of the level: final, or the name of the ECO that replaced it
+set layout_name [expr {[info exists ::env(VIEW_LAYOUT)] ? $::env(VIEW_LAYOUT) : "final"}]
+read_db $build_dir/$layout_name.odb
 
 # CONSTRAINTS WITHOUT DRIVERS
 # write_timing_model would count the ports' BUFx2 into every arc, so the views are timed from copies of
