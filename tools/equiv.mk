@@ -3,7 +3,7 @@
 # runs whenever it is asked for, with no stamp. Synthesis comes first for its stages, which guide it.
 
 EQUIV_NETLIST_rsv_slice  ?= $(BUILD)/rsv_slice/final.v
-EQUIV_NETLIST_rsv_engine ?= $(BUILD)/rsv_engine/final.v
+EQUIV_NETLIST_rsv_engine ?= $(BUILD)/rsv_engine/$(RELEASE_rsv_engine).v
 EQUIV_CLOCKS_rsv_slice   ?= clk
 EQUIV_CLOCKS_rsv_engine  ?= clk clk_reg
 EQUIV_CONTROL_rsv_slice  ?= on

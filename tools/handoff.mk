@@ -4,7 +4,7 @@
 # HANDOFF_LAYOUT empty takes the build folder as it stands.
 
 HANDOFF_DIR     = $(BUILD)/handoff
-HANDOFF_LAYOUT ?= gds-rsv_slice views-rsv_slice gds-rsv_engine
+HANDOFF_LAYOUT ?= gds-rsv_slice views-rsv_slice gds-grid-eco-rsv_engine
 HANDOFF_EQUIV  ?= $(addprefix equiv-,$(LEVELS))
 HANDOFF_CORNERS = slow typical fast
 VIEW_THREADS   ?= $(THREADS)
@@ -16,7 +16,8 @@ VIEW_THREADS   ?= $(THREADS)
 # ENGINE VIEWS
 # One laypnr session a corner, as for the slice; the slow one also writes the abstract and the netlist
 # with supply pins.
-ENGINE_VIEWS_IN = $(ENGINE_SDC) flow/common/parasitics.tcl $(KIT)/rcx_patterns.rules $(ENGINE_BUILD)/final.odb
+ENGINE_VIEWS_IN = $(ENGINE_SDC) flow/common/parasitics.tcl $(KIT)/rcx_patterns.rules \
+                  $(ENGINE_BUILD)/$(RELEASE_rsv_engine).odb
 engine_view_out = $(ENGINE_BUILD)/rsv_engine_$(1).lib $(ENGINE_BUILD)/rsv_engine_$(1).spef \
                   $(if $(filter slow,$(1)),$(ENGINE_BUILD)/rsv_engine.lef $(ENGINE_BUILD)/rsv_engine_pg.v)
 
@@ -25,10 +26,10 @@ $(addprefix rsv_engine-views-,$(HANDOFF_CORNERS)): rsv_engine-views-%: $(HANDOFF
 	@$(STAGE) --name rsv_engine-views_$* --stamp $(ENGINE_BUILD)/views_$*.stamp \
 	  --log $(ENGINE_BUILD)/logs/views_$*.log \
 	  $(addprefix --in ,$(ENGINE_BASE_INPUTS) $(ENGINE_FLOW)/views.tcl $(ENGINE_VIEWS_IN)) \
-	  --param "$(LAYPNR_VERSION)" --param "laypnr VIEW_CORNER=$* views.tcl" \
+	  --param "$(LAYPNR_VERSION)" --param "laypnr VIEW_CORNER=$* VIEW_LAYOUT=$(RELEASE_rsv_engine) views.tcl" \
 	  $(addprefix --out ,$(call engine_view_out,$*)) \
-	  -- env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$* VIEW_THREADS=$(VIEW_THREADS) \
-	     $(LAYPNR) -threads $(VIEW_THREADS) -no_splash -exit $(ENGINE_FLOW)/views.tcl
+	  -- env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$* VIEW_LAYOUT=$(RELEASE_rsv_engine) \
+	     VIEW_THREADS=$(VIEW_THREADS) $(LAYPNR) -threads $(VIEW_THREADS) -no_splash -exit $(ENGINE_FLOW)/views.tcl
 
 handoff-views: $(addprefix rsv_engine-views-,$(HANDOFF_CORNERS))
 
@@ -54,17 +55,19 @@ handoff-ports-$(1)-$(2): handoff-views
 	  --log $(HANDOFF_CHECKS)/work/$(1)_$(2)_flat.log \
 	  $$(addprefix --in ,flow/common/port_paths.tcl flow/common/port_report.tcl flow/common/load.tcl \
 	    flow/$(1)/config.tcl $$(wildcard flow/$(1)/load_engine.tcl) $$(wildcard constraints/$(1).*.sdc) \
-	    $(LIB_DIR)/manifest.json $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/$(1)_$(2).spef $(BUILD)/$(1)/$(1)_$(2).lib \
+	    $(LIB_DIR)/manifest.json $(BUILD)/$(1)/$(RELEASE_$(1)).odb $(BUILD)/$(1)/$(1)_$(2).spef $(BUILD)/$(1)/$(1)_$(2).lib \
 	    $$(if $$(filter rsv_engine,$(1)),$$(ENGINE_SLICE_VIEWS))) \
-	  --param "$$(LAYPNR_VERSION)" --param "laypnr port_paths.tcl $(HANDOFF_PATH_COUNT) $$(HANDOFF_PORTS_$(1))" \
+	  --param "$$(LAYPNR_VERSION)" \
+	  --param "laypnr port_paths.tcl $(RELEASE_$(1)) $(HANDOFF_PATH_COUNT) $$(HANDOFF_PORTS_$(1))" \
 	  --out $(HANDOFF_CHECKS)/work/$(1)_$(2)_flat.txt \
 	  -- env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) LEVEL_CONFIG=flow/$(1)/config.tcl VIEW_CORNER=$(2) \
+	     VIEW_LAYOUT=$(RELEASE_$(1)) \
 	     VIEW_THREADS=$(VIEW_THREADS) VIEW_PORTS="$$(HANDOFF_PORTS_$(1))" PORT_PATH_COUNT=$(HANDOFF_PATH_COUNT) \
 	     PORT_REPORT=$(HANDOFF_CHECKS)/work/$(1)_$(2)_flat.txt \
 	     $(LAYPNR) -threads $(VIEW_THREADS) -no_splash -exit flow/common/port_paths.tcl
 	@rm -f $(HANDOFF_CHECKS)/lib-$(1)-$(2).txt $(HANDOFF_CHECKS)/work/$(1)_$(2)_model.txt
 	@$(PYTHON) scripts/check_views.py model-setup --flat $(HANDOFF_CHECKS)/work/$(1)_$(2)_flat.txt \
-	  --netlist $(BUILD)/$(1)/final.v --top $(1) --wrapper $(HANDOFF_CHECKS)/work/$(1)_wrapper.v \
+	  --netlist $(BUILD)/$(1)/$(RELEASE_$(1)).v --top $(1) --wrapper $(HANDOFF_CHECKS)/work/$(1)_wrapper.v \
 	  --settings $(HANDOFF_CHECKS)/work/$(1)_$(2)_settings.tcl \
 	  && env MODEL_SETTINGS=$(HANDOFF_CHECKS)/work/$(1)_$(2)_settings.tcl MODEL_LIB=$(BUILD)/$(1)/$(1)_$(2).lib \
 	     MODEL_WRAPPER=$(HANDOFF_CHECKS)/work/$(1)_wrapper.v MODEL_SDC=constraints/$(1).shared.sdc \
@@ -84,12 +87,12 @@ HANDOFF_BAND_PITCH = $(shell sed -n 's/^set band_pitch \([0-9.]*\).*/\1/p' $(ENG
 
 handoff-lef-rsv_slice: handoff-views
 	@mkdir -p $(HANDOFF_CHECKS)
-	@$(PYTHON) scripts/check_views.py lef --lef $(SLICE_BUILD)/rsv_slice.lef --def $(SLICE_BUILD)/final.def \
+	@$(PYTHON) scripts/check_views.py lef --lef $(SLICE_BUILD)/rsv_slice.lef --def $(SLICE_BUILD)/$(RELEASE_rsv_slice).def \
 	  --top rsv_slice --label lef-rsv_slice --out $(HANDOFF_CHECKS)/lef-rsv_slice.txt | tail -1
 
 handoff-lef-rsv_engine: handoff-views
 	@mkdir -p $(HANDOFF_CHECKS)
-	@$(PYTHON) scripts/check_views.py lef --lef $(ENGINE_BUILD)/rsv_engine.lef --def $(ENGINE_BUILD)/final.def \
+	@$(PYTHON) scripts/check_views.py lef --lef $(ENGINE_BUILD)/rsv_engine.lef --def $(ENGINE_BUILD)/$(RELEASE_rsv_engine).def \
 	  --top rsv_engine --band-layer M7 --band-width $(HANDOFF_BAND_WIDTH) --band-pitch $(HANDOFF_BAND_PITCH) \
 	  --label lef-rsv_engine --out $(HANDOFF_CHECKS)/lef-rsv_engine.txt | tail -1
 
@@ -98,27 +101,26 @@ handoff-checks: $(addprefix handoff-lef-,$(LEVELS)) \
                 $(foreach l,$(LEVELS),$(foreach c,$(HANDOFF_CORNERS),handoff-ports-$(l)-$(c)))
 
 # CENSUS
-# Each level from its final netlist, through the census rule, and the engine with its six slices counted
+# Each level from its released netlist, through the census rule, and the engine with its six slices counted
 # from both layouts, fill and taps included.
 handoff-census: lib
-	@for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory census-$$level NETLIST_$$level=$(BUILD)/$$level/final.v || true; \
-	done
+	@$(foreach l,$(LEVELS),$(MAKE) --no-print-directory census-$(l) NETLIST_$(l)=$(BUILD)/$(l)/$(RELEASE_$(l)).v || true;)
 	@mkdir -p $(HANDOFF_DIR)/census
-	@$(PYTHON) scripts/census.py --netlist $(ENGINE_BUILD)/final.v --def $(ENGINE_BUILD)/final.def \
+	@$(PYTHON) scripts/census.py --netlist $(ENGINE_BUILD)/$(RELEASE_rsv_engine).v \
+	  --def $(ENGINE_BUILD)/$(RELEASE_rsv_engine).def \
 	  --top rsv_engine --level "rsv_engine with its slices" --views $(LIB_DIR) \
-	  $(foreach m,$(MACROS),--macro $(m)=$(KIT_LEF)/$(m).lef) --block-def rsv_slice=$(SLICE_BUILD)/final.def \
+	  $(foreach m,$(MACROS),--macro $(m)=$(KIT_LEF)/$(m).lef) --block-def rsv_slice=$(SLICE_BUILD)/$(RELEASE_rsv_slice).def \
 	  --max-slvt $(SLVT_MAX_PCT) --out $(HANDOFF_DIR)/census/rsv_engine_flat.txt | tail -1 || true
 
 # MANIFEST
 # Copies every view into the hand-off folder and lists it with its size, sum and the stage that wrote it;
 # fails on a missing view, on a check that failed or left no result, and on a proof of another netlist.
 handoff_level_files = \
-  $(1)/$(1).gds=$(BUILD)/$(1)/final.gds@$(BUILD)/$(1)/gds.stamp \
+  $(1)/$(1).gds=$(BUILD)/$(1)/$(RELEASE_$(1)).gds@$(BUILD)/$(1)/$(RELEASE_GDS_STAMP_$(1)).stamp \
   $(1)/$(1).lef=$(BUILD)/$(1)/$(1).lef@$(BUILD)/$(1)/views_slow.stamp \
   $(foreach c,$(HANDOFF_CORNERS),$(1)/$(1)_$(c).lib=$(BUILD)/$(1)/$(1)_$(c).lib@$(BUILD)/$(1)/views_$(c).stamp \
     $(1)/$(1)_$(c).spef=$(BUILD)/$(1)/$(1)_$(c).spef@$(BUILD)/$(1)/views_$(c).stamp) \
-  $(1)/$(1).v=$(BUILD)/$(1)/final.v@$(BUILD)/$(1)/6_final.stamp \
+  $(1)/$(1).v=$(BUILD)/$(1)/$(RELEASE_$(1)).v@$(BUILD)/$(1)/$(RELEASE_STAMP_$(1)).stamp \
   $(foreach s,$(wildcard constraints/$(1).*.sdc),$(1)/sdc/$(notdir $(s))=$(s))
 
 HANDOFF_FILES = $(foreach l,$(LEVELS),$(call handoff_level_files,$(l))) \
@@ -140,4 +142,4 @@ handoff: $(HANDOFF_LAYOUT)
 	@$(MAKE) --no-print-directory handoff-census
 	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) \
 	  $(addprefix --file ,$(HANDOFF_FILES)) $(addprefix --check ,$(HANDOFF_RESULTS)) \
-	  $(foreach l,$(LEVELS),--proof $(l)=$(EQUIV_RESULT_$(l))@$(BUILD)/$(l)/final.v)
+	  $(foreach l,$(LEVELS),--proof $(l)=$(EQUIV_RESULT_$(l))@$(BUILD)/$(l)/$(RELEASE_$(l)).v)

@@ -156,3 +156,59 @@ check-floorplan: check-floorplan-rsv_engine
 check-floorplan-rsv_engine: place-rsv_engine
 	@FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_floorplan.py rsv_engine --build $(BUILD)
 	@FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/cases/floorplan_faults_engine.py --build $(BUILD)
+
+# GRID ECO
+# Release 1.1: supply straps added to the released routed engine (final.odb) as a metal-only change.
+# Cells, places, pins and signal wires stay as they are; the stage writes its own database, DEF, netlist
+# and SPEF, and the GDS is merged from its DEF as the release's is.
+ENGINE_GRID_ECO_IN = $(ENGINE_ROUTE_COMMON) flow/common/parasitics.tcl $(ENGINE_FLOW)/mesh.tcl \
+                     $(KIT)/rcx_patterns.rules $(ENGINE_BUILD)/final.odb
+ENGINE_GRID_ECO_OUT = $(ENGINE_BUILD)/grid_eco.odb $(ENGINE_BUILD)/grid_eco.def $(ENGINE_BUILD)/grid_eco.v \
+                      $(ENGINE_BUILD)/grid_eco.spef $(ENGINE_BUILD)/reports/7_grid_eco_straps.txt
+
+.PHONY: grid-eco-rsv_engine gds-grid-eco-rsv_engine drop-rsv_engine
+
+grid-eco-rsv_engine: final-rsv_engine
+	@$(call engine_stage,7_grid_eco,grid_eco.tcl,$(ENGINE_GRID_ECO_IN),$(ENGINE_GRID_ECO_OUT))
+
+ENGINE_ECO_GDS_IN = $(subst final.def,grid_eco.def,$(ENGINE_GDS_IN))
+ENGINE_ECO_GDS_CMD = $(subst $(ENGINE_BUILD)/final.gds,$(ENGINE_BUILD)/grid_eco.gds,\
+                       $(subst $(ENGINE_BUILD)/final.def,$(ENGINE_BUILD)/grid_eco.def,$(ENGINE_GDS_CMD)))
+
+gds-grid-eco-rsv_engine: grid-eco-rsv_engine gds-rsv_slice
+	@$(STAGE) --name rsv_engine-grid-eco-gds --stamp $(ENGINE_BUILD)/grid_eco_gds.stamp \
+	  --log $(ENGINE_BUILD)/logs/grid_eco_gds.log \
+	  $(addprefix --in ,$(ENGINE_ECO_GDS_IN)) \
+	  --param "$(KLAYOUT_VERSION)" --param "$(ENGINE_ECO_GDS_CMD)" --out $(ENGINE_BUILD)/grid_eco.gds \
+	  -- $(ENGINE_ECO_GDS_CMD)
+
+# RELEASED LAYOUTS
+# The layout of each level that the sign-off configuration, the own checks and the hand-off read, and the
+# stamps of the stages that wrote its netlist and GDS. The engine's is the supply ECO's of release 1.1,
+# whose netlist is release 1.0's.
+RELEASE_rsv_slice            = final
+RELEASE_rsv_engine           = grid_eco
+RELEASE_STAMP_rsv_slice      = 6_final
+RELEASE_STAMP_rsv_engine     = 7_grid_eco
+RELEASE_GDS_STAMP_rsv_slice  = gds
+RELEASE_GDS_STAMP_rsv_engine = grid_eco_gds
+RELEASE_GDS_TARGETS          = gds-rsv_slice gds-grid-eco-rsv_engine
+
+# STATIC DROP
+# The drop of both supply nets on the released layout and on the ECO's, by OpenROAD's analysis: laypnr's
+# read 1.26% and 1.20% on the released layout, where sign-off read 1.99% and 1.87% (engine-whole-4), and
+# OpenROAD's, with the same script, met sign-off's figures.
+ENGINE_DROP_IN = $(ENGINE_BASE_INPUTS) $(ENGINE_FLOW)/drop.tcl $(ENGINE_SDC)
+drop_cmd = env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) DROP_DEF=$(ENGINE_BUILD)/$(1).def \
+  DROP_REPORT=$(ENGINE_BUILD)/reports/$(1)_drop.txt $(OPENROAD) -threads $(LAYOUT_THREADS) -no_splash -exit \
+  $(ENGINE_FLOW)/drop.tcl
+
+drop-rsv_engine: final-rsv_engine grid-eco-rsv_engine
+	@for layout in final grid_eco; do \
+	  $(STAGE) --name rsv_engine-drop-$$layout --stamp $(ENGINE_BUILD)/drop_$$layout.stamp \
+	    --log $(ENGINE_BUILD)/logs/drop_$$layout.log \
+	    $(addprefix --in ,$(ENGINE_DROP_IN)) --in $(ENGINE_BUILD)/$$layout.def \
+	    --param "$(OPENROAD_VERSION)" --param "$(call drop_cmd,$$layout)" \
+	    --out $(ENGINE_BUILD)/reports/$${layout}_drop.txt \
+	    -- $(call drop_cmd,$$layout) || exit 1; \
+	done

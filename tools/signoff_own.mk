@@ -7,7 +7,7 @@
 # FLAT TIMING
 # The engine with every slice copy timed through the slice's routed netlist and SPEF, one laypnr session
 # for each mode and corner (laypnr's hierarchical link reads a SPEF under an instance path in seconds,
-# where sta took minutes). Both SPEF files are extracted here from the final DEF files by openroad, as
+# where sta took minutes). Both SPEF files are extracted here from the released DEF files by openroad, as
 # sign-off extracts them. laypnr's own extraction (final.spef) read the engine's splitter path 15 ps and a
 # slice path 6 ps slower than sign-off on engine-route-7. ASAP7 has one set of rules, so one extraction
 # serves both corners. A % in a SPEF path stands for the corner; a SPEF given by hand is read as it is.
@@ -19,8 +19,8 @@ FLAT_SLICE_NETLIST  ?= $(BUILD)/rsv_slice/final.v
 FLAT_SLICE_LAYOUT   ?= $(BUILD)/rsv_slice/final.def
 FLAT_SLICE_SPEF     ?= $(FLAT_DIR)/rsv_slice.spef
 FLAT_SLICE_LEF      ?= $(BUILD)/rsv_slice/rsv_slice.lef
-FLAT_ENGINE_NETLIST ?= $(BUILD)/rsv_engine/final.v
-FLAT_ENGINE_LAYOUT  ?= $(BUILD)/rsv_engine/final.def
+FLAT_ENGINE_NETLIST ?= $(BUILD)/rsv_engine/$(RELEASE_rsv_engine).v
+FLAT_ENGINE_LAYOUT  ?= $(BUILD)/rsv_engine/$(RELEASE_rsv_engine).def
 FLAT_ENGINE_SPEF    ?= $(FLAT_DIR)/rsv_engine.spef
 FLAT_ENGINE_DEF     ?= $(BUILD)/rsv_engine/4_cts.def
 FLAT_SDC_DIR        ?= constraints
@@ -94,7 +94,7 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 FIGURES_SLICE_DEF         ?= $(BUILD)/rsv_slice/placed.def
 FIGURES_SLICE_FINAL_DEF   ?= $(BUILD)/rsv_slice/final.def
 FIGURES_ENGINE_PLACED_DEF ?= $(BUILD)/rsv_engine/placed.def
-FIGURES_ENGINE_DEF        ?= $(BUILD)/rsv_engine/final.def
+FIGURES_ENGINE_DEF        ?= $(BUILD)/rsv_engine/$(RELEASE_rsv_engine).def
 FIGURES_SLICE_LEF         ?= $(BUILD)/rsv_slice/rsv_slice.lef
 FIGURES_CELL_LEFS         ?= $(wildcard $(LIB_DIR)/asap7sc7p5t_28_*_1x_*.lef)
 FIGURES_POINTS            ?= 2.0

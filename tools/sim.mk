@@ -13,7 +13,7 @@ SIM_MACRO_MODELS = $(foreach m,$(MACROS),macros/$(m).sv)
 # Netlists and chain tables. The engine's chains 0 to 47 run through its six slices, whose netlist is
 # linked as rsv_slice, so the slice's table is placed at each slice's first scan port.
 SIM_NETLIST_rsv_slice  ?= $(BUILD)/rsv_slice/final.v
-SIM_NETLIST_rsv_engine ?= $(BUILD)/rsv_engine/final.v
+SIM_NETLIST_rsv_engine ?= $(BUILD)/rsv_engine/$(RELEASE_rsv_engine).v
 SCAN_TABLE_rsv_slice   ?= $(BUILD)/rsv_slice/scan_chains.txt
 SCAN_TABLE_rsv_engine  ?= $(BUILD)/rsv_engine/scan_chains_cts.txt
 SLICE_SCAN_BASES        = 0,8,16,24,32,40
