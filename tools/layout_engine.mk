@@ -135,16 +135,16 @@ picture-rsv_engine: place-rsv_engine
 	     convert $(ENGINE_PICTURE_FULL) -resize 1000x -colors 48 PNG8:$(ENGINE_PICTURE) && \
 	     test $$(stat -c %s $(ENGINE_PICTURE)) -lt $(ENGINE_PICTURE_MAX_BYTES)'
 
-# The routed engine, from its final DEF, for the README
-picture-routed-rsv_engine: final-rsv_engine
+# The released engine (the supply ECO's layout), from its DEF, for the README
+picture-routed-rsv_engine: grid-eco-rsv_engine
 	@mkdir -p $(ENGINE_BUILD)/logs $(dir $(ENGINE_ROUTED_PICTURE))
 	@$(STAGE) --name rsv_engine-picture-routed --stamp $(ENGINE_BUILD)/picture_routed.stamp \
 	  --log $(ENGINE_BUILD)/logs/picture_routed.log \
 	  $(addprefix --in ,$(ENGINE_FLOW)/picture.tcl flow/common/load.tcl $(ENGINE_FLOW)/config.tcl \
-	    $(ENGINE_BUILD)/final.def $(LIB_DIR)/manifest.json $(TECH_LEF) $(SLICE_BUILD)/rsv_slice.lef) \
+	    $(ENGINE_BUILD)/$(RELEASE_rsv_engine).def $(LIB_DIR)/manifest.json $(TECH_LEF) $(SLICE_BUILD)/rsv_slice.lef) \
 	  --param "$(OPENROAD_VERSION)" --param "$$(convert -version | head -1)" --out $(ENGINE_ROUTED_PICTURE) \
 	  -- sh -c 'env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	       PICTURE_DEF=$(ENGINE_BUILD)/final.def PICTURE_IMAGE=$(ENGINE_ROUTED_PICTURE_FULL) PICTURE_RESOLUTION=0.25 \
+	       PICTURE_DEF=$(ENGINE_BUILD)/$(RELEASE_rsv_engine).def PICTURE_IMAGE=$(ENGINE_ROUTED_PICTURE_FULL) PICTURE_RESOLUTION=0.25 \
 	       $(OPENROAD) -no_splash -exit $(ENGINE_FLOW)/picture.tcl && \
 	     convert $(ENGINE_ROUTED_PICTURE_FULL) -resize 800x -colors 48 PNG8:$(ENGINE_ROUTED_PICTURE) && \
 	     test $$(stat -c %s $(ENGINE_ROUTED_PICTURE)) -lt $(ENGINE_PICTURE_MAX_BYTES)'
