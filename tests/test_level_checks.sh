@@ -123,6 +123,8 @@ done
 flat flat-no-sdc "can't read $out/missing/rsv_engine.func.sdc" "FLAT TIMING ERROR" FLAT_SDC_DIR="$out/missing"
 flat flat-no-spef "can't read $out/missing_slow.spef" "FLAT TIMING ERROR" FLAT_SLICE_SPEF="$out/missing_%.spef"
 flat flat-partial-spef "" "loaded drivers without parasitics" FLAT_SLICE_SPEF="$records/one_net.spef"
+flat flat-unextractable "" "FLAT TIMING ERROR" FLAT_SLICE_LAYOUT="$records/unknown_master.def" \
+    'FLAT_SLICE_SPEF=$(FLAT_DIR)/rsv_slice.spef'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
