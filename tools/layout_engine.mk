@@ -166,7 +166,7 @@ ENGINE_GRID_ECO_IN = $(ENGINE_ROUTE_COMMON) flow/common/parasitics.tcl $(ENGINE_
 ENGINE_GRID_ECO_OUT = $(ENGINE_BUILD)/grid_eco.odb $(ENGINE_BUILD)/grid_eco.def $(ENGINE_BUILD)/grid_eco.v \
                       $(ENGINE_BUILD)/grid_eco.spef $(ENGINE_BUILD)/reports/7_grid_eco_straps.txt
 
-.PHONY: grid-eco-rsv_engine gds-grid-eco-rsv_engine drop-rsv_engine
+.PHONY: grid-eco-rsv_engine gds-grid-eco-rsv_engine drop-rsv_engine drop-final-rsv_engine drop-grid_eco-rsv_engine
 
 grid-eco-rsv_engine: final-rsv_engine
 	@$(call engine_stage,7_grid_eco,grid_eco.tcl,$(ENGINE_GRID_ECO_IN),$(ENGINE_GRID_ECO_OUT))
@@ -203,12 +203,15 @@ drop_cmd = env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) DROP_DEF=$(ENGINE_BUILD)/$(
   DROP_REPORT=$(ENGINE_BUILD)/reports/$(1)_drop.txt $(OPENROAD) -threads $(LAYOUT_THREADS) -no_splash -exit \
   $(ENGINE_FLOW)/drop.tcl
 
-drop-rsv_engine: final-rsv_engine grid-eco-rsv_engine
-	@for layout in final grid_eco; do \
-	  $(STAGE) --name rsv_engine-drop-$$layout --stamp $(ENGINE_BUILD)/drop_$$layout.stamp \
-	    --log $(ENGINE_BUILD)/logs/drop_$$layout.log \
-	    $(addprefix --in ,$(ENGINE_DROP_IN)) --in $(ENGINE_BUILD)/$$layout.def \
-	    --param "$(OPENROAD_VERSION)" --param "$(call drop_cmd,$$layout)" \
-	    --out $(ENGINE_BUILD)/reports/$${layout}_drop.txt \
-	    -- $(call drop_cmd,$$layout) || exit 1; \
-	done
+define drop_rule
+drop-$(1)-rsv_engine: $(if $(filter final,$(1)),final-rsv_engine,grid-eco-rsv_engine)
+	@$$(STAGE) --name rsv_engine-drop-$(1) --stamp $$(ENGINE_BUILD)/drop_$(1).stamp \
+	  --log $$(ENGINE_BUILD)/logs/drop_$(1).log \
+	  $$(addprefix --in ,$$(ENGINE_DROP_IN) $$(ENGINE_BUILD)/$(1).def) \
+	  --param "$$(OPENROAD_VERSION)" --param "$$(call drop_cmd,$(1))" \
+	  --out $$(ENGINE_BUILD)/reports/$(1)_drop.txt \
+	  -- $$(call drop_cmd,$(1))
+endef
+$(foreach layout,final grid_eco,$(eval $(call drop_rule,$(layout))))
+
+drop-rsv_engine: drop-final-rsv_engine drop-grid_eco-rsv_engine
