@@ -93,8 +93,11 @@ include tools/handoff.mk
 OWN_CHECKS = equiv-rsv_slice equiv-rsv_engine scan-flush-rsv_slice scan-flush-rsv_engine \
              four-state-rsv_slice four-state-rsv_engine flat-timing level-figures
 .PHONY: signoff
+# A dry run (make -n) still runs a recipe that calls make, and this one would start the sign-off runs, which
+# empty their result folders; so it stops at once under -n.
 signoff:
-	@failed=""; \
+	@$(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo "make signoff: not run as a dry run"; exit 0;) \
+	failed=""; \
 	$(MAKE) $(RELEASE_GDS_TARGETS) views-rsv_slice || failed="$$failed layout"; \
 	$(SIGNOFF) run signoff/rsv_slice.toml || failed="$$failed signoff-rsv_slice"; \
 	$(SIGNOFF) run signoff/rsv_engine_eco.toml || failed="$$failed signoff-rsv_engine_eco"; \
