@@ -161,8 +161,9 @@ not yet in the testbench is marked as planned.
      - medium
      - The engine's VDD drop passes its 2.0% share by 0.01 points, with each slice's current drawn at the middle of
        its M6 pins, two of which lie in reserved bands.
-     - Not fixed. A third pair of M7 straps in each gap brings our own analysis to 1.6% but leaves the router
-       unable to close round the south-edge fabric pins; the grid keeps two pairs.
+     - Not fixed in release 1.0. A third pair of M7 straps in each gap brings our own analysis to 1.6% but leaves
+       the router unable to close round the south-edge fabric pins; the grid keeps two pairs. Release 1.1 fixes it
+       as an ECO (case 23).
      - runs engine-route-5 and engine-route-6 (own analysis 1.99% and 1.87%); sign-off ``ir`` of engine-whole-3
    * - 20
      - medium
@@ -189,3 +190,12 @@ not yet in the testbench is marked as planned.
        mean; every stage reports the band (commit f03b531).
      - port band reports of engine-route-7 (-26.8 to +30.5 ps at the slow corner, 45.5 ps of slew at most);
        sign-off ``clocks`` on that layout (28.7 ps from the mean at the slow corner, slew 35.8 ps)
+   * - 23
+     - medium
+     - Release 1.0's VDD drop passes the engine's 2.0% by 0.01 points, and any later change at the top would tip it.
+       The M7 tracks over ``u_slice_3``, which carries the worst VSS point, are all taken by the fabric runs.
+     - Release 1.1's supply ECO on the routed engine: M7 straps over the slices where no fabric run lies, and M8
+       bridges from every released M7 strap to the nearest M9 strap of its net; a metal-only change with a drop goal
+       of 1.8% on each rail (commit 14d965d).
+     - run engine-grid-eco-1 (own drop analysis 1.56% and 1.57%); sign-off run eco-whole-2 (``ir``, ``frozen``,
+       ``goals``)

@@ -138,19 +138,35 @@ of VDD or VSS.
      - 0.544
      - x = 8.600 + 24k, 20.500 + 24k
      - x = 11.544 + 24k, 23.444 + 24k
+   * - M7, release 1.1, over the slices only
+     - north-south, between the bands
+     - 0.544
+     - x = 15.950 + 24k, 22.500 + 24k
+     - x = 9.544 + 24k, 14.950 + 24k
+   * - M8 bridges, release 1.1, over the slices only
+     - east-west, from an M7 strap to the nearest M9 strap of its net
+     - 1.6
+     - in the spaces between the M8 straps
+     - in the spaces between the M8 straps
 
 From x = 12 um eastwards the M9 straps alternate VSS and VDD every 4 um, with 2.4 um between neighbours. The
 straps of the floorplan's grid (VSS at 4 + 24k, VDD at 16 + 24k) reach 0.009 um past the north and south edges in
 the routed DEF, which matters only where the top abuts the engine.
 
+Release 1.1's M7 straps stand 1 um inside each slice's north and south edges, and only where no fabric run lies
+within their spacing: none over ``u_slice_3``, and over ``u_slice_1`` and ``u_slice_5`` only outside the fabric
+span. Their exact places are in ``build/rsv_engine/reports/7_grid_eco_straps.txt`` and the hand-off GDS. Nothing of
+the ECO enters a band, and M9 is unchanged.
+
 * The top feeds the straps from above through V9, from its bumps or its own straps on the pad layer, or continues
   them past the north and south edges on M9 with the same positions and nets. No other M9 of the top may cross the
   outline.
-* Every strap must be connected. The sign-off drop analysis feeds each net over all of its M9 pins, and gave 1.99%
-  on VDD and 1.87% on VSS in engine-whole-4 (commit 30b83f4) against the engine's limit of 2.0%. The slices' own 1.0% takes the
-  rest of the 3% per rail, so the top's drop up to the straps is not part of this budget.
-* The engine drew 467.6 mW on the reference workload at the typical corner in engine-whole-4 (25.4 mW in its own
-  cells, 73.7 mW in each slice), about 0.67 A at 0.7 V.
+* Every strap must be connected. The sign-off drop analysis feeds each net over all of its M9 pins, and gave
+  1.56% on VDD and 1.57% on VSS in eco-whole-2 (release 1.1, files of commit f8c1c96) against the engine's
+  limit of 2.0% (release 1.0: 1.99% and 1.87%). The slices' own 1.0% takes the rest of the 3% per rail, so the
+  top's drop up to the straps is not part of this budget.
+* The engine drew 467.6 mW on the reference workload at the typical corner in eco-whole-2 (73.7 mW in each
+  slice), about 0.67 A at 0.7 V.
 
 Clocks
 ------
@@ -194,7 +210,10 @@ ahead of the mean to 30.5 ps after it at the slow corner, and within 19.9 ps at 
 registers stand early on leaves of their own (Fisher-RSV specification, Clock trees). The worst register clock slew
 is 45.5 ps. These figures come from the flow's own extraction. Sign-off's clocks check of the same layout reads the
 port registers within 28.7 ps of the mean at the slow corner, 21.6 ps at the typical and 19.3 ps at the fast, and
-35.8 ps of slew at the typical corner.
+35.8 ps of slew at the typical corner. Release 1.1's supply ECO lays M8 bridges over part of the clock root's M7
+run across the south row, and every arrival comes 2.7 ps later at the slow corner and 1.2 ps later at the fast; the
+spread, the slices against the mean and sign-off's clocks figures are unchanged (run engine-grid-eco-1, sign-off run
+eco-whole-2).
 
 The port budgets count from a register near the mean arrival of the port's clock. The top should therefore time the
 engine with its mean latency as the insertion delay (512.9 ps on ``clk`` at the slow corner), and its own fabric
@@ -453,9 +472,10 @@ half the clock uncertainty.
      - ``tile_data[0]``, ``pix_ready``, ``pix_data[0]``, ``tile_ready``
      - 0.60 ps better to 5.16 ps worse
 
-The figures come from ``make handoff`` at commit d62c1fe on the release layouts, engine-route-7 (commit f03b531)
-and slice-route-2, whose final netlists the target proved first. Every check passed: both abstracts (1,119 pins and
-2,655 pin shapes at the engine, 590 and 632 at the slice), every timing view, both proofs and the three censuses.
-The engine with its slices holds 755,369 instances, none off the list and none in no view, with 6.8% SLVT among all
-instances and 7.6% among the logic cells. The folder holds 94 files (1,184 MB). ``pix_ready``'s rising setup at the
+The figures come from ``make handoff`` on release 1.1's layouts (files of commit f8c1c96): the supply ECO's layout
+of the engine, engine-grid-eco-1, and the slice's slice-route-2, whose netlists were proved first. Every check
+passed: both abstracts (1,119 pins and 2,655 pin shapes at the engine, 590 and 632 at the slice), every timing view,
+both proofs and the three censuses. The engine with its slices holds 755,369 instances, none off the list and none
+in no view, with 6.8% SLVT among all instances and 7.6% among the logic cells. The folder holds 94 files (1,239 MB).
+Release 1.0's folder (commit d62c1fe, engine-route-7) gave the same figures but for its size, 1,184 MB. ``pix_ready``'s rising setup at the
 slow corner reads 5.16 ps worse in the slice's view than flat, and the cause has not been found.

@@ -387,11 +387,16 @@ overflowed global routing.
 * A third of the M7 tracks over the whole outline is reserved for the GPU's colour buses: 20 north-south bands, 8 um
   wide at a pitch of 24 um from the west edge, blocking M7, V6 and V7 (34.3% of the tracks).
 * The grid adds M5 and M6 straps in the spine, a pair of M7 straps at each end of every gap between bands that land
-  on the slices' M6 pins, and an M8 and M9 mesh whose M9 straps are the engine's supply pins. The drop is 1.99% on
-  VDD against the engine's 2.0%, most of it along the slices' M6 pins to the point at their middle where sign-off
-  draws each slice's current. A third pair of 0.416 um straps brought that to 1.6% by an analysis of our own, but
-  crowded the south-edge fabric pins until the router could not close round them (run engine-route-5), so the grid
-  keeps two pairs.
+  on the slices' M6 pins, and an M8 and M9 mesh whose M9 straps are the engine's supply pins. Most of the drop lies
+  along the slices' M6 pins, from the point at their middle where sign-off draws each slice's current to the nearest
+  M7 straps, and then along M7 to the nearest M8 strap of the net. Release 1.0 read 1.99% on VDD and 1.87% on VSS
+  (run engine-whole-4). A third pair of M7 straps in every gap crowded the south-edge fabric pins until the router
+  could not close round them (run engine-route-5), so release 1.1 adds straps as an ECO on the routed layout
+  instead: four more M7 straps in every gap over a slice where no fabric run lies within their spacing, and a 1.6 um
+  M8 bridge from every released M7 strap over a slice to the nearest M9 strap of its net, in each space between the
+  M8 straps. The fabric runs fill every second track over ``u_slice_3``, which therefore gets the bridges alone.
+  The drop is then 1.56% on VDD and 1.57% on VSS (run eco-whole-2), against release 1.1's goal of 1.8% on
+  each rail.
 * Placement starts from seeded places. Write-stream lane k carries pixel k of each beat, and the return beats'
   fragments k and k + 4 come in on the same lane's pins, so the broadcast unit's rows and the return router's beat
   register start under the pins of their lane, and their traffic stays in it. The classifier starts west of the

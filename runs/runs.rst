@@ -216,3 +216,55 @@ One row for each run that decided something. Figures are from the run's own repo
      - 1,331 edges, 1,500 allowed
      - 0
      - 142,852 die
+   * - engine-grid-eco-1
+     - rsv_engine
+     - 14d965d
+     - release 1.1's supply ECO on engine-route-7's final database: GDS, no signal net touched (own drop analysis
+       1.56% and 1.57%)
+     - +2.4
+     - 0
+     - +11.0
+     - -
+     - 0 (no routing; sign-off ``routing`` clean)
+     - 142,852 die
+   * - slice-whole-5
+     - rsv_slice
+     - 6ea62e3
+     - whole sign-off run: SIGNOFF PASS, die-area goal met (slot-turn run in the bench)
+     - +14.9
+     - 0
+     - +8.9
+     - -
+     - 0
+     - 17,013 die
+   * - eco-whole-1
+     - rsv_engine
+     - f8c1c96
+     - whole sign-off run of the ECO's configuration: SIGNOFF FAIL on ``levels`` alone, the slice's result folder
+       emptied during it, so no slice power was counted (drop 0.74%, not valid)
+     - +17.4
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 142,852 die
+   * - slice-whole-6
+     - rsv_slice
+     - f8c1c96
+     - whole sign-off run, repeated after its folder was emptied: SIGNOFF PASS
+     - +14.9
+     - 0
+     - +8.9
+     - -
+     - 0
+     - 17,013 die
+   * - eco-whole-2
+     - rsv_engine
+     - f8c1c96
+     - whole sign-off run of the ECO's configuration: SIGNOFF PASS, drop goal met (1.56% and 1.57%), 467.6 mW
+     - +17.4
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 142,852 die

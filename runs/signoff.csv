@@ -36,6 +36,43 @@ rsv_engine,setup_slack_ns,0.017572
 rsv_engine,synth_cells,66945
 rsv_engine,timed_endpoints,144254
 rsv_engine,wire_length_um,1.39835e+06
+rsv_engine_eco,bench_cycles,7896
+rsv_engine_eco,bench_longest_read_pause,2426
+rsv_engine_eco,bench_pixels_per_cycle,2.075
+rsv_engine_eco,bench_pixels_per_cycle_alledge,0.627
+rsv_engine_eco,bench_pixels_per_cycle_band,1.906
+rsv_engine_eco,bench_read_latency_max,128
+rsv_engine_eco,bench_read_latency_min,77
+rsv_engine_eco,bench_read_requests,5249
+rsv_engine_eco,bench_reg_transfer_cycles,8
+rsv_engine_eco,bench_slice0_tiles,11
+rsv_engine_eco,bench_slice0_write_share,0.027
+rsv_engine_eco,bench_slice1_tiles,11
+rsv_engine_eco,bench_slice1_write_share,0.027
+rsv_engine_eco,bench_slice2_tiles,11
+rsv_engine_eco,bench_slice2_write_share,0.027
+rsv_engine_eco,bench_slice3_tiles,11
+rsv_engine_eco,bench_slice3_write_share,0.027
+rsv_engine_eco,bench_slice4_tiles,10
+rsv_engine_eco,bench_slice4_write_share,0.025
+rsv_engine_eco,bench_slice5_tiles,10
+rsv_engine_eco,bench_slice5_write_share,0.025
+rsv_engine_eco,bench_tiles_with_known_slice,64
+rsv_engine_eco,bench_weight_write_hold_cycles,1094
+rsv_engine_eco,bench_write_stall_cycles,7827
+rsv_engine_eco,cell_area_um2,19901.6
+rsv_engine_eco,core_area_um2,32119.8
+rsv_engine_eco,die_area_um2,142852
+rsv_engine_eco,excepted_endpoints,452
+rsv_engine_eco,exceptions,9
+rsv_engine_eco,hold_slack_ns,0.008215
+rsv_engine_eco,max_delays_ns,0.69
+rsv_engine_eco,period_ns,0.69
+rsv_engine_eco,power_mw,467.648
+rsv_engine_eco,setup_slack_ns,0.017403
+rsv_engine_eco,synth_cells,66945
+rsv_engine_eco,timed_endpoints,144254
+rsv_engine_eco,wire_length_um,1.39835e+06
 rsv_slice,cell_area_um2,7276.24
 rsv_slice,core_area_um2,16731.5
 rsv_slice,die_area_um2,17013.2
