@@ -13,8 +13,8 @@ Both levels are signed off at release 1.1. The slice gives SIGNOFF PASS in runs 
 repeat on the same files, which the engine's run reads), and the engine, as
 release 1.0's routed layout with the supply ECO of release 1.1 (run engine-grid-eco-1), in run eco-whole-2 of the
 ECO's own configuration (`signoff/rsv_engine_eco.toml`: the engine's checks and locked limits, a `[frozen]` table
-for a metal-only change and a static drop goal of 1.8% on each rail). Both ran on the files of commit f8c1c96; the
-slice run started at commit 6ea62e3, whose sign-off inputs are the same. RTL freeze is at commit 0ab2328; the one
+for a metal-only change and a static drop goal of 1.8% on each rail). All three ran on the files of commit f8c1c96;
+slice-whole-5 started at commit 6ea62e3, whose sign-off inputs are the same. RTL freeze is at commit 0ab2328; the one
 later RTL change (commit b56f2f0, the fabric ports' FIFO) names its reason in the specification. `signoff/pending`
 is empty.
 
