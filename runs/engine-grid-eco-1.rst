@@ -57,7 +57,7 @@ M8 and M9 straps themselves are unchanged, and nothing enters a reserved band.
 Candidates
 ----------
 
-Each plan was judged before layout by an analysis of our own: OpenROAD's ``analyze_power_grid`` on the DEF with
+Each plan was judged before layout, at commits c1c8543 to 14d965d, by an analysis of our own: OpenROAD's ``analyze_power_grid`` on the DEF with
 sign-off's instance power of engine-whole-4, each net fed over its M9 straps. On release 1.0's layout it read 1.99%
 and 1.87%, sign-off's figures. The first and third plans were judged on shapes added to the DEF by a scratch
 script, which is not kept; the others are layouts of the ECO stage at earlier states of its script.
@@ -120,8 +120,8 @@ shape, a bridge within 1.0 um of an M8 shape of the other net, a supply shape in
    :header-rows: 1
 
    * - Figure
-     - release 1.0 (engine-route-7)
-     - release 1.1 (this run)
+     - release 1.0 (engine-route-7, f03b531)
+     - release 1.1 (this run, f8c1c96)
    * - static drop, sign-off
      - 1.99% VDD at ``u_slice_1`` (78.642, 58.458); 1.87% VSS at ``u_slice_3`` (231.426, 59.13) (engine-whole-4)
      - 1.56% VDD at ``u_slice_3`` (231.426, 58.458); 1.57% VSS at ``u_slice_3`` (231.426, 59.13) (eco-whole-2)
@@ -198,10 +198,11 @@ figures within 2% of the record), and the ECO's as ``eco-whole-2`` (f8c1c96, ``-
 Flat timing against sign-off
 ----------------------------
 
-On release 1.0's layout the flat timing check read the splitter path
+On release 1.0's layout (engine-route-7, commit f03b531) the flat timing check of commit c1c8543 read the splitter path
 ``g_column[0].u_column.g_splitter[1].second`` to ``slice_data[243]`` at +2.4 ps and the walker's read pointer to
 ``rdreq_shape[8]`` at +0.3 ps, while sign-off read the engine's worst setup at +17.6 ps. Both readings of each path
-were reproduced in our own sessions and one setting was changed at a time:
+were reproduced in our own sessions at commit c1c8543 and one setting was changed at a time; "fixed" is the check of
+commits 7f02878 and ce62ef1, and the sign-off column is engine-whole-4 (30b83f4) and slice-whole-4 (c47e76f):
 
 .. list-table::
    :header-rows: 1

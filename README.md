@@ -70,8 +70,9 @@ stage, both whole sign-off runs (slice first, then the ECO's configuration), the
 which is taken from the ECO's layout. Besides the ECO it brings:
 
 * flat timing that reads both levels' wires as sign-off extracts them (OpenROAD's extraction of the released DEF
-  files) and every arc by its Liberty table alone; on release 1.0's layout the splitter path now reads +17.6 ps
-  against sign-off's +17.9 ps, where the check read +2.4 ps (`runs/engine-grid-eco-1.rst`);
+  files) and every arc by its Liberty table alone; on release 1.0's layout (engine-route-7) the check of commit
+  7f02878 reads the splitter path at +17.6 ps against sign-off's +17.9 ps (engine-whole-4), where the released
+  check read +2.4 ps (`runs/engine-grid-eco-1.rst`);
 * a drop analysis of our own (`make drop-rsv_engine`), which reads sign-off's figures on release 1.0's layout;
 * the slot-turn bound in the specification and a slice-bench run that checks it (`tb/README.rst`).
 
@@ -82,14 +83,16 @@ Known limits of 1.1:
 * The engine's mutant draw keeps two survivors with no engine test: `port_rst_n` in `port_reset_seen_n`, and the
   fill's `slot_filled`, which the slice bench's `turn` run now catches but no engine run reaches (`tb/README.rst`).
   Slice 17, 24 and 29 and the engine's centre-bank and corner-flag mutants are argued equivalent there, not proved.
-* Flat timing passes setup by 0.5 ps, on the walker's read pointer to `rdreq_shape[8]`, an output whose budget
-  counts from a reference register's clock. Sign-off reads the same path at +41.2 ps because its timer takes the
+* Flat timing passes setup by 0.5 ps (engine-grid-eco-1, f8c1c96), on the walker's read pointer to `rdreq_shape[8]`,
+  an output whose budget counts from a reference register's clock. Sign-off reads the same path at +41.2 ps
+  (engine-whole-4, 30b83f4; path reproduced by hand on engine-route-7) because its timer takes the
   reference's late arrival for the setup check (549.1 ps against an early 475.4 ps and a mean of 512.3 ps); from the
   mean it would read +4.2 ps. Sign-off passes either way, so no pending row can stand for it; flat timing is the
   check we hold this path to.
 * The M7 tracks over `u_slice_3` are all taken by the fabric runs, so its drop (the worst on both rails) is reduced
   only through M8; moving fabric pins would be a pin change.
-* The slice's timing view reads `pix_ready` 5.16 ps pessimistic against flat timing, with no cause found.
+* The slice's timing view reads `pix_ready` 5.16 ps pessimistic against flat timing (make handoff on the files of
+  f8c1c96), with no cause found.
 * CI took 100 minutes in a clean-clone run of commit f8c1c96 beside two whole sign-off runs, against the 30 minutes
   the requirements aim at.
 
@@ -110,8 +113,9 @@ These cover what the sign-off command does not, and each is shown failing on a b
 | Upper mesh: every M8 and M9 strap asked for, nothing in a band | the engine's global-route stage | pass (engine-route-7, f03b531) |
 | Supply ECO: no strap within spacing of a signal wire, no bridge within spacing of the other net's M8, nothing in a band, both nets connected | the ECO stage | pass (engine-grid-eco-1, f8c1c96) |
 
-The static drop analysis (`make drop-rsv_engine`) is not a check: sign-off judges the drop. It reads 1.99% and
-1.87% on release 1.0's layout, sign-off's figures, and 1.56% and 1.57% on the ECO's.
+The static drop analysis (`make drop-rsv_engine`) is not a check: sign-off judges the drop. At commit f8c1c96 it
+reads 1.99% and 1.87% on release 1.0's layout (engine-route-7), sign-off's figures in engine-whole-4, and 1.56% and
+1.57% on the ECO's (engine-grid-eco-1), sign-off's figures in eco-whole-2.
 
 ## Using it
 
