@@ -85,6 +85,16 @@ include tools/sim.mk
 include tools/signoff_own.mk
 include tools/handoff.mk
 
+# POWER BREAKDOWN
+# Standard-cell power by group, class, unit, gate and free-running register, from a level's sign-off result
+# folder (after its whole run or a run of --only power) and the netlist that the run read.
+POWER_RESULT_rsv_slice  ?= $(BUILD)/signoff/rsv_slice
+POWER_RESULT_rsv_engine ?= $(BUILD)/signoff/rsv_engine_eco
+.PHONY: $(addprefix power-breakdown-,$(LEVELS))
+$(foreach l,$(LEVELS),power-breakdown-$(l)):
+	$(PYTHON) scripts/power_breakdown.py --result $(POWER_RESULT_$(patsubst power-breakdown-%,%,$@)) \
+	  --netlist $(BUILD)/$(patsubst power-breakdown-%,%,$@)/final.v > $(BUILD)/$(patsubst power-breakdown-%,%,$@)/power_breakdown.txt
+
 # SIGN-OFF
 # Both levels to GDS and the engine's supply ECO on release 1.0's routed engine, the sign-off command on
 # the slice and on the ECO's layout (the slice first, since the engine's run reads the slice's), the
