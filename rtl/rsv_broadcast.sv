@@ -35,6 +35,10 @@ module rsv_broadcast (
   // ENTRIES
   // Entries are reserved, filled and sent in one circular order, as the fabric returns in order.
   logic [511:0] entry_data [ENTRIES];
+  logic [511:0] write_word;
+
+  // The entries' shared input moves only with a broadcast beat, not with every return beat.
+  assign write_word = write_valid ? write_data : '0;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic         entry_clk;
@@ -48,7 +52,7 @@ module rsv_broadcast (
     );
 
     always_ff @(posedge entry_clk) begin
-      row <= write_data;
+      row <= write_word;
     end
 
     assign entry_data[e] = row;

@@ -98,7 +98,18 @@ module rsv_classifier (
   assign mask_grant = request_grant & ~request_ring;
   assign ring_grant = request_grant & request_ring;
 
-  always_ff @(posedge clk) begin
+  // The gates of the registers behind the core reset are instantiated, since synthesis keeps the
+  // enable multiplexer of every such register.
+  logic frame_clk;
+
+  rsv_clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (!rst_n || frame_start),
+    .test_mode (test_mode),
+    .gated_clk (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       tiles_x_last <= '0;
       tiles_y_last <= '0;
@@ -202,6 +213,10 @@ module rsv_classifier (
   logic [3:0]   pixel_flags;
   logic [127:0] pixel_high;
   logic [63:0]  pixel_queued;
+  logic [511:0] return_word;
+
+  // The decode sees the return bus only for its own beats, so it stays still for the others.
+  assign return_word = return_valid ? return_data : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,8 +231,8 @@ module rsv_classifier (
       pixel_ring <= return_ring;
       pixel_flags <= return_flags;
       for (int p = 0; p < 64; p++) begin
-        pixel_high[2*p +: 2] <= mask_high(return_data[8*p +: 8]);
-        pixel_queued[p] <= (return_data[8*p +: 8] != 8'd0);
+        pixel_high[2*p +: 2] <= mask_high(return_word[8*p +: 8]);
+        pixel_queued[p] <= (return_word[8*p +: 8] != 8'd0);
       end
     end
   end
@@ -310,7 +325,16 @@ module rsv_classifier (
   logic [23:0] decoded_row_counts;
   logic [14:0] decoded_ring_counts;
 
-  always_ff @(posedge clk) begin
+  logic return_clk;
+
+  rsv_clock_gate u_return_gate (
+    .clk       (clk),
+    .enable    (!rst_n || frame_start || (row_valid && !row_ring)),
+    .test_mode (test_mode),
+    .gated_clk (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
     if (!rst_n || frame_start) begin
       return_tx <= '0;
       return_ty <= '0;
@@ -429,8 +453,21 @@ module rsv_classifier (
     end
   end
 
+  // The head loads a cycle after its entry or the read pointer may have changed, as it would in every cycle.
+  logic single_head_load;
+
   always_ff @(posedge clk) begin
-    single_idx <= single_entry[single_read_pointer];
+    if (!rst_n) begin
+      single_head_load <= 1'b1;
+    end else begin
+      single_head_load <= single_push | single_pop | frame_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (single_head_load) begin
+      single_idx <= single_entry[single_read_pointer];
+    end
   end
 
   // MIXED-TILE QUEUE
@@ -509,15 +546,35 @@ module rsv_classifier (
   logic [60:0] mixed_group_a [GROUPS];
   logic [14:0] mixed_group_b [GROUPS];
   logic [1:0]  mixed_group_pick;
+  logic        mixed_group_load;
+  logic        mixed_head_load;
+
+  // Each stage loads a cycle after its input may have changed, so it holds what it would load anyway.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mixed_group_load <= 1'b1;
+      mixed_head_load <= 1'b1;
+    end else begin
+      mixed_group_load <= mixed_push | mixed_complete | mixed_pop | frame_start;
+      mixed_head_load <= mixed_group_load;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      mixed_group_a[g] <= mixed_entry_a[{2'(g), mixed_read_pointer[3:0]}];
-      mixed_group_b[g] <= mixed_entry_b[{2'(g), mixed_read_pointer[3:0]}];
+    if (mixed_group_load) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        mixed_group_a[g] <= mixed_entry_a[{2'(g), mixed_read_pointer[3:0]}];
+        mixed_group_b[g] <= mixed_entry_b[{2'(g), mixed_read_pointer[3:0]}];
+      end
+      mixed_group_pick <= mixed_read_pointer[5:4];
     end
-    mixed_group_pick <= mixed_read_pointer[5:4];
-    mixed_head_a <= mixed_group_a[mixed_group_pick];
-    mixed_head_b <= mixed_group_b[mixed_group_pick];
+  end
+
+  always_ff @(posedge clk) begin
+    if (mixed_head_load) begin
+      mixed_head_a <= mixed_group_a[mixed_group_pick];
+      mixed_head_b <= mixed_group_b[mixed_group_pick];
+    end
   end
 
   assign {mixed_pixels, mixed_counts[23:0], mixed_flags, mixed_idx} = mixed_head_a;

@@ -227,15 +227,32 @@ module rsv_column_stage #(
   end
 
   // LOAD REPORTS, CONFIGURATION AND SLICE RESET
+  logic cfg_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occ_retire <= '0;
       cfg_valid <= 1'b0;
-      cfg_addr <= '0;
-      cfg_data <= '0;
     end else begin
       occ_retire <= slice_occ_retire;
       cfg_valid <= spine_cfg_valid;
+    end
+  end
+
+  // The spine's address and data change only with its valid, so the copy loads with the valid alone.
+  // The gate is instantiated, since synthesis keeps the enable multiplexer behind the core reset.
+  rsv_clock_gate u_cfg_gate (
+    .clk       (clk),
+    .enable    (!rst_n || spine_cfg_valid),
+    .test_mode (test_mode),
+    .gated_clk (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    if (!rst_n) begin
+      cfg_addr <= '0;
+      cfg_data <= '0;
+    end else if (spine_cfg_valid) begin
       cfg_addr <= spine_cfg_addr;
       cfg_data <= spine_cfg_data;
     end

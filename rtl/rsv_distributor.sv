@@ -4,6 +4,7 @@ module rsv_distributor
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   // mixed-tile queue head
   input  logic                   mixed_valid,
@@ -154,14 +155,32 @@ module rsv_distributor
     end
   end
 
+  // Each stage loads only behind an offer, which is all that the winner reads. The gates of these
+  // registers behind the core reset are instantiated, since synthesis keeps their enable multiplexers.
+  logic compare_clk;
+  logic order_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_offer <= 1'b0;
+    end else begin
+      compare_offer <= offer;
+    end
+  end
+
+  rsv_clock_gate u_compare_gate (
+    .clk       (clk),
+    .enable    (!rst_n || offer),
+    .test_mode (test_mode),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    if (!rst_n) begin
       compare_candidate <= '0;
       compare_key <= '0;
       compare_distance <= '0;
     end else begin
-      compare_offer <= offer;
       compare_candidate <= candidate;
       compare_key <= key;
       compare_distance <= distance;
@@ -175,10 +194,23 @@ module rsv_distributor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_offer <= 1'b0;
+    end else begin
+      order_offer <= compare_offer;
+    end
+  end
+
+  rsv_clock_gate u_order_gate (
+    .clk       (clk),
+    .enable    (!rst_n || compare_offer),
+    .test_mode (test_mode),
+    .gated_clk (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    if (!rst_n) begin
       order_candidate <= '0;
       ahead <= '0;
     end else begin
-      order_offer <= compare_offer;
       order_candidate <= compare_candidate;
       for (int s = 0; s < SLICES; s++) begin
         for (int r = 0; r < SLICES; r++) begin
@@ -232,9 +264,25 @@ module rsv_distributor
   assign pick_set = pick_aside ? pick_aside_set : claim_set;
   assign claim_valid = (pick_valid & ~pick_aside) | set_aside;
 
+  logic pick_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= win_valid;
+    end
+  end
+
+  rsv_clock_gate u_pick_gate (
+    .clk       (clk),
+    .enable    (!rst_n || win_valid),
+    .test_mode (test_mode),
+    .gated_clk (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    if (!rst_n) begin
       pick_aside <= 1'b0;
       pick_aside_set <= 1'b0;
       pick_slice <= '0;
@@ -242,17 +290,14 @@ module rsv_distributor
       pick_idx <= '0;
       pick_flags <= '0;
       pick_counts <= '0;
-    end else begin
-      pick_valid <= win_valid;
-      if (win_valid) begin
-        pick_aside <= from_aside;
-        pick_aside_set <= aside_set;
-        pick_slice <= win_slice;
-        pick_slot <= win_slot;
-        pick_idx <= from_aside ? aside_idx : mixed_idx;
-        pick_flags <= from_aside ? aside_flags : mixed_flags;
-        pick_counts <= from_aside ? aside_counts : mixed_counts;
-      end
+    end else if (win_valid) begin
+      pick_aside <= from_aside;
+      pick_aside_set <= aside_set;
+      pick_slice <= win_slice;
+      pick_slot <= win_slot;
+      pick_idx <= from_aside ? aside_idx : mixed_idx;
+      pick_flags <= from_aside ? aside_flags : mixed_flags;
+      pick_counts <= from_aside ? aside_counts : mixed_counts;
     end
   end
 
@@ -272,7 +317,9 @@ module rsv_distributor
   always_ff @(posedge clk) begin
     logic [6:0] pixels;
     pixels = from_aside ? aside_pixels : mixed_pixels;
-    tile_taps <= {1'b0, pixels, 5'd0} + {4'd0, pixels, 2'd0};
+    if (order_offer) begin
+      tile_taps <= {1'b0, pixels, 5'd0} + {4'd0, pixels, 2'd0};
+    end
   end
 
   always_ff @(posedge clk) begin

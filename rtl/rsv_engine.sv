@@ -183,6 +183,7 @@ module rsv_engine
     .clk                (clk),
     .rst_n              (core_rst_n),
     .reset_seen_n       (core_reset_seen_n),
+    .test_mode          (test_mode),
     .fifo_reset_request (fifo_reset_request),
     .fifo_reset_ack     (fifo_reset_ack),
     .fifo_rst_n         (core_fifo_rst_n),
@@ -348,6 +349,7 @@ module rsv_engine
   rsv_distributor u_distributor (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .mixed_valid   (mixed_valid),
     .mixed_idx     (mixed_idx),
     .mixed_flags   (mixed_flags),

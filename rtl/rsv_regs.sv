@@ -3,6 +3,7 @@ module rsv_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        reset_seen_n,          // low while either reset is seen in this domain
+  input  logic        test_mode,
 
   // FIFO reset handshake
   output logic        fifo_reset_request,
@@ -165,12 +166,25 @@ module rsv_regs (
       response_data <= 32'd0;
     end else begin
       response_push <= execute;
-      response_data <= request_write ? 32'd0 : read_value;
+      if (execute) begin
+        response_data <= request_write ? 32'd0 : read_value;
+      end
     end
   end
 
   // DESCRIPTORS
-  always_ff @(posedge clk) begin
+  // The gates of the registers behind the core reset are instantiated, since synthesis keeps the
+  // enable multiplexer of every such register.
+  logic descriptor_clk;
+
+  rsv_clock_gate u_descriptor_gate (
+    .clk       (clk),
+    .enable    (!rst_n || write_exec),
+    .test_mode (test_mode),
+    .gated_clk (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
     if (!rst_n) begin
       mask_base <= '0;
       plane_base <= '0;
@@ -198,7 +212,16 @@ module rsv_regs (
   assign size_bad = (size[15:0] == 16'd0) | (size[2:0] != 3'd0) | (size[31:16] == 16'd0) | (size[18:16] != 3'd0);
   assign start_accept = start_request & ~busy & ~size_bad;
 
-  always_ff @(posedge clk) begin
+  logic frame_clk;
+
+  rsv_clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (!rst_n || start_accept),
+    .test_mode (test_mode),
+    .gated_clk (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       mask_high <= '0;
       plane_high_0 <= '0;
@@ -217,10 +240,13 @@ module rsv_regs (
   end
 
   // Plane bases settle three cycles after a start, long before the first plane read.
+  // They hold outside the three cycles, and after a reset until the next start.
   always_ff @(posedge clk) begin
-    plane_high_1 <= plane_high_0 + {8'd0, work_stride};
-    plane_high_2 <= plane_high_1 + {8'd0, work_stride};
-    plane_high_3 <= plane_high_2 + {8'd0, work_stride};
+    if (start_delay != 2'd0) begin
+      plane_high_1 <= plane_high_0 + {8'd0, work_stride};
+      plane_high_2 <= plane_high_1 + {8'd0, work_stride};
+      plane_high_3 <= plane_high_2 + {8'd0, work_stride};
+    end
   end
 
   assign plane_high = {plane_high_3, plane_high_2, plane_high_1, plane_high_0};
@@ -303,17 +329,33 @@ module rsv_regs (
   end
 
   // CONFIGURATION BROADCAST
+  logic cfg_write;
+  logic cfg_clk;
+
+  assign cfg_write = write_exec & weight_access;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_valid <= 1'b0;
+    end else begin
+      cfg_valid <= cfg_write;
+    end
+  end
+
+  rsv_clock_gate u_cfg_gate (
+    .clk       (clk),
+    .enable    (!rst_n || cfg_write),
+    .test_mode (test_mode),
+    .gated_clk (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    if (!rst_n) begin
       cfg_addr <= 7'd0;
       cfg_data <= 32'd0;
-    end else begin
-      cfg_valid <= write_exec & weight_access;
-      if (write_exec && weight_access) begin
-        cfg_addr <= {~active_set, 2'b00, request_addr[3:0]};
-        cfg_data <= request_wdata;
-      end
+    end else if (cfg_write) begin
+      cfg_addr <= {~active_set, 2'b00, request_addr[3:0]};
+      cfg_data <= request_wdata;
     end
   end
 

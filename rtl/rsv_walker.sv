@@ -224,10 +224,28 @@ module rsv_walker
   end
 
   // SOURCE STATE
+  // The gates of the registers behind the core reset are instantiated, since synthesis keeps the
+  // enable multiplexer of every such register.
+  logic single_clk;
+
+  rsv_clock_gate u_single_gate (
+    .clk       (clk),
+    .enable    (!rst_n || single_pop),
+    .test_mode (test_mode),
+    .gated_clk (single_clk)
+  );
+
+  always_ff @(posedge single_clk) begin
+    if (!rst_n) begin
+      single_tile_idx <= '0;
+    end else if (single_pop) begin
+      single_tile_idx <= single_idx;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       single_active <= 1'b0;
-      single_tile_idx <= '0;
       single_row <= '0;
       broadcast_tile_push <= 1'b0;
       broadcast_tile_idx <= '0;
@@ -236,7 +254,6 @@ module rsv_walker
       broadcast_tile_idx <= single_tile_idx;
       if (single_pop) begin
         single_active <= 1'b1;
-        single_tile_idx <= single_idx;
         single_row <= 3'd0;
       end else if (grant[SOURCE_SINGLE]) begin
         single_row <= single_row + 3'd1;
@@ -246,29 +263,44 @@ module rsv_walker
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_channel
-    always_ff @(posedge clk) begin
+    logic tile_clk;
+
+    rsv_clock_gate u_tile_gate (
+      .clk       (clk),
+      .enable    (!rst_n || channel_load[c]),
+      .test_mode (test_mode),
+      .gated_clk (tile_clk)
+    );
+
+    always_ff @(posedge tile_clk) begin
       if (!rst_n) begin
-        channel_busy[c] <= 1'b0;
         channel_slice[c] <= '0;
         channel_idx[c] <= '0;
         channel_flags[c] <= '0;
         channel_counts[c] <= '0;
-        channel_phase[c] <= PHASE_MASK;
-        channel_segment[c] <= '0;
-        channel_plane[c] <= '0;
-        channel_planes[c] <= '0;
         channel_last_segment[c] <= '0;
       end else if (channel_load[c]) begin
-        channel_busy[c] <= 1'b1;
         channel_slice[c] <= pick_slice;
         channel_idx[c] <= pick_idx;
         channel_flags[c] <= pick_flags;
         channel_counts[c] <= pick_counts;
+        channel_last_segment[c] <= pick_last_segment;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        channel_busy[c] <= 1'b0;
+        channel_phase[c] <= PHASE_MASK;
+        channel_segment[c] <= '0;
+        channel_plane[c] <= '0;
+        channel_planes[c] <= '0;
+      end else if (channel_load[c]) begin
+        channel_busy[c] <= 1'b1;
         channel_phase[c] <= PHASE_MASK;
         channel_segment[c] <= 4'd0;
         channel_plane[c] <= 2'd0;
         channel_planes[c] <= pick_counts[2:0];
-        channel_last_segment[c] <= pick_last_segment;
       end else if (grant[SOURCE_CHANNEL0 + c]) begin
         if (channel_phase[c] != PHASE_SEGMENTS) begin
           channel_phase[c] <= channel_phase[c] + 2'd1;

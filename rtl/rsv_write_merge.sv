@@ -184,16 +184,36 @@ module rsv_write_merge
   end
 
   // TILE TABLE UPDATE
-  always_ff @(posedge clk) begin
+  // The gate is instantiated, since synthesis keeps the enable multiplexer behind the core reset.
+  logic table_clk;
+
+  rsv_clock_gate u_table_gate (
+    .clk       (clk),
+    .enable    (!rst_n || pick_valid),
+    .test_mode (test_mode),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (!rst_n) begin
       table_dst <= '0;
       table_set <= '0;
-      table_row <= '0;
     end else begin
       for (int t = 0; t < TABLE; t++) begin
         if (pick_valid && {pick_slice, pick_slot} == 4'(t)) begin
           table_dst[t] <= dst_high + {5'd0, pick_idx};
           table_set[t] <= pick_set;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_row <= '0;
+    end else begin
+      for (int t = 0; t < TABLE; t++) begin
+        if (pick_valid && {pick_slice, pick_slot} == 4'(t)) begin
           table_row[t] <= 3'd0;
         end else if (accept && owner != 2'd0 && source_eop[owner] && source_tile[owner] == 4'(t)) begin
           table_row[t] <= table_row[t] + 3'd1;
