@@ -4,6 +4,7 @@ module rsv_bank_ram (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        request_valid,
+  input  logic        request_open,      // high with every request_valid
   input  logic        request_write,
   input  logic [6:0]  request_addr,
   input  logic [63:0] request_data,
@@ -25,9 +26,13 @@ module rsv_bank_ram (
     end
   end
 
+  // The address and write flag are read only with ram_enable. They load on request_open, which leaves out
+  // the centre read's bank decode, so that the clock gate's enable is early.
   always_ff @(posedge clk) begin
-    ram_write <= request_write;
-    ram_addr <= request_addr;
+    if (request_open) begin
+      ram_write <= request_write;
+      ram_addr <= request_addr;
+    end
   end
 
   rsv_clock_gate u_gate_data (

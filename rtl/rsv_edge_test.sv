@@ -46,12 +46,14 @@ module rsv_edge_test #(
   end
 
   always_ff @(posedge clk) begin
-    code_tag <= in_tag;
-    code_referenced <= in_referenced;
-    code_threshold <= in_threshold;
-    for (int fragment = 0; fragment < 4; fragment++) begin
-      for (int channel = 0; channel < 3; channel++) begin
-        codes[fragment][channel] <= luma_code(in_fragments[fragment][16*channel +: 16]);
+    if (in_valid) begin
+      code_tag <= in_tag;
+      code_referenced <= in_referenced;
+      code_threshold <= in_threshold;
+      for (int fragment = 0; fragment < 4; fragment++) begin
+        for (int channel = 0; channel < 3; channel++) begin
+          codes[fragment][channel] <= luma_code(in_fragments[fragment][16*channel +: 16]);
+        end
       end
     end
   end
@@ -72,11 +74,13 @@ module rsv_edge_test #(
   end
 
   always_ff @(posedge clk) begin
-    luma_tag <= code_tag;
-    luma_referenced <= code_referenced;
-    luma_threshold <= code_threshold;
-    for (int fragment = 0; fragment < 4; fragment++) begin
-      lumas[fragment] <= 12'(codes[fragment][0]) + {1'b0, codes[fragment][1], 1'b0} + 12'(codes[fragment][2]);
+    if (code_valid) begin
+      luma_tag <= code_tag;
+      luma_referenced <= code_referenced;
+      luma_threshold <= code_threshold;
+      for (int fragment = 0; fragment < 4; fragment++) begin
+        lumas[fragment] <= 12'(codes[fragment][0]) + {1'b0, codes[fragment][1], 1'b0} + 12'(codes[fragment][2]);
+      end
     end
   end
 
@@ -101,11 +105,13 @@ module rsv_edge_test #(
   end
 
   always_ff @(posedge clk) begin
-    pair_tag <= luma_tag;
-    pair_threshold <= luma_threshold;
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      pair_used[pair] <= luma_referenced[FIRST[pair]] && luma_referenced[SECOND[pair]];
-      differences[pair] <= {1'b0, lumas[FIRST[pair]]} - {1'b0, lumas[SECOND[pair]]};
+    if (luma_valid) begin
+      pair_tag <= luma_tag;
+      pair_threshold <= luma_threshold;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_used[pair] <= luma_referenced[FIRST[pair]] && luma_referenced[SECOND[pair]];
+        differences[pair] <= {1'b0, lumas[FIRST[pair]]} - {1'b0, lumas[SECOND[pair]]};
+      end
     end
   end
 

@@ -323,6 +323,10 @@ module rsv_fill
   logic [1:0]            advance;
   logic [1:0]            picking;
   logic [1:0][1:0]       clearing;
+  logic                  mask_beat;
+  logic                  mask_beat_seen;   // a mask beat in the cycle before
+  logic                  pending_change;
+  logic                  pending_clock;
   logic [1:0]            pick_valid;
   logic [1:0]            pick_slot;
   logic [1:0][5:0]       pick_pixel;
@@ -354,16 +358,47 @@ module rsv_fill
     end
   end
 
+  // Synthesis leaves bits that are set and cleared one by one on the free clock, so the pending masks
+  // have a clock gate of their own. A pick needs a word that is not zero, which pending_any shows a cycle
+  // late: the gate opens in reset, on a mask beat, in the cycle after one and while any word is pending.
+  assign mask_beat = (mask_load[0][1:0] != 2'b00) || (mask_load[1][1:0] != 2'b00);
+  assign pending_change = !rst_n || mask_beat || mask_beat_seen || (pending_any != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      mask_beat_seen <= 1'b0;
+    end else begin
+      mask_beat_seen <= mask_beat;
+    end
+  end
+
+  rsv_clock_gate u_gate_pending (
+    .clk       (clk),
+    .enable    (pending_change),
+    .test_mode (test_mode),
+    .gated_clk (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    if (!rst_n) begin
       pending <= '0;
-      pending_any <= '0;
     end else begin
       for (int queue = 0; queue < 2; queue++) begin
         for (int slot = 0; slot < 2; slot++) begin
           pending[queue][slot] <= (pending[queue][slot] & ~(clearing[queue][slot] ? lowest[queue][slot] : 64'd0))
                                   | {32'd0, mask_load[slot][0] ? beat_class[queue] : 32'd0}
                                   | {mask_load[slot][1] ? beat_class[queue] : 32'd0, 32'd0};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_any <= '0;
+    end else begin
+      for (int queue = 0; queue < 2; queue++) begin
+        for (int slot = 0; slot < 2; slot++) begin
           pending_any[queue][slot] <= pending[queue][slot] != 64'd0;
         end
       end
@@ -384,7 +419,7 @@ module rsv_fill
 
   always_ff @(posedge clk) begin
     for (int queue = 0; queue < 2; queue++) begin
-      if (advance[queue]) begin
+      if (picking[queue]) begin
         pick_slot[queue] <= pick_from[queue];
         pick_pixel[queue] <= lowest_index[queue][pick_from[queue]];
       end

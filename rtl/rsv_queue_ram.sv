@@ -69,9 +69,13 @@ module rsv_queue_ram #(
       ram_enable <= 1'b0;
     end else begin
       buffer_count <= buffer_count + 2'(push_take) - 2'(start_write);
-      write_addr <= write_addr + 8'(start_write);
+      if (start_write) begin
+        write_addr <= write_addr + 8'd1;
+      end
       read_addr <= read_addr + 8'(start_read);
-      store_count <= store_count + 9'(start_write) - 9'(start_read);
+      if (start_write || start_read) begin
+        store_count <= start_write ? store_count + 9'd1 : store_count - 9'd1;
+      end
       read_requested <= start_read;
       read_returning <= read_requested;
       prefetch_count <= prefetch_count + 2'(read_returning) - 2'(pop_take);
@@ -81,9 +85,13 @@ module rsv_queue_ram #(
 
   // REQUEST REGISTER
   always_ff @(posedge clk) begin
-    ram_write <= start_write;
-    ram_addr <= start_write ? write_addr : read_addr;
-    ram_data <= buffer_data[0];
+    if (start_read || start_write) begin
+      ram_write <= start_write;
+      ram_addr <= start_write ? write_addr : read_addr;
+    end
+    if (start_write) begin
+      ram_data <= buffer_data[0];
+    end
   end
 
   fakeram7_256x32 u_ram (

@@ -20,6 +20,7 @@ module rsv_scheduler
   input  logic [1:0][14:0]                 head_data,        // mask, pixel, slot
   output logic [1:0]                       pop,
   output logic [7:0]                       bank_valid,
+  output logic [7:0]                       bank_open,        // every request of bank_valid, earlier
   output logic [7:0]                       bank_write,
   output logic [7:0][6:0]                  bank_addr,
   output logic [63:0]                      bank_data,
@@ -418,17 +419,19 @@ module rsv_scheduler
   end
 
   always_ff @(posedge clk) begin
-    step1_last <= sequence_last;
-    step1_centre <= sequence_centre;
-    step1_entry <= head_pointer;
-    step1_slot <= sequence_slot;
-    step1_pixel <= head_pixel;
-    step1_column <= neighbour_column;
-    step1_row <= neighbour_row;
-    step1_rotation <= neighbour_rotation;
-    step1_box <= !head_edge;
-    step1_position <= tap_position;
-    step1_set <= tile_set[sequence_slot];
+    if (sequence_issue) begin
+      step1_last <= sequence_last;
+      step1_centre <= sequence_centre;
+      step1_entry <= head_pointer;
+      step1_slot <= sequence_slot;
+      step1_pixel <= head_pixel;
+      step1_column <= neighbour_column;
+      step1_row <= neighbour_row;
+      step1_rotation <= neighbour_rotation;
+      step1_box <= !head_edge;
+      step1_position <= tap_position;
+      step1_set <= tile_set[sequence_slot];
+    end
   end
 
   // TAP STEP 2: MASK AND WEIGHTS
@@ -452,14 +455,16 @@ module rsv_scheduler
   end
 
   always_ff @(posedge clk) begin
-    step2_last <= step1_last;
-    step2_centre <= step1_centre;
-    step2_entry <= step1_entry;
-    step2_slot <= step1_slot;
-    step2_pixel <= step1_pixel;
-    step2_mask <= region_masks[step1_slot][step1_row][step1_column];
-    step2_rotation <= step1_rotation;
-    step2_weights <= step1_box ? {4{BOX_WEIGHT}} : weight_table[step1_set][step1_position];
+    if (step1_valid) begin
+      step2_last <= step1_last;
+      step2_centre <= step1_centre;
+      step2_entry <= step1_entry;
+      step2_slot <= step1_slot;
+      step2_pixel <= step1_pixel;
+      step2_mask <= region_masks[step1_slot][step1_row][step1_column];
+      step2_rotation <= step1_rotation;
+      step2_weights <= step1_box ? {4{BOX_WEIGHT}} : weight_table[step1_set][step1_position];
+    end
   end
 
   // TAP STEP 3: SAMPLE BANKS AND NEIGHBOUR WORDS
@@ -484,13 +489,15 @@ module rsv_scheduler
   end
 
   always_ff @(posedge clk) begin
-    step3_last <= step2_last;
-    step3_centre <= step2_centre;
-    step3_entry <= step2_entry;
-    step3_tag <= {step2_slot, step2_pixel};
-    step3_weights <= step2_weights;
-    for (int sample = 0; sample < 4; sample++) begin
-      step3_sample_banks[sample] <= step2_mask[2*sample +: 2] + step2_rotation;
+    if (step2_valid) begin
+      step3_last <= step2_last;
+      step3_centre <= step2_centre;
+      step3_entry <= step2_entry;
+      step3_tag <= {step2_slot, step2_pixel};
+      step3_weights <= step2_weights;
+      for (int sample = 0; sample < 4; sample++) begin
+        step3_sample_banks[sample] <= step2_mask[2*sample +: 2] + step2_rotation;
+      end
     end
   end
 
@@ -616,6 +623,9 @@ module rsv_scheduler
   // BANK REQUESTS
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
+      bank_open[bank] = (write_valid && (write_slot == 1'(bank / 4)))
+                        || (neighbour_issue && (sequence_slot == 1'(bank / 4)))
+                        || (centre_issue && (front_slot == 1'(bank / 4)));
       bank_valid[bank] = 1'b0;
       bank_write[bank] = 1'b0;
       bank_addr[bank] = 7'd0;

@@ -59,11 +59,18 @@ module rsv_slice
   end
 
   always_ff @(posedge clk) begin
-    tile_sop_in <= tile_sop;
-    tile_eop_in <= tile_eop;
-    tile_data_in <= tile_data;
-    cfg_addr_in <= cfg_addr;
-    cfg_data_in <= cfg_data;
+    if (tile_valid) begin
+      tile_sop_in <= tile_sop;
+      tile_eop_in <= tile_eop;
+      tile_data_in <= tile_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_valid) begin
+      cfg_addr_in <= cfg_addr;
+      cfg_data_in <= cfg_data;
+    end
   end
 
   // FILTER SETS
@@ -234,6 +241,7 @@ module rsv_slice
 
   // SCHEDULER
   logic [7:0]            schedule_valid;
+  logic [7:0]            schedule_open;
   logic [7:0]            schedule_write;
   logic [7:0][6:0]       schedule_addr;
   logic [63:0]           schedule_data;
@@ -270,6 +278,7 @@ module rsv_slice
     .head_data       (head_data),
     .pop             (pop),
     .bank_valid      (schedule_valid),
+    .bank_open       (schedule_open),
     .bank_write      (schedule_write),
     .bank_addr       (schedule_addr),
     .bank_data       (schedule_data),
@@ -349,6 +358,7 @@ module rsv_slice
   // BANKS
   // Fill, drain and compute never share a slot, so each bank request is a plain merge.
   logic [7:0]       request_valid;
+  logic [7:0]       request_open;
   logic [7:0]       request_write;
   logic [7:0][6:0]  request_addr;
   logic [7:0][63:0] request_data;
@@ -356,6 +366,7 @@ module rsv_slice
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       request_valid[bank] = fill_valid[bank] || drain_valid[bank] || schedule_valid[bank];
+      request_open[bank] = fill_valid[bank] || drain_valid[bank] || schedule_open[bank];
       request_write[bank] = fill_valid[bank] || schedule_write[bank];
       request_addr[bank] = fill_valid[bank] ? fill_addr[bank] : (drain_valid[bank] ? drain_addr[bank] : schedule_addr[bank]);
       request_data[bank] = fill_valid[bank] ? fill_data[bank] : schedule_data;
@@ -368,6 +379,7 @@ module rsv_slice
       .rst_n         (reset_n),
       .test_mode     (test_mode),
       .request_valid (request_valid[bank]),
+      .request_open  (request_open[bank]),
       .request_write (request_write[bank]),
       .request_addr  (request_addr[bank]),
       .request_data  (request_data[bank]),
