@@ -66,21 +66,35 @@ def read_netlist(path):
     return cells
 
 
-def cell_class(name, cell):
+def cell_class(name, cell, clock_cells):
     if cell.startswith("fakeram") or cell.startswith("rsv_"):
         return "macro"
     if cell.startswith("ICG"):
         return "clock gate"
-    if name.startswith(("clkbuf", "clkload", "clock_")):
+    if name in clock_cells:
         return "clock buffer"
     if cell.startswith(("DFF", "SDF")):
         return "flop"
     if cell.startswith(("TAP", "FILL", "DECAP")):
         return "fill"
-    if name.startswith(("hold", "rebuffer", "split", "load_slew", "wire", "max_length", "remap", "port_")) \
+    if name.startswith(("hold", "rebuffer", "split", "load_slew", "wire", "max_length")) \
             or name.endswith("_input_buffer"):
         return "repair buffer"
     return "logic"
+
+
+# Buffers and inverters reached from a clock port through buffers, inverters and clock gates.
+def clock_network(cells, loads, ports):
+    found = set()
+    nets = list(ports)
+    while nets:
+        for load in loads.get(nets.pop(), []):
+            cell, pins = cells[load]
+            if load in found or not cell.startswith(("BUF", "INV", "ICG")):
+                continue
+            found.add(load)
+            nets += pins.get("Y", []) + pins.get("GCLK", [])
+    return found
 
 
 def unit_of(name):
@@ -91,13 +105,7 @@ def unit_of(name):
 
 
 # A cell of logic or repair belongs to the unit that most of its sinks belong to, found through logic.
-def attribute(cells, classes):
-    loads = collections.defaultdict(list)
-    for name, (cell, pins) in cells.items():
-        for pin, nets in pins.items():
-            if pin not in OUTPUT_PINS:
-                for net in nets:
-                    loads[net].append(name)
+def attribute(cells, classes, loads):
     units = {}
     for name, kind in classes.items():
         if kind in ("flop", "macro", "clock gate"):
@@ -141,6 +149,7 @@ def main():
     parser.add_argument("--result", required=True, help="sign-off result folder of the level")
     parser.add_argument("--netlist", required=True, help="the level's final netlist")
     parser.add_argument("--registers", type=int, default=25, help="free-running registers to list")
+    parser.add_argument("--clocks", default="clk,clk_reg", help="clock ports, by comma")
     args = parser.parse_args()
 
     report = json.load(open(f"{args.result}/report.json"))
@@ -152,11 +161,20 @@ def main():
     clock_rate = activity["clk"]
     rows = read_instances(f"{args.result}/power/instances.tsv")
     cells = read_netlist(args.netlist)
-    classes = {name: cell_class(name, cell) for name, cell in ((r[0], r[1]) for r in rows)}
+    loads = collections.defaultdict(list)
+    for name, (cell, pins) in cells.items():
+        for pin, nets in pins.items():
+            if pin not in OUTPUT_PINS:
+                for net in nets:
+                    loads[net].append(name)
+    clock_cells = clock_network(cells, loads, args.clocks.split(","))
+    if not clock_cells:
+        fail(f"no clock buffer or gate found behind {args.clocks}")
+    classes = {name: cell_class(name, cell, clock_cells) for name, cell in ((r[0], r[1]) for r in rows)}
     missing = [name for name, kind in classes.items() if kind != "fill" and name not in cells]
     if missing:
         fail(f"{len(missing)} powered instances are not in the netlist, first {missing[0]}")
-    units = attribute(cells, classes)
+    units = attribute(cells, classes, loads)
     drivers = {}
     for name, (cell, pins) in cells.items():
         for pin, nets in pins.items():
@@ -207,12 +225,6 @@ def main():
     print(table(["unit", "cells", "mW"],
                 [[k, v[0], mw(v[1])] for k, v in sorted(by_unit.items(), key=lambda x: -x[1][1])]))
 
-    loads = collections.defaultdict(list)
-    for name, (cell, pins) in cells.items():
-        for pin, nets in pins.items():
-            if pin not in OUTPUT_PINS:
-                for net in nets:
-                    loads[net].append(name)
     gated = collections.defaultdict(lambda: [0, 0, 0.0, 0.0])
     for name, cell, values in rows:
         if classes[name] != "clock gate":
