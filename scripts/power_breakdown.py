@@ -215,7 +215,7 @@ def main():
         entry[0] += 1
         for index, value in enumerate((internal, switching, leakage, total)):
             entry[index + 1] += value
-        unit = "(clock tree)" if kind.startswith("clock buffer") else units.get(name, "(ports)")
+        unit = "(clock tree)" if kind.startswith("clock") else units.get(name, "(ports)")
         by_unit[unit][0] += 1
         by_unit[unit][1] += total
 
