@@ -186,21 +186,32 @@ module rsv_mac
     end
   end
 
-  // ALIGN
-  logic                        align_first;
-  logic                        align_last;
-  logic [TAG_WIDTH-1:0]        align_tag;
-  logic [TAPS-1:0][3:0][47:0]  aligned;
+  // ALIGN AND PAIR
+  // With an odd lane count the last pair holds one lane.
+  localparam int PAIRS = (TAPS + 1) / 2;
+
+  logic                         align_first;
+  logic                         align_last;
+  logic [TAG_WIDTH-1:0]         align_tag;
+  logic [TAPS-1:0][3:0][47:0]   shifted;
+  logic [PAIRS-1:0][3:0][47:0]  pair_total;
+  logic [PAIRS-1:0][3:0][47:0]  pair_sums;
+
+  always_comb begin
+    pair_total = '0;
+    for (int lane = 0; lane < TAPS; lane++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        shifted[lane][channel] = {{28{products[lane][channel][19]}}, products[lane][channel]} << product_shifts[lane][channel];
+        pair_total[lane / 2][channel] = pair_total[lane / 2][channel] + shifted[lane][channel];
+      end
+    end
+  end
 
   always_ff @(posedge align_clock) begin
     align_first <= product_first;
     align_last <= product_last;
     align_tag <= product_tag;
-    for (int lane = 0; lane < TAPS; lane++) begin
-      for (int channel = 0; channel < 4; channel++) begin
-        aligned[lane][channel] <= {{28{products[lane][channel][19]}}, products[lane][channel]} << product_shifts[lane][channel];
-      end
-    end
+    pair_sums <= pair_total;
   end
 
   // ADD TREE
@@ -212,8 +223,8 @@ module rsv_mac
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
       lane_total[channel] = 48'd0;
-      for (int lane = 0; lane < TAPS; lane++) begin
-        lane_total[channel] = lane_total[channel] + aligned[lane][channel];
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        lane_total[channel] = lane_total[channel] + pair_sums[pair][channel];
       end
     end
   end
