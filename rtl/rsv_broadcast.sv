@@ -208,37 +208,51 @@ module rsv_broadcast (
   end
 
   // select stage
+  // The gates of the registers behind the core reset are instantiated, since synthesis keeps the
+  // enable multiplexer of every such register. Each such block loads whenever its gate opens.
+  logic select_clk;
+  logic frame_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_slot <= (2*ENTRIES)'(1);
-      read_slot_upper <= (2*ENTRIES)'(1);
-      read_half <= 1'b0;
       read_row <= '0;
       pick_valid <= 1'b0;
-      pick_sop <= 1'b0;
-      pick_eop <= 1'b0;
-      pick_dst_high <= '0;
-      pick_row <= '0;
-      pick_last <= 1'b0;
     end else begin
-      if (load) begin
-        read_slot <= {read_slot[2*ENTRIES-2:0], read_slot[2*ENTRIES-1]};
-        read_slot_upper <= {read_slot_upper[2*ENTRIES-2:0], read_slot_upper[2*ENTRIES-1]};
-        read_half <= ~read_half;
-      end
       if (release_entry) begin
         read_row <= read_row + 3'd1;
       end
       if (pick_advance) begin
         pick_valid <= load;
       end
-      if (load) begin
-        pick_sop <= ~read_half;
-        pick_eop <= read_half;
-        pick_dst_high <= tile_dst[tile_read_pointer[1:0]];
-        pick_row <= read_row;
-        pick_last <= read_half & (read_row == 3'd7);
-      end
+    end
+  end
+
+  rsv_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (!rst_n || load),
+    .test_mode (test_mode),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (!rst_n) begin
+      read_slot <= (2*ENTRIES)'(1);
+      read_slot_upper <= (2*ENTRIES)'(1);
+      read_half <= 1'b0;
+      pick_sop <= 1'b0;
+      pick_eop <= 1'b0;
+      pick_dst_high <= '0;
+      pick_row <= '0;
+      pick_last <= 1'b0;
+    end else begin
+      read_slot <= {read_slot[2*ENTRIES-2:0], read_slot[2*ENTRIES-1]};
+      read_slot_upper <= {read_slot_upper[2*ENTRIES-2:0], read_slot_upper[2*ENTRIES-1]};
+      read_half <= ~read_half;
+      pick_sop <= ~read_half;
+      pick_eop <= read_half;
+      pick_dst_high <= tile_dst[tile_read_pointer[1:0]];
+      pick_row <= read_row;
+      pick_last <= read_half & (read_row == 3'd7);
     end
   end
 
@@ -246,22 +260,31 @@ module rsv_broadcast (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+    end else if (advance) begin
+      out_valid <= pick_valid;
+    end
+  end
+
+  rsv_clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (advance && pick_valid)),
+    .test_mode (test_mode),
+    .gated_clk (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (!rst_n) begin
       out_sop <= 1'b0;
       out_eop <= 1'b0;
       out_dst_high <= '0;
       out_row <= '0;
       out_last <= 1'b0;
     end else begin
-      if (advance) begin
-        out_valid <= pick_valid;
-      end
-      if (advance && pick_valid) begin
-        out_sop <= pick_sop;
-        out_eop <= pick_eop;
-        out_dst_high <= pick_dst_high;
-        out_row <= pick_row;
-        out_last <= pick_last;
-      end
+      out_sop <= pick_sop;
+      out_eop <= pick_eop;
+      out_dst_high <= pick_dst_high;
+      out_row <= pick_row;
+      out_last <= pick_last;
     end
   end
 

@@ -1,9 +1,11 @@
 // Gray-coded asynchronous FIFO of four words between two clock domains.
 module rsv_cdc_fifo #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit WORD_GATE = 1'b0
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             test_mode,
   input  logic             write_push,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
@@ -23,6 +25,7 @@ module rsv_cdc_fifo #(
   logic [2:0] write_gray;
   logic [2:0] write_binary_next;
   logic [2:0] read_gray_synced;
+  logic       write_take;
 
   logic [2:0] read_binary;
   logic [2:0] read_gray;
@@ -32,20 +35,38 @@ module rsv_cdc_fifo #(
   // WRITE SIDE
   assign write_binary_next = write_binary + 3'd1;
   assign write_full = (write_gray == {~read_gray_synced[2:1], read_gray_synced[0]});
+  assign write_take = write_push & ~write_full;
 
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
       write_binary <= 3'd0;
       write_gray <= 3'd0;
-    end else if (write_push && !write_full) begin
+    end else if (write_take) begin
       write_binary <= write_binary_next;
       write_gray <= write_binary_next ^ (write_binary_next >> 1);
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_push && !write_full) begin
+  // The words start the crossing's timing exception, so synthesis gives them no gate of its own. The
+  // gate is instantiated only where the push comes from a register, not from a port of the engine.
+  if (WORD_GATE) begin : g_word_gate
+    logic mem_clk;
+
+    rsv_clock_gate u_mem_gate (
+      .clk       (write_clk),
+      .enable    (write_take),
+      .test_mode (test_mode),
+      .gated_clk (mem_clk)
+    );
+
+    always_ff @(posedge mem_clk) begin
       mem[write_binary[1:0]] <= write_data;
+    end
+  end else begin : g_word_enable
+    always_ff @(posedge write_clk) begin
+      if (write_take) begin
+        mem[write_binary[1:0]] <= write_data;
+      end
     end
   end
 

@@ -113,13 +113,22 @@ module rsv_classifier (
     if (!rst_n) begin
       tiles_x_last <= '0;
       tiles_y_last <= '0;
-    end else if (frame_start) begin
+    end else begin
       tiles_x_last <= tiles_x - 13'd1;
       tiles_y_last <= tiles_y - 13'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic walk_clk;
+
+  rsv_clock_gate u_walk_gate (
+    .clk       (clk),
+    .enable    (!rst_n || frame_start || mask_grant),
+    .test_mode (test_mode),
+    .gated_clk (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
       walk_tx <= '0;
@@ -130,7 +139,7 @@ module rsv_classifier (
       walk_tx <= '0;
       walk_ty <= '0;
       walk_idx <= '0;
-    end else if (mask_grant) begin
+    end else begin
       walk_active <= ~walk_last;
       walk_idx <= walk_idx + 26'd1;
       if (walk_tx == tiles_x_last) begin
@@ -339,7 +348,7 @@ module rsv_classifier (
       return_tx <= '0;
       return_ty <= '0;
       return_idx <= '0;
-    end else if (row_valid && !row_ring) begin
+    end else begin
       return_idx <= return_idx + 26'd1;
       if (return_tx == tiles_x_last) begin
         return_tx <= '0;

@@ -252,7 +252,7 @@ module rsv_column_stage #(
     if (!rst_n) begin
       cfg_addr <= '0;
       cfg_data <= '0;
-    end else if (spine_cfg_valid) begin
+    end else begin
       cfg_addr <= spine_cfg_addr;
       cfg_data <= spine_cfg_data;
     end

@@ -113,7 +113,18 @@ module rsv_distributor
   end
 
   // LOAD REPORTS
-  always_ff @(posedge clk) begin
+  // The copy loads only when the reports differ from it. Its gate and those below are instantiated,
+  // since synthesis keeps the enable multiplexer of every register behind the core reset.
+  logic retire_clk;
+
+  rsv_clock_gate u_retire_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (occ_retire != retire)),
+    .test_mode (test_mode),
+    .gated_clk (retire_clk)
+  );
+
+  always_ff @(posedge retire_clk) begin
     if (!rst_n) begin
       retire <= '0;
     end else begin
@@ -290,7 +301,7 @@ module rsv_distributor
       pick_idx <= '0;
       pick_flags <= '0;
       pick_counts <= '0;
-    end else if (win_valid) begin
+    end else begin
       pick_aside <= from_aside;
       pick_aside_set <= aside_set;
       pick_slice <= win_slice;
@@ -325,7 +336,6 @@ module rsv_distributor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_busy <= '0;
-      queued_taps <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         for (int t = 0; t < 2; t++) begin
@@ -335,7 +345,29 @@ module rsv_distributor
             slot_busy[s][t] <= 1'b0;
           end
         end
-        queued_taps[s] <= queued_taps[s] + ((win_valid && win[s]) ? tile_taps : 13'd0) - {6'd0, retire[s]};
+      end
+    end
+  end
+
+  // A slice's count changes only with a win or a report of its own.
+  for (genvar s = 0; s < SLICES; s++) begin : g_taps
+    logic won;
+    logic taps_clk;
+
+    assign won = win_valid & win[s];
+
+    rsv_clock_gate u_taps_gate (
+      .clk       (clk),
+      .enable    (!rst_n || won || (retire[s] != 7'd0)),
+      .test_mode (test_mode),
+      .gated_clk (taps_clk)
+    );
+
+    always_ff @(posedge taps_clk) begin
+      if (!rst_n) begin
+        queued_taps[s] <= '0;
+      end else begin
+        queued_taps[s] <= queued_taps[s] + (won ? tile_taps : 13'd0) - {6'd0, retire[s]};
       end
     end
   end

@@ -126,6 +126,7 @@ module rsv_engine
   rsv_cdc_fifo #(.WIDTH(41)) u_request_fifo (
     .write_clk   (clk_reg),
     .write_rst_n (port_fifo_rst_n),
+    .test_mode   (test_mode),
     .write_push  (request_push),
     .write_data  (request_write_data),
     .write_full  (request_full),
@@ -136,9 +137,10 @@ module rsv_engine
     .read_empty  (request_empty)
   );
 
-  rsv_cdc_fifo #(.WIDTH(32)) u_response_fifo (
+  rsv_cdc_fifo #(.WIDTH(32), .WORD_GATE(1'b1)) u_response_fifo (
     .write_clk   (clk),
     .write_rst_n (core_fifo_rst_n),
+    .test_mode   (test_mode),
     .write_push  (response_push),
     .write_data  (response_write_data),
     .write_full  (response_full),
@@ -312,6 +314,7 @@ module rsv_engine
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .test_mode            (test_mode),
+    .frame_start          (frame_start),
     .tiles_x              (tiles_x),
     .mask_high            (mask_high),
     .plane_high           (plane_high),

@@ -174,7 +174,7 @@ module rsv_regs (
 
   // DESCRIPTORS
   // The gates of the registers behind the core reset are instantiated, since synthesis keeps the
-  // enable multiplexer of every such register.
+  // enable multiplexer of every such register. Each such block loads whenever its gate opens.
   logic descriptor_clk;
 
   rsv_clock_gate u_descriptor_gate (
@@ -191,7 +191,7 @@ module rsv_regs (
       plane_stride <= '0;
       dst_base <= '0;
       size <= '0;
-    end else if (write_exec) begin
+    end else begin
       case (request_addr)
         ADDR_MASK_LO: mask_base[25:0] <= request_wdata[31:6];
         ADDR_MASK_HI: mask_base[33:26] <= request_wdata[7:0];
@@ -229,7 +229,7 @@ module rsv_regs (
       dst_high <= '0;
       tiles_x <= '0;
       tiles_y <= '0;
-    end else if (start_accept) begin
+    end else begin
       mask_high <= mask_base;
       plane_high_0 <= plane_base;
       work_stride <= plane_stride;
@@ -353,7 +353,7 @@ module rsv_regs (
     if (!rst_n) begin
       cfg_addr <= 7'd0;
       cfg_data <= 32'd0;
-    end else if (cfg_write) begin
+    end else begin
       cfg_addr <= {~active_set, 2'b00, request_addr[3:0]};
       cfg_data <= request_wdata;
     end

@@ -7,6 +7,7 @@ module rsv_walker
   input  logic             test_mode,
 
   // frame
+  input  logic             frame_start,
   input  logic [12:0]      tiles_x,
   input  logic [33:0]      mask_high,
   input  logic [3:0][30:0] plane_high,
@@ -238,8 +239,26 @@ module rsv_walker
   always_ff @(posedge single_clk) begin
     if (!rst_n) begin
       single_tile_idx <= '0;
-    end else if (single_pop) begin
+    end else begin
       single_tile_idx <= single_idx;
+    end
+  end
+
+  // The copy for the broadcast unit follows the index a cycle late, so it loads only when they differ.
+  logic push_clk;
+
+  rsv_clock_gate u_push_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (broadcast_tile_idx != single_tile_idx)),
+    .test_mode (test_mode),
+    .gated_clk (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    if (!rst_n) begin
+      broadcast_tile_idx <= '0;
+    end else begin
+      broadcast_tile_idx <= single_tile_idx;
     end
   end
 
@@ -248,10 +267,8 @@ module rsv_walker
       single_active <= 1'b0;
       single_row <= '0;
       broadcast_tile_push <= 1'b0;
-      broadcast_tile_idx <= '0;
     end else begin
       broadcast_tile_push <= grant[SOURCE_SINGLE] & (single_row == 3'd0);
-      broadcast_tile_idx <= single_tile_idx;
       if (single_pop) begin
         single_active <= 1'b1;
         single_row <= 3'd0;
@@ -279,7 +296,7 @@ module rsv_walker
         channel_flags[c] <= '0;
         channel_counts[c] <= '0;
         channel_last_segment[c] <= '0;
-      end else if (channel_load[c]) begin
+      end else begin
         channel_slice[c] <= pick_slice;
         channel_idx[c] <= pick_idx;
         channel_flags[c] <= pick_flags;
@@ -434,8 +451,11 @@ module rsv_walker
   logic [25:0] tiles_x_negative;
   logic [25:0] issue_delta_value;
 
+  // It holds after a reset until the next start, as no request is issued before then.
   always_ff @(posedge clk) begin
-    tiles_x_negative <= -{13'd0, tiles_x};
+    if (frame_start) begin
+      tiles_x_negative <= -{13'd0, tiles_x};
+    end
   end
 
   always_comb begin
