@@ -120,7 +120,18 @@ module rsv_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // FIFO CLOCK
+  // One gate for all four entries keeps their small gates off the free-running tree.
+  logic fifo_clock;
+
+  rsv_clock_gate u_gate_fifo (
+    .clk       (clk),
+    .enable    (read_valid2),
+    .test_mode (test_mode),
+    .gated_clk (fifo_clock)
+  );
+
+  always_ff @(posedge fifo_clock) begin
     if (read_valid2) begin
       fifo_data[write_pointer] <= returned;
       fifo_eop[write_pointer] <= read_place2[0];

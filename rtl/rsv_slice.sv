@@ -80,6 +80,7 @@ module rsv_slice
   rsv_slice_cfg u_cfg (
     .clk          (clk),
     .rst_n        (reset_n),
+    .test_mode    (test_mode),
     .write_valid  (cfg_valid_in),
     .write_addr   (cfg_addr_in),
     .write_data   (cfg_data_in),

@@ -4,6 +4,7 @@ module rsv_slice_cfg
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_mode,
   input  logic                              write_valid,
   input  logic [6:0]                        write_addr,
   input  logic [31:0]                       write_data,
@@ -18,7 +19,17 @@ module rsv_slice_cfg
   assign write_set = write_addr[6];
   assign write_word = write_addr[5:0];
 
-  always_ff @(posedge clk) begin
+  // One gate for both sets keeps the word gates behind it off the free-running tree.
+  logic write_clock;
+
+  rsv_clock_gate u_gate_write (
+    .clk       (clk),
+    .enable    (!rst_n || write_valid),
+    .test_mode (test_mode),
+    .gated_clk (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     if (!rst_n) begin
       weight_words <= '0;
       thresholds <= '0;
