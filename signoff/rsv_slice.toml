@@ -35,3 +35,14 @@ input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Release 1.2's power goals: standard cells at most 85% of release 1.1's 18.656 mW (slice-whole-6), and no
+# more power in all than its 73.70 mW.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.85
+
+[[goal]]
+figure = "power_mw"
+max = 73.70
