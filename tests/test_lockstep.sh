@@ -4,12 +4,20 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases/lockstep
 plant=0
+plant_start=0
+all_differences=0
 work_rev=
+starts=()
+start_count=0
 args=()
 while [ $# -gt 0 ]; do
     case $1 in
         --plant) plant=1 ;;
+        --plant-start) plant_start=1 ;;
+        --all-differences) all_differences=1 ;;
         --work) work_rev=${2:?--work needs a revision}; shift ;;
+        --random-start) starts+=("${2:?--random-start needs a seed or ones}"); shift ;;
+        --random-starts) start_count=${2:?--random-starts needs a count}; shift ;;
         *) args+=("$1") ;;
     esac
     shift
@@ -34,8 +42,17 @@ fail_all() {
 
 case $level in
     rsv_slice|rsv_engine) ;;
-    *) fail_all "usage: tests/test_lockstep.sh [--plant] [--work REV] rsv_slice|rsv_engine [REF] [OUT]" ;;
+    *) fail_all "usage: tests/test_lockstep.sh [--plant] [--plant-start] [--work REV] [--random-start SEED|ones]... [--random-starts N] [--all-differences] rsv_slice|rsv_engine [REF] [OUT]" ;;
 esac
+
+# START STATES
+# A seed of 0 would make the simulator draw its own seed, which no log could repeat.
+[[ $start_count =~ ^[0-9]+$ ]] || fail_all "--random-starts needs a count, not $start_count"
+for ((seed = 1; seed <= start_count; seed++)); do starts+=("$seed"); done
+for start in "${starts[@]}"; do
+    [[ $start =~ ^([1-9][0-9]*|ones)$ ]] || fail_all "a random start is a seed from 1 up or ones, not $start"
+done
+[ "${#starts[@]}" -eq 0 ] || echo "random starts: ${starts[*]}"
 wrapper=$cases/${level}_lockstep.sv
 [ -f "$wrapper" ] || fail_all "no wrapper $wrapper"
 [ -f "$cell_models" ] || fail_all "no cell models at $cell_models"
@@ -122,11 +139,15 @@ runs=${#plusargs[@]}
 sed -i -E 's/\b(rsv_[A-Za-z0-9_]*|fakeram7_[A-Za-z0-9_]*)\b/ref_\1/g' $ref_files || fail_all "renaming failed" "$runs"
 sed -i -E "s/\\b$level\\b/work_$level/g" $work_files || fail_all "renaming failed" "$runs"
 
-# PLANTED FAULT
-if [ "$plant" -eq 1 ]; then
-    for rule in "$cases"/*.plant.sed; do
-        [ -f "$rule" ] || fail_all "no plant rule in $cases" "$runs"
-        target=$dir/work/rtl/$(basename "$rule" .plant.sed).sv
+# PLANTED FAULTS
+# The .start rules lose a reset, which only a start state other than zeros can show.
+plant_suffixes=()
+[ "$plant" -eq 1 ] && plant_suffixes+=(plant)
+[ "$plant_start" -eq 1 ] && plant_suffixes+=(start)
+for suffix in "${plant_suffixes[@]}"; do
+    for rule in "$cases"/*.$suffix.sed; do
+        [ -f "$rule" ] || fail_all "no $suffix rule in $cases" "$runs"
+        target=$dir/work/rtl/$(basename "$rule" .$suffix.sed).sv
         [ -f "$target" ] || fail_all "no file for $(basename "$rule")" "$runs"
         cp "$target" "$target.orig"
         sed -i -f "$rule" "$target"
@@ -134,14 +155,16 @@ if [ "$plant" -eq 1 ]; then
         [ "$changed" -eq 1 ] || fail_all "$(basename "$rule") changed $changed lines of $(basename "$target"), not 1" "$runs"
         echo "planted: $(basename "$rule") in $(basename "$target")"
     done
-fi
+done
 
 # BUILD
 # The bench's initial process becomes one coroutine of about 60 MB of C++ that no option splits. At -O1 it
 # takes one compiler job ten minutes, so the model is compiled at -O0 (BENCH_OPT) and the runs pay for it.
 opt=${BENCH_OPT:--O0}
+x_options=()
+[ "${#starts[@]}" -gt 0 ] && x_options=(--x-assign unique --x-initial unique)
 start=$(date +%s)
-verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style "${x_options[@]}" \
     --top-module "$bench_top" -j "$jobs" --Mdir "$dir/obj" -o bench \
     --output-groups "$jobs" --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=$opt OPT_SLOW=$opt OPT_GLOBAL=-O1" \
     "$wrapper" $work_files $ref_files $bench_files -v "$cell_models" >"$dir/logs/build.log" 2>&1
@@ -150,27 +173,79 @@ echo "build: exit $status in $(($(date +%s) - start)) s, $dir/logs/build.log"
 [ "$status" -eq 0 ] && [ -x "$dir/obj/bench" ] || { grep -m 5 '%Error' "$dir/logs/build.log"; fail_all "build failed" "$runs"; }
 
 # RUNS
-passed=0
-failed=0
-for entry in "${plusargs[@]}"; do
-    name=$(sed 's/^+//; s/ +/,/g' <<<"$entry")
-    log=$dir/logs/run.$name.log
-    start=$EPOCHREALTIME
+# From a random start every variable of both copies, memories and the bench's own included, takes a value of
+# its own draw, as in sign-off's gate-level runs. Those runs go side by side, JOBS at a time.
+# With --all-differences a run goes on after the first difference and still fails, and every port that differed
+# is listed with its count and its first and last cycle.
+limit_args=()
+[ "$all_differences" -eq 1 ] && limit_args=(+verilator+error+limit+1000000000)
+run_one() {
+    local entry=$1 start=$2 name=$3 log=$dir/logs/run.$3.log begin=$EPOCHREALTIME
+    local start_args=() status seconds last first_error reason
+    case $start in
+        zeros) ;;
+        ones) start_args=(+verilator+rand+reset+1 +verilator+seed+1) ;;
+        *) start_args=(+verilator+rand+reset+2 "+verilator+seed+$start") ;;
+    esac
     # shellcheck disable=SC2086
-    timeout "$run_seconds" "$dir/obj/bench" $entry +period_ns=0.69 >"$log" 2>&1
+    timeout "$run_seconds" "$dir/obj/bench" $entry +period_ns=0.69 "${start_args[@]}" "${limit_args[@]}" >"$log" 2>&1
     status=$?
-    seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { printf "%.1f", b - a }')
+    seconds=$(awk -v a="$begin" -v b="$EPOCHREALTIME" 'BEGIN { printf "%.1f", b - a }')
     last=$(grep -v -E '^- (S i m u l a t i o n|Verilator:|.*: Verilog \$finish$)' "$log" | tail -1)
     first_error=$(grep -m 1 -E '%Error|%Fatal|Assertion failed|BENCH FAIL' "$log")
     if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ -z "$first_error" ]; then
         echo "PASS $level $name ($seconds s)"
-        passed=$((passed + 1))
     else
         reason=${first_error:-${last:-no output}}
         [ "$status" -eq 124 ] && reason="timed out after $run_seconds s"
         echo "FAIL $level $name ($seconds s, exit $status): $reason"
-        failed=$((failed + 1))
     fi
+    [ "$all_differences" -eq 1 ] || return 0
+    sed -n -E 's/.*lockstep ([a-z_]+) differs in ([a-z_]+) cycle ([0-9]+) .*/\1 \2 \3/p' "$log" | awk '
+        !($1 in count) { order[++ports] = $1; clock[$1] = $2; first[$1] = $3 }
+        { count[$1]++; last[$1] = $3 }
+        END { for (i = 1; i <= ports; i++) { port = order[i]
+            printf "    %s differs in %d %s cycles, from %d to %d\n", port, count[port], clock[port], first[port], last[port] } }'
+}
+
+[ "${#starts[@]}" -gt 0 ] || starts=(zeros)
+width=1
+[ "${starts[0]}" = zeros ] || width=$jobs
+entries=()
+names=()
+for start in "${starts[@]}"; do
+    for entry in "${plusargs[@]}"; do
+        name=$(sed 's/^+//; s/ +/,/g' <<<"$entry")
+        case $start in
+            zeros) ;;
+            ones) name=$name.ones ;;
+            *) name=$name.seed$start ;;
+        esac
+        entries+=("$start|$entry")
+        names+=("$name")
+    done
+done
+
+total=${#names[@]}
+pids=()
+launched=0
+passed=0
+failed=0
+for ((index = 0; index < total; index++)); do
+    while [ "$launched" -lt "$total" ] && [ $((launched - index)) -lt "$width" ]; do
+        run_one "${entries[launched]#*|}" "${entries[launched]%%|*}" "${names[launched]}" \
+            >"$dir/logs/result.${names[launched]}" &
+        pids[launched]=$!
+        launched=$((launched + 1))
+    done
+    wait "${pids[index]}"
+    result=$(cat "$dir/logs/result.${names[index]}" 2>/dev/null)
+    [ -n "$result" ] || result="FAIL $level ${names[index]}: no result"
+    echo "$result"
+    case $result in
+        PASS*) passed=$((passed + 1)) ;;
+        *) failed=$((failed + 1)) ;;
+    esac
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
