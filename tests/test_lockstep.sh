@@ -161,8 +161,11 @@ done
 # The bench's initial process becomes one coroutine of about 60 MB of C++ that no option splits. At -O1 it
 # takes one compiler job ten minutes, so the model is compiled at -O0 (BENCH_OPT) and the runs pay for it.
 opt=${BENCH_OPT:--O0}
+# LOCKSTEP_RANDOM_START makes the wrappers compare each data port only from its first valid beat, since those
+# registers have no reset and hold their drawn values until then. A data port that never gets a beat prints a
+# line after the bench's last, which fails the run.
 x_options=()
-[ "${#starts[@]}" -gt 0 ] && x_options=(--x-assign unique --x-initial unique)
+[ "${#starts[@]}" -gt 0 ] && x_options=(--x-assign unique --x-initial unique -DLOCKSTEP_RANDOM_START)
 start=$(date +%s)
 verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style "${x_options[@]}" \
     --top-module "$bench_top" -j "$jobs" --Mdir "$dir/obj" -o bench \
@@ -200,7 +203,9 @@ run_one() {
         [ "$status" -eq 124 ] && reason="timed out after $run_seconds s"
         echo "FAIL $level $name ($seconds s, exit $status): $reason"
     fi
+    grep -E '^lockstep .* never compared' "$log" | sed 's/^/    /'
     [ "$all_differences" -eq 1 ] || return 0
+    grep -E '^lockstep .* compared from' "$log" | sed 's/^lockstep /    /'
     sed -n -E 's/.*lockstep ([a-z_]+) differs in ([a-z_]+) cycle ([0-9]+) .*/\1 \2 \3/p' "$log" | awk '
         !($1 in count) { order[++ports] = $1; clock[$1] = $2; first[$1] = $3 }
         { count[$1]++; last[$1] = $3 }

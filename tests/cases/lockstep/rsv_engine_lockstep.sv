@@ -111,8 +111,9 @@ module rsv_engine (
   // Both resets are asynchronous and each clears its own domain's ports (Fisher-RSV interface, Clocks and resets).
   // The core's ports and the scan outputs are compared in every clk cycle from the first rise of rst_n after
   // it was seen low, and reg_ack and reg_rdata in every clk_reg cycle from the first rise of rst_reg_n after
-  // it was seen low, valid or not. Samples are taken on the falling edges because registers behind clock gates
-  // update a delta after the rising edge, and the two releases gate different registers.
+  // it was seen low, valid or not, except the data fields from a random start (below). Samples are taken on
+  // the falling edges because registers behind clock gates update a delta after the rising edge, and the two
+  // releases gate different registers.
   logic   core_reset_seen = 1'b0;
   logic   core_comparing = 1'b0;
   longint core_cycle = 0;
@@ -125,6 +126,24 @@ module rsv_engine (
   always @(posedge clk_reg) if (!rst_reg_n) port_reset_seen <= 1'b1;
   always @(posedge rst_reg_n) if (port_reset_seen) port_comparing <= 1'b1;
 
+  // FIRST REQUEST AND WRITE BEATS
+  // From a random start the request fields are compared only from the first cycle with rdreq_valid high after
+  // the first core reset, and wr_addr and wr_data from the first with wr_valid high. They have no reset in
+  // either release and hold their drawn values until the first load, and the interface defines them only
+  // while a request or beat is offered and gives them no value while their valid is low (Fisher-RSV interface,
+  // Read request port and Write stream). From zeros they are compared in every cycle like the other outputs.
+`ifdef LOCKSTEP_RANDOM_START
+  logic   rdreq_loaded = 1'b0;
+  logic   wr_loaded = 1'b0;
+`else
+  logic   rdreq_loaded = 1'b1;
+  logic   wr_loaded = 1'b1;
+`endif
+  longint rdreq_early_count = 0;  // cycles with a request field apart before the first request
+  longint rdreq_early_last = -1;
+  longint wr_early_count = 0;     // cycles with wr_addr or wr_data apart before the first write beat
+  longint wr_early_last = -1;
+
 `define LOCKSTEP_CHECK(port, clock, count) \
   if (work_``port !== ref_``port) \
     $error("lockstep %s differs in %s cycle %0d (%.3f ns): working %h, reference %h", \
@@ -132,16 +151,37 @@ module rsv_engine (
 
   always @(negedge clk) begin
     if (core_comparing) begin
+      if (!rdreq_loaded && (work_rdreq_valid || ref_rdreq_valid)) begin
+        rdreq_loaded = 1'b1;
+        $display("lockstep rdreq fields compared from clk cycle %0d, apart in %0d cycles before it, last in cycle %0d",
+                 core_cycle, rdreq_early_count, rdreq_early_last);
+      end
+      if (!wr_loaded && (work_wr_valid || ref_wr_valid)) begin
+        wr_loaded = 1'b1;
+        $display("lockstep wr fields compared from clk cycle %0d, apart in %0d cycles before it, last in cycle %0d",
+                 core_cycle, wr_early_count, wr_early_last);
+      end
       `LOCKSTEP_CHECK(rdreq_valid, clk, core_cycle)
-      `LOCKSTEP_CHECK(rdreq_addr, clk, core_cycle)
-      `LOCKSTEP_CHECK(rdreq_shape, clk, core_cycle)
-      `LOCKSTEP_CHECK(rdreq_tag, clk, core_cycle)
+      if (rdreq_loaded) begin
+        `LOCKSTEP_CHECK(rdreq_addr, clk, core_cycle)
+        `LOCKSTEP_CHECK(rdreq_shape, clk, core_cycle)
+        `LOCKSTEP_CHECK(rdreq_tag, clk, core_cycle)
+      end else if (work_rdreq_addr !== ref_rdreq_addr || work_rdreq_shape !== ref_rdreq_shape ||
+                   work_rdreq_tag !== ref_rdreq_tag) begin
+        rdreq_early_count = rdreq_early_count + 1;
+        rdreq_early_last = core_cycle;
+      end
       `LOCKSTEP_CHECK(rdret_ready, clk, core_cycle)
       `LOCKSTEP_CHECK(wr_valid, clk, core_cycle)
       `LOCKSTEP_CHECK(wr_sop, clk, core_cycle)
       `LOCKSTEP_CHECK(wr_eop, clk, core_cycle)
-      `LOCKSTEP_CHECK(wr_addr, clk, core_cycle)
-      `LOCKSTEP_CHECK(wr_data, clk, core_cycle)
+      if (wr_loaded) begin
+        `LOCKSTEP_CHECK(wr_addr, clk, core_cycle)
+        `LOCKSTEP_CHECK(wr_data, clk, core_cycle)
+      end else if (work_wr_addr !== ref_wr_addr || work_wr_data !== ref_wr_data) begin
+        wr_early_count = wr_early_count + 1;
+        wr_early_last = core_cycle;
+      end
       `LOCKSTEP_CHECK(scan_out, clk, core_cycle)
       core_cycle <= core_cycle + 1;
     end
@@ -153,6 +193,11 @@ module rsv_engine (
       `LOCKSTEP_CHECK(reg_rdata, clk_reg, port_cycle)
       port_cycle <= port_cycle + 1;
     end
+  end
+
+  final begin
+    if (!rdreq_loaded) $display("lockstep rdreq fields never compared: no request after the first core reset");
+    if (!wr_loaded) $display("lockstep wr fields never compared: no write beat after the first core reset");
   end
 
 `undef LOCKSTEP_CHECK

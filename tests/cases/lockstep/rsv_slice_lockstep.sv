@@ -71,7 +71,8 @@ module rsv_slice (
 
   // COMPARISON
   // Every output is compared in every clk cycle, valid or not, from the first rise of rst_n after it was seen
-  // low. Before that the outputs are undefined, since the reset is synchronous (Fisher-RSV interface, Slice ports).
+  // low, except pix_data from a random start (below). Before that the outputs are undefined, since the reset is
+  // synchronous (Fisher-RSV interface, Slice ports).
   // The sample is taken on the falling edge because registers behind clock gates update a delta after the
   // rising edge, and the two releases gate different registers.
   logic   reset_seen = 1'b0;
@@ -81,6 +82,20 @@ module rsv_slice (
   always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
   always @(posedge rst_n) if (reset_seen) comparing <= 1'b1;
 
+  // FIRST PIXEL BEAT
+  // From a random start pix_data is compared only from the first cycle with pix_valid high after the first
+  // reset. It has no reset in either release and holds its drawn value until the first load, and the interface
+  // defines a beat's fields only while the beat is offered and gives them no value while pix_valid is low
+  // (Fisher-RSV interface, Slice ports and Write stream). From zeros it is compared in every cycle like the
+  // other outputs.
+`ifdef LOCKSTEP_RANDOM_START
+  logic   pix_loaded = 1'b0;
+`else
+  logic   pix_loaded = 1'b1;
+`endif
+  longint pix_early_count = 0;  // cycles with pix_data apart before the first beat
+  longint pix_early_last = -1;
+
 `define LOCKSTEP_CHECK(port) \
   if (work_``port !== ref_``port) \
     $error("lockstep %s differs in clk cycle %0d (%.3f ns): working %h, reference %h", \
@@ -88,17 +103,29 @@ module rsv_slice (
 
   always @(negedge clk) begin
     if (comparing) begin
+      if (!pix_loaded && (work_pix_valid || ref_pix_valid)) begin
+        pix_loaded = 1'b1;
+        $display("lockstep pix_data compared from clk cycle %0d, apart in %0d cycles before it, last in cycle %0d",
+                 cycle, pix_early_count, pix_early_last);
+      end
       `LOCKSTEP_CHECK(tile_ready)
       `LOCKSTEP_CHECK(pix_valid)
       `LOCKSTEP_CHECK(pix_sop)
       `LOCKSTEP_CHECK(pix_eop)
       `LOCKSTEP_CHECK(pix_slot)
-      `LOCKSTEP_CHECK(pix_data)
+      if (pix_loaded) begin
+        `LOCKSTEP_CHECK(pix_data)
+      end else if (work_pix_data !== ref_pix_data) begin
+        pix_early_count = pix_early_count + 1;
+        pix_early_last = cycle;
+      end
       `LOCKSTEP_CHECK(occ_retire)
       `LOCKSTEP_CHECK(scan_out)
       cycle <= cycle + 1;
     end
   end
+
+  final if (!pix_loaded) $display("lockstep pix_data never compared: no pixel beat after the first reset");
 
 `undef LOCKSTEP_CHECK
 
