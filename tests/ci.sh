@@ -29,6 +29,8 @@ function_lane() {
     # Every output of release 1.1's RTL and the working RTL, cycle by cycle, under the locked benches
     step lockstep-rsv_slice bash tests/test_lockstep.sh rsv_slice f8c1c96 "$out/lockstep"
     step lockstep-rsv_engine bash tests/test_lockstep.sh rsv_engine f8c1c96 "$out/lockstep"
+    step lockstep-start-rsv_slice bash tests/test_lockstep.sh --random-start 1 rsv_slice f8c1c96 "$out/lockstep-start"
+    step lockstep-start-rsv_engine bash tests/test_lockstep.sh --random-start 1 rsv_engine f8c1c96 "$out/lockstep-start"
 }
 
 # FLOW

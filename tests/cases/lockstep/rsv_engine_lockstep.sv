@@ -127,17 +127,22 @@ module rsv_engine (
   always @(posedge rst_reg_n) if (port_reset_seen) port_comparing <= 1'b1;
 
   // FIRST REQUEST AND WRITE BEATS
-  // From a random start the request fields are compared only from the first cycle with rdreq_valid high after
-  // the first core reset, and wr_addr and wr_data from the first with wr_valid high. They have no reset in
-  // either release and hold their drawn values until the first load, and the interface defines them only
-  // while a request or beat is offered and gives them no value while their valid is low (Fisher-RSV interface,
-  // Read request port and Write stream). From zeros they are compared in every cycle like the other outputs.
+  // From a random start the request fields are compared only in cycles with rdreq_valid high after the first
+  // core reset, and wr_addr and wr_data only in cycles with wr_valid high. They have no reset in either release,
+  // and the interface defines them only while a request or beat is offered (Fisher-RSV interface, Read request
+  // port and Write stream). Both ports show the word under their two-word FIFO's read pointer, so after the
+  // first request moves the port shows the second word, which holds its drawn value until it is first written.
+  // From zeros they are compared in every cycle like the other outputs.
 `ifdef LOCKSTEP_RANDOM_START
   logic   rdreq_loaded = 1'b0;
   logic   wr_loaded = 1'b0;
+  wire    rdreq_offered = work_rdreq_valid || ref_rdreq_valid;
+  wire    wr_offered = work_wr_valid || ref_wr_valid;
 `else
   logic   rdreq_loaded = 1'b1;
   logic   wr_loaded = 1'b1;
+  wire    rdreq_offered = 1'b1;
+  wire    wr_offered = 1'b1;
 `endif
   longint rdreq_early_count = 0;  // cycles with a request field apart before the first request
   longint rdreq_early_last = -1;
@@ -162,11 +167,11 @@ module rsv_engine (
                  core_cycle, wr_early_count, wr_early_last);
       end
       `LOCKSTEP_CHECK(rdreq_valid, clk, core_cycle)
-      if (rdreq_loaded) begin
+      if (rdreq_loaded && rdreq_offered) begin
         `LOCKSTEP_CHECK(rdreq_addr, clk, core_cycle)
         `LOCKSTEP_CHECK(rdreq_shape, clk, core_cycle)
         `LOCKSTEP_CHECK(rdreq_tag, clk, core_cycle)
-      end else if (work_rdreq_addr !== ref_rdreq_addr || work_rdreq_shape !== ref_rdreq_shape ||
+      end else if (!rdreq_loaded && work_rdreq_addr !== ref_rdreq_addr || work_rdreq_shape !== ref_rdreq_shape ||
                    work_rdreq_tag !== ref_rdreq_tag) begin
         rdreq_early_count = rdreq_early_count + 1;
         rdreq_early_last = core_cycle;
@@ -175,10 +180,10 @@ module rsv_engine (
       `LOCKSTEP_CHECK(wr_valid, clk, core_cycle)
       `LOCKSTEP_CHECK(wr_sop, clk, core_cycle)
       `LOCKSTEP_CHECK(wr_eop, clk, core_cycle)
-      if (wr_loaded) begin
+      if (wr_loaded && wr_offered) begin
         `LOCKSTEP_CHECK(wr_addr, clk, core_cycle)
         `LOCKSTEP_CHECK(wr_data, clk, core_cycle)
-      end else if (work_wr_addr !== ref_wr_addr || work_wr_data !== ref_wr_data) begin
+      end else if (!wr_loaded && work_wr_addr !== ref_wr_addr || work_wr_data !== ref_wr_data) begin
         wr_early_count = wr_early_count + 1;
         wr_early_last = core_cycle;
       end
