@@ -181,6 +181,12 @@ set route_setup_target -10
 # The ECO stage aims past zero: the flow's extraction and sign-off's disagreed by up to 7 ps on the
 # routed engine (engine-route-1), either way round.
 set eco_setup_margin 5
+# The read-return inputs are held to more setup in the ECO stage than the rest, since sign-off's extraction
+# reads their M7 run from the pin up to 14 ps slower; a hold buffer taken off one may cost up to 20 ps of hold
+# at the fast corner, and 35 ps must stay.
+set input_setup_goal 25.0
+set hold_buffer_fast_delay 20.0
+set input_hold_keep 35.0
 # Asynchronous reset inputs whose paths to the synchronisers the ECO stage shortens (eco.tcl): rst_n,
 # which crosses a slice. rst_reg_n enters at the west end beside its synchronisers, 180 ps inside its bound.
 set reset_ports {rst_n}

@@ -243,6 +243,55 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
   eco_reroute $before $before_nets
 }
 file delete $build_dir/5_3_eco_round.spef
+
+# READ-RETURN HOLD CHAINS
+# The read-return inputs get their hold buffers at the tree stage, before their registers take the lead that
+# the port band gives them, and keep up to six: on the engine of commit f7eee90 they still had 58 to 68 ps of
+# hold at the fast corner, while sign-off's extraction read two of them 5.3 and 3.0 ps short of setup, where this
+# flow read +8.4 and +8.2 ps (the long M7 run from the pin comes out slower there). A hold buffer next to the
+# register goes from every such input below the setup goal, as long as the hold left keeps its margin.
+read_extracted_parasitics $extraction_rules $build_dir/5_3_eco_round.spef $corners_placement
+set trimmed {}
+foreach port [get_ports rdret_*] {
+  set setup [get_property $port slack_max]
+  set hold [get_property $port slack_min]
+  if {$setup eq "INF" || $setup >= $input_setup_goal || $hold - $hold_buffer_fast_delay < $input_hold_keep} {
+    continue
+  }
+  set chain {}
+  set net [get_nets -of_objects $port]
+  while {1} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [get_cells -of_objects $loads]
+    if {![get_property $inst is_buffer]} {
+      break
+    }
+    lappend chain [get_full_name $inst]
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+  }
+  set last [lindex $chain end]
+  if {[llength $chain] > 1 && [string match hold* $last]} {
+    lappend trimmed $last
+    puts [format "eco: %s at setup %.1f, hold %.1f, loses %s" [get_full_name $port] $setup $hold $last]
+  }
+}
+if {[llength $trimmed]} {
+  set before [cell_states]
+  set before_nets [cell_nets]
+  global_route -start_incremental
+  remove_buffers {*}$trimmed
+  foreach name $trimmed {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+      error "eco: $name is still there"
+    }
+  }
+  eco_reroute $before $before_nets
+}
+puts "eco: [llength $trimmed] hold buffers taken off the read-return inputs"
+file delete $build_dir/5_3_eco_round.spef
 save_stage 5_3_eco
 
 # REPORTS
