@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
 plan. Each finding below was shown with a failing case, and the plan was changed where a fix is given. A second reading
 of the plan added cases 14 to 16, and a reading of the implementation after run engine-whole-2 added cases 17 to
-21, and one after run engine-whole-3 case 22. The last column names the test or run that covers each finding; a run that is
+21, and one after run engine-whole-3 case 22. Release 1.2's power plan (``runs/power-recovery-1.rst``) was read the
+same way, by a reader with only the requirements and that plan, and gave cases 24 to 34. The last column names the test or run that covers each finding; a run that is
 not yet in the testbench is marked as planned.
 
 .. list-table::
@@ -199,3 +200,83 @@ not yet in the testbench is marked as planned.
        of 1.8% on each rail (commit 14d965d).
      - run engine-grid-eco-1 (own drop analysis 1.56% and 1.57%); sign-off run eco-whole-2 (``ir``, ``frozen``,
        ``goals``)
+   * - 24
+     - high
+     - The slice's tile and configuration input registers go behind clock gates, so ``tile_valid`` and
+       ``cfg_valid`` reach a gate's enable, which sees the clock earlier than the flops, and the port registers
+       leave the root tree whose skew sign-off holds.
+     - Kept gated, with the reason: the slice's ports arrive at most 300 ps after the clock, which leaves about 250
+       ps at the gate; the tree balances the gated port registers with the rest, and sign-off's ``slack`` (gating)
+       and ``clocks`` (port registers within 5% of the mean) judge both.
+     - slice layouts slice-route-3 and -4 (flow setup +15.2 and +7.4 ps); sign-off run slice-whole-7
+   * - 25
+     - medium
+     - Once the port registers stay free and the group gates pay less than their sink count, the slice's predicted
+       saving is 2.6 mW against the 2.8 mW that 15% needs.
+     - The prediction is replaced by sign-off's power check on each routed layout before the whole runs.
+     - slice-route-3: 15.353 mW; slice-route-4: 15.274 mW, against the goal of 15.85 mW
+   * - 26
+     - high
+     - A register that copies another in every cycle, given the source's write strobe as its enable, loads the old
+       value at the write and then holds it: later pixels use stale weights. A threshold written between a pixel's
+       centre read and its compare differs too.
+     - Every enable covers each cycle in which the register's new value could differ from the one it holds (a copy
+       loads in the cycle after its source may change); a stage register that travels with a pixel loads with the
+       pixel's valid, as the value it carried before did.
+     - lockstep check (``tests/test_lockstep.sh``): every output of release 1.1 and 1.2 compared in every cycle of
+       every locked bench run at both levels, the configuration-during-frame runs included
+   * - 27
+     - high
+     - A register that reloaded in every cycle of a reset now holds its pre-reset value through the reset, and a
+       hand-written group gate that stays shut in reset keeps the registers behind it from resetting.
+     - The reset stays first in every register with one and in every enable, and every gate of the RTL opens in
+       reset; a register without a reset holds only values that no reader takes before its next load.
+     - lockstep reset runs (slice ``reset``, engine ``reset_core``, ``reset_reg``, ``reset_both``), from zeros and from
+       random start states; four-state check; sign-off ``gatesim`` from three random starts and all ones
+   * - 28
+     - medium
+     - A group gate's enable is neither shown to cover the enables behind it nor budgeted, and it is checked at a
+       clock pin higher in the tree.
+     - Each group gate's enable is exactly the condition of the block behind it (reset or a configuration write;
+       a returned drain beat), taken from registers, so it covers them by construction; its setup is timed as a
+       gating check.
+     - lockstep check; sign-off ``slack`` (gating) of slice-whole-7
+   * - 29
+     - medium
+     - A group gate saves its sinks' tree only in the cycles in which it is shut; the scheduler's 197 small gates
+       open together in nearly every cycle.
+     - Only groups that are shut most of the time get a gate (configuration sets, drain FIFO); the scheduler has none.
+     - slice-route-4 against -3: 0.08 mW saved, far below the 0.9 mW predicted (recorded as such)
+   * - 30
+     - medium
+     - Equivalence of the new netlists to the new RTL does not show that release 1.2 keeps 1.1's function, and no
+       sequential check of 1.1 against 1.2 is planned.
+     - The lockstep check compares the two RTL releases at the ports in every cycle under the locked benches;
+       each netlist is proved against the new RTL.
+     - lockstep check in CI; sign-off ``equiv``; ``make equiv``
+   * - 31
+     - medium
+     - A new gate whose test pin is not driven in shift cuts its registers out of the scan shift; the scan flush,
+       four-state and floorplan scripts are missing from the checks.
+     - Every ``rsv_clock_gate`` takes ``test_mode`` on its test pin, and the inferred gates get it from the scan
+       swap, so every gate is open in ``shift``; the own checks run on the release layouts.
+     - scan flush of every chain at gate level, four-state check, floorplan check (CI and ``make signoff``)
+   * - 32
+     - low
+     - The engine's flop saving is predicted at 4.0 mW where the listed registers hold 3.4 mW.
+     - The prediction is replaced by sign-off's power check on the routed engine.
+     - engine-route-8 power check
+   * - 33
+     - low
+     - Holding the broadcast entries' input still either costs a cycle or a flop at a fabric port, or adds a select
+       path with no budget.
+     - An AND of the return bus with the beat's registered valid at each sink, no flop and no cycle; the path is
+       timed by sign-off at both corners.
+     - sign-off ``slack`` of the engine's whole run; flat timing
+   * - 34
+     - low
+     - The plan says the SRAMs' figures are fixed, but 40.6 of the slice's 55.0 mW of macro power comes from their
+       Liberty; the class table of the engine does not add up to the clock group.
+     - Restated: the Liberty charges every clock edge whatever the enable, so chip enables change nothing and only
+       gating the SRAMs' clocks would; the breakdown finds clock cells by tracing the clock ports (commit 7b6a2d2).
+     - ``make power-breakdown-rsv_engine`` on eco-whole-2: clock classes 9.063 mW, equal to the clock group

@@ -341,6 +341,63 @@ chains of at most 1,500 flops that never leave their partition and never start o
 per slice and 24 in the engine (one on ``clk_reg``), 72 in all. Clock gates are ``rsv_clock_gate`` on ICG cells, with
 their test pin on ``test_mode``.
 
+Clock gating and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis turns the load enable of every register into an ICG clock gate, and leaves a register that loads in
+every cycle on the free-running clock. In the engine it keeps the enable multiplexer of every register whose
+synchronous reset is the core reset, since that reset comes from its synchroniser through ``test_mode``, so those
+registers sit behind an ``rsv_clock_gate`` of the RTL whose enable is the reset or the load condition. In ``shift``
+every gate is open. A register holds between loads only where no reader takes its value in that time, or where its
+new value would equal the one it holds, so every output of either level shows in every cycle what it showed in
+release 1.1 (the lockstep check in ``tests/``).
+
+Release 1.1 left 1,295 flops of the slice and 3,429 of the engine on the free-running clock, and its root clock tree
+drove them and every clock gate in every cycle: 4.2 mW of the slice's 18.7 mW of standard-cell power and 7.0 mW of
+the engine's 25.4 mW (``runs/power-recovery-1.rst``). Release 1.2 gates the registers below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Load enable
+   * - slice
+     - tile and configuration input registers
+     - ``tile_valid``, ``cfg_valid``
+   * - slice
+     - the fill's pending masks (own gate)
+     - reset, a mask beat, the cycle after one, or any mask pending
+   * - slice
+     - edge test stages, tap steps 1 to 3
+     - the valid of the stage before
+   * - slice
+     - bank and queue request registers, queue counters
+     - a request of their slot (the bank's without the centre read's bank decode, to keep the gate's enable early),
+       a read or write
+   * - slice
+     - the configuration sets, the drain FIFO (one gate in front of their small gates)
+     - reset or a configuration write; a returned drain beat
+   * - engine
+     - descriptor, frame, response and configuration registers of the register block
+     - reset or the register write, start or response that loads them
+   * - engine
+     - write merge destination table, classifier group, head and index stages, walker channel fields,
+       distributor compare, order and pick stages, broadcast read and output stages, column configuration copies,
+       response FIFO words
+     - reset or the existing load condition; a head stage loads in the cycle after its entry or read pointer may
+       have changed
+
+Two more changes cut toggles rather than clocks. The multiply-accumulate array's align stage adds each channel's
+lanes in pairs after the shift and registers two 48-bit pair sums a channel (384 flops in place of 768), so the add
+tree adds two operands; addition modulo 2^48 is associative, so the sums are bit-exact and the latency stays. The
+broadcast entries, the classifier's mask decode and the tile trunk see the return bus only in their own beats (an
+AND with the beat's valid), so the 512-bit nets into them stand still during other beats.
+
+The fabric port registers stay on the free-running clock, since each fabric port meets one flop whose clock the tree
+places by hand. The SRAMs' Liberty charges every clock edge whatever the chip enable, so SRAM enables change no
+figure; we do not gate the SRAMs' clocks, which the slice's tree sets 15 ps ahead of their registers.
+
 
 Floorplan
 ---------
@@ -443,6 +500,9 @@ Changes after freeze:
   stands in each 64-bit lane. ``wr_ready`` and ``rdreq_ready`` then meet only the FIFO's count, valid and
   source-ready registers, the lane pointer copies and the finished-tile flags, all at the port, where before they
   steered every lane's data register. Their timing at the ports is as the interface note gives it.
+* Release 1.2, commits 04b02ad, caf782c and 1ea97cf (slice) and b0654c7 and f7eee90 (engine), for the power
+  breakdown of release 1.1 in ``runs/power-recovery-1.rst``: the load enables, clock gates, pair sums and bus
+  isolation of the section on clock gating and power. No port, latency or output value changes in any cycle.
 
 A ready input cannot meet a single register on its way in. A beat that moves in cycle t must be gone from the port in
 cycle t + 1, and one that does not move must still be there, so some register that feeds the port must take the

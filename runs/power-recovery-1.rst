@@ -1,0 +1,167 @@
+Power recovery of release 1.2
+=============================
+
+Release 1.2 brings the standard-cell power (sign-off's ``power_mw`` less ``macro_power_mw``) down by at least 15%
+at each level on the reference workload, which the locked benches drive, with function, throughput and every
+signed-off figure kept. This record gives the baseline, the plan and its review, each measure's predicted and
+measured saving, and the layouts that judged them.
+
+Baseline
+--------
+
+The tables below are the output of ``make power-breakdown-rsv_slice`` and ``make power-breakdown-rsv_engine``
+(``scripts/power_breakdown.py``) on the result folders of sign-off runs slice-whole-6 and eco-whole-2 (files of
+commit f8c1c96) with the netlists they read. Sign-off's power check runs at the typical corner with extracted wires
+and the activity of the workload run on the final netlist. A flop counts as free-running when its clock pin toggles
+in over 95% of the cycles; a cell of logic belongs to the unit most of its sinks belong to.
+
+.. code-block:: text
+
+   group (mW)             slice    engine
+   power_mw               73.700   467.648
+   macro_power_mw         55.044   442.200   (engine: the six slices at 73.70)
+   standard cells         18.656    25.449
+   clock_power_mw          6.932     9.063
+   sequential_power_mw     8.001    10.439
+   combinational_power_mw  3.723     5.947
+   internal_power_mw      51.113    15.965
+   switching_power_mw      6.852     9.241
+   leakage_power_mw        1.335     0.243
+   goal, 85%              15.86     21.63
+
+.. code-block:: text
+
+   slice, by cell class          cells  internal  switching  leakage   total mW
+   flop, gated                    8705     4.929      0.581    0.004    5.514
+   clock buffer, root tree         262     1.840      2.336    0.000    4.177
+   logic                         27455     1.441      1.667    0.033    3.140
+   flop, free-running             1295     2.366      0.120    0.001    2.486
+   clock buffer, behind a gate     345     0.997      1.328    0.000    2.325
+   repair buffer                  4235     0.149      0.428    0.006    0.583
+   clock gate                      566     0.380      0.049    0.002    0.430
+
+   engine, by cell class         cells  internal  switching  leakage   total mW
+   clock buffer, root tree         401     2.933      4.064    0.001    6.999
+   flop, free-running             3429     6.169      0.122    0.002    6.293
+   repair buffer                 32355     1.448      3.292    0.132    4.872
+   flop, gated                   31115     3.967      0.167    0.011    4.146
+   clock buffer, behind a gate    2155     0.611      0.873    0.015    1.499
+   logic                         33015     0.386      0.610    0.078    1.075
+   clock gate                      770     0.450      0.112    0.003    0.566
+
+By unit (mW, clock buffers and gates apart): slice ``u_mac`` 6.92, ``u_scheduler`` 2.27, ``u_fill`` 0.65, banks
+0.63, own registers 0.64, ``u_normalize`` 0.23, ``u_drain`` 0.14, queues 0.24; engine column stages 4.06,
+``u_broadcast`` 3.68, ``u_write_merge`` 1.63, ``u_classifier`` 1.54, ``u_return_router`` 1.34, ``u_walker`` 1.06,
+``u_distributor`` 0.97, ``u_regs`` 0.89, ports 0.72.
+
+Gated groups and the share of cycles in which their gates are open:
+
+.. code-block:: text
+
+   slice unit      gates  registers  mean enable     engine unit      gates  registers  mean enable
+   u_mac               6       2196        0.871     u_broadcast         51      13180        0.020
+   u_fill             33       1740        0.124     column stages      288       8484        0.027
+   u_scheduler       197       1643        0.038     u_classifier       266       7345        0.008
+   u_drain           174       1292        0.009     u_write_merge       11        891        0.367
+   u_cfg             112        600        0.000     u_walker            75        549        0.262
+   u_normalize         4        580        0.113     u_distributor       52        308        0.000
+   banks               8        512        0.084     u_return_router     12         72        0.001
+
+Free-running registers that load in every cycle with data that is unused or unchanged (share of cycles in which
+the output changes):
+
+.. code-block:: text
+
+   slice                                   bits     mW   changes   engine                          bits     mW   changes
+   tile_data_in                             256  0.486    0.0173   u_return_router.beat_data        512  1.076    0.0687
+   u_fill.pending                           256  0.451    0.0004   u_write_merge.table_dst          372  0.641    0.0000
+   u_scheduler.u_edge_test.codes            120  0.216    0.0218   u_classifier.mixed_group_a       244  0.416    0.0004
+   g_bank[].u_bank.ram_addr                  56  0.143    0.1004   u_response_fifo.mem              128  0.227    0.0000
+   u_scheduler.u_edge_test.differences       78  0.140    0.0273   u_distributor.compare_key         84  0.169    0.0454
+   u_scheduler.u_edge_test.lumas             48  0.086    0.0225   column cfg_data                   96  0.168    0.0001
+   u_scheduler.step2_weights, step3_weights  64  0.144    0.0968   u_distributor.queued_taps         78  0.155    0.0489
+   cfg_data_in                               32  0.057    0.0001   u_walker.channel_counts           72  0.120    0.0002
+   edge test thresholds                      36  0.064    0.0000   u_classifier.mixed_head_a, b      76  0.131    0.0004
+                                                                   u_regs descriptors and frame     420  0.870    0.0000
+
+Findings of the breakdown:
+
+* A flop on the free-running clock costs about 1.8 uW, nearly all of it its clock pin's internal power.
+* The root tree drives every free-running flop and every clock gate in every cycle: 1,871 sinks in the slice and
+  about 4,200 in the engine, about 2.2 and 1.7 uW of tree a sink.
+* The slice's multiply-accumulate array is open in 87.1% of cycles because the slice computes in 87.1% of the
+  workload's cycles; the neighbour register loads in 75.8% and the centre register in 11.3%, which is exactly the
+  array's share, so no bank read goes unconsumed.
+* The broadcast unit's 24 row entries (12,288 flops) load in 0.5% of cycles and still draw 1.35 mW, with about
+  2 mW in the buffers of the 512-bit net into them, which follows every return beat.
+* Leakage of the standard cells is 0.05 mW in the slice and 0.24 mW in the engine at the typical corner, so Vt or
+  sizing by slack cannot show a saving.
+* The SRAMs' Liberty charges 1.345 pJ on each clock edge whatever the chip enable, plus the stated 1.5 and 1.2 mW,
+  so chip enables change no figure.
+
+Plan and review
+---------------
+
+1. Load enables on the free-running registers that load unused or unchanged data (both levels). Predicted: slice
+   1.6 mW, engine 3.4 to 4.0 mW of flop power.
+2. Fewer root-tree sinks: the gated registers leave the root tree, and a gate of the RTL in front of a unit's many
+   small gates (the slice's configuration sets and drain FIFO) takes them off it too. Predicted: slice 2.0 mW,
+   engine 3.0 mW, at 80% of the share of sinks removed.
+3. Pair sums in the multiply-accumulate array's align stage (slice): 384 flops in place of 768, bit-exact, latency
+   kept. Predicted 0.6 mW of flops and 0.1 mW of tree.
+4. The return bus held still toward the broadcast entries, the classifier's decode and the tile trunk outside their
+   own beats (engine). Predicted 0.8 to 1.5 mW.
+5. Not taken: Vt or sizing by slack, SRAM enables and SRAM clock gating, operand isolation in the array (its stage
+   gates already hold every operand still when no tap issues), neighbour reads (none unconsumed).
+
+The plan was reviewed by a reader with only the requirements and the plan. The findings, their fixes and the tests
+that cover them are cases 24 to 31 of ``doc/design_review.rst``.
+
+Layouts and measured savings
+----------------------------
+
+Each layout below is ``make`` from synthesis through the level's last stage at the commit named, and its power is
+sign-off's ``power`` check alone (``signoff run ... --only power`` with a folder of its own), read with the same
+breakdown script. For the engine the slices' own power was not counted in these runs (their folder was being
+rerun), which leaves the standard-cell figure as it is.
+
+* slice-route-3 (commit caf782c: measures 1 and 3): 15.353 mW of standard cells, 70.40 mW in all; flow setup +15.2
+  ps, hold +9.1 ps; 150 flops on the free clock (1,295 before), 725 clock gates.
+* slice-route-4 (commit 1ea97cf: the group gates of measure 2 added): 15.274 mW, 70.33 mW in all; flow setup +7.4 ps
+  (the align stage's shift and pair add, ``u_mac.product_shifts`` to ``u_mac.pair_sums``), hold +8.7 ps; die 17,090
+  um2 against the locked goal of 16,750 to 17,150.
+* engine-route-8 (commit f7eee90 with slice-route-4's slice, then release 1.1's supply ECO stage unchanged):
+  21.330 mW of standard cells; flow setup +3.1 ps after the ECO stage (read-return inputs to their port registers),
+  hold +12.5 ps; 1,051 flops on the free clock (3,429 before), 896 clock gates.
+
+.. code-block:: text
+
+   slice (mW)                    1.1     route-3   route-4      engine (mW)                   1.1    route-8
+   flop, free-running           2.486     0.293     0.293       flop, free-running           6.293    2.087
+   flop, gated                  5.514     5.564     5.602       flop, gated                  4.146    3.991
+   clock buffer, root tree      4.177     2.883     2.922       clock buffer, root tree      6.999    6.878
+   clock buffer, behind a gate  2.325     1.984     2.088       clock buffer, behind a gate  1.499    1.646
+   clock gate                   0.430     0.763     0.563       clock gate                   0.566    0.675
+   logic                        3.140     3.253     3.268       logic                        1.075    1.025
+   repair buffer                0.583     0.612     0.537       repair buffer                4.872    5.028
+   standard cells              18.656    15.353    15.274       standard cells              25.449   21.330
+   saving                                 17.7%     18.1%       saving                               16.2%
+
+Against the predictions:
+
+* Measure 1 came out as predicted in the flops: the slice's free-running flops fell by 2.19 mW (1.6 predicted,
+  before the port registers were counted) and the engine's by 4.21 mW (3.4 to 4.0).
+* Measure 2 fell short. The slice's root tree fell by 1.3 mW (2.0 predicted); the two group gates of slice-route-4
+  moved 286 small gates off it but saved only 0.08 mW in all, since the tree builder then used more root buffers
+  (231 against 126). The engine's root tree fell by only 0.12 mW: its leaves fell by 1.1 mW, but its upper levels
+  grew from 30 buffers (0.72 mW) to 166 (1.65 mW), which we take to be the tree builder balancing the many more
+  gated branches against the registers left on the root.
+* Measure 3 took 384 flops out of the align stage (0.69 mW predicted from its flops); with the rest of measure 1 in
+  the same layout it cannot be told apart in slice-route-3's figures.
+* Measure 4 paid at the broadcast unit, whose flops and buffers fell from 3.57 to 2.31 mW, but not toward the column
+  stages and the classifier, whose repair buffers rose by 0.61 and 0.21 mW: most return beats go to the slices and
+  the classifier, so holding the bus at zero between their beats adds transitions rather than removing them. This
+  is a candidate for the next round (taking the isolation out there), not done in 1.2.
+
+Both levels meet the goal: 15.27 against 15.85 mW (slice) and 21.33 against 21.63 mW (engine). The engine's margin
+is 0.30 mW.
