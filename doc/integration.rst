@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-``rsv_engine`` is a hard block of 462.888 x 308.610 um (142,852 um2) with its origin at the south-west corner. Six
+``rsv_engine`` is a hard block of 464.076 x 309.420 um (143,594 um2) with its origin at the south-west corner. Six
 slices stand in two rows of three, the north row upright (R0) and the south row mirrored (MX), and the spine between
-them runs east to west from y = 119.610 to 189.000 um. Signals are routed on M2 to M7, and M8 and M9 carry power
+them runs east to west from y = 119.880 to 189.540 um. Signals are routed on M2 to M7, and M8 and M9 carry power
 alone. The ports and their protocols are specified in the interface note (Fisher-RSV interface). Positions and
-widths below are read from the routed DEF of run engine-route-2 (commit 52d4b07) and from the engine's floorplan,
-pin and power settings of that commit.
+widths below are read from the routed DEF of run engine-route-9 (commit c7d2485, with its supply ECO stage) and
+from the engine's floorplan, pin and power settings of that commit.
 
 Placement
 ---------
@@ -38,42 +38,42 @@ west to east or north to south. A bus given with its bit range has its highest b
      - Ports
    * - lane 0
      - south, M7
-     - x 111.568 to 161.360
+     - x 112.144 to 161.936
      - ``rdret_data[63:0]``, ``wr_data[63:0]``, ``rdret_data[319:256]``
    * - lane 1
      - south, M7
-     - x 161.488 to 211.216
+     - x 162.064 to 211.792
      - ``rdret_data[127:64]``, ``wr_data[127:64]``, ``rdret_data[383:320]``
    * - control
      - south, M7
-     - x 211.344 to 250.896
-     - ``rdreq_valid``, ``rdreq_ready``, ``rdreq_addr``, ``rdreq_shape``, ``rdreq_tag``, ``clk`` (x 232.592),
-       ``rst_n`` (x 232.720), ``rdret_valid``, ``rdret_ready``, ``rdret_tag``, ``wr_valid``, ``wr_ready``,
+     - x 211.920 to 252.240
+     - ``rdreq_valid``, ``rdreq_ready``, ``rdreq_addr``, ``rdreq_shape``, ``rdreq_tag``, ``clk`` (x 233.168),
+       ``rst_n`` (x 233.296), ``rdret_valid``, ``rdret_ready``, ``rdret_tag``, ``wr_valid``, ``wr_ready``,
        ``wr_sop``, ``wr_eop``, ``wr_addr``
    * - lane 2
      - south, M7
-     - x 251.024 to 301.520
+     - x 252.368 to 302.096
      - ``rdret_data[191:128]``, ``wr_data[191:128]``, ``rdret_data[447:384]``
    * - lane 3
      - south, M7
-     - x 301.648 to 351.376
+     - x 302.224 to 351.952
      - ``rdret_data[255:192]``, ``wr_data[255:192]``, ``rdret_data[511:448]``
    * - north slices' scan
      - west, M4
-     - y 187.836 to 173.628
+     - y 188.364 to 174.108
      - ``scan_in`` and ``scan_out`` bits 7:0, 23:16 and 39:32
    * - register port
      - west, M4
-     - y 173.340 to 150.396
-     - ``clk_reg`` (y 173.340), ``rst_reg_n``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
+     - y 173.820 to 150.780
+     - ``clk_reg`` (y 173.820), ``rst_reg_n``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
        ``reg_wdata``, ``reg_rdata``
    * - test
      - west, M4
-     - y 150.060 to 135.276
+     - y 150.492 to 135.612
      - ``scan_en``, ``test_mode``, ``scan_in[71:48]``, ``scan_out[71:48]``
    * - south slices' scan
      - west, M4
-     - y 134.988 to 120.780
+     - y 135.324 to 121.068
      - ``scan_in`` and ``scan_out`` bits 15:8, 31:24 and 47:40
 
 The lanes follow the data. Write pixel k and read-return fragments k and k + 4 use lane k, so the top can keep
@@ -84,7 +84,7 @@ Reserved M7 bands
 -----------------
 
 A third of the M7 tracks over the outline is kept for the render back-ends' colour buses. Band k (k = 0 to 19)
-covers x = 24k to min(24k + 8, 462.888) um over the full height of the die. The engine puts no wire or via of its
+covers x = 24k to 24k + 8 um over the full height of the die. The engine puts no wire or via of its
 own there, supply included, on M7, V6 or V7.
 
 .. list-table::
@@ -97,15 +97,15 @@ own there, supply included, on M7, V6 or V7.
    * - width, pitch
      - 8 um, 24 um
    * - bands
-     - 20, the last one cut to 6.888 um by the east edge (456.000 to 462.888 um)
+     - 20, the last one from 456.000 to 464.000 um, 0.076 um inside the east edge
    * - height
-     - y 0 to 308.610 um
+     - y 0 to 309.420 um
    * - layers kept free
      - M7, V6, V7
    * - M7 tracks in the bands
-     - 2,483 of 7,233 (34.3%)
+     - 2,500 of 7,251 (34.5%)
 
-The track share is from the floorplan check on the placed layout of engine-route-2. The engine's M6 and its M8
+The track share is counted on the placed and routed layouts of engine-route-9. The engine's M6 and its M8
 supply straps run east to west under and over every band, so the top's buses must stay on M7 across the outline
 and put no V6 or V7 inside it.
 
@@ -294,18 +294,18 @@ partition and holds at most 1,500 flops.
    * - 0 to 47
      - slice s holds chains 8s to 8s + 7
      - ``clk``
-     - 1,250
-     - slice-whole-2, ba426c7
+     - 1,202 to 1,203
+     - slice-route-4, 1ea97cf
    * - 48 to 70
      - engine
      - ``clk``
      - 1,491 to 1,492
-     - engine-route-2, 52d4b07
+     - engine-route-9, c7d2485
    * - 71
      - engine
      - ``clk_reg``
      - 233
-     - engine-route-2, 52d4b07
+     - engine-route-9, c7d2485
 
 .. list-table::
    :header-rows: 1
