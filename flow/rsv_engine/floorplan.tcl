@@ -56,7 +56,8 @@ set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 set pin_step 0.144
 
-set column_pitch [expr {ceil(($slice_width + $channel_width) / $pin_step - 1e-9) * $pin_step}]
+# The pitch rounds down to the pin step, so that no channel comes out wider than channel_width.
+set column_pitch [expr {floor(($slice_width + $channel_width) / $pin_step + 1e-9) * $pin_step}]
 set channel [expr {$column_pitch - $slice_width}]
 set margin [expr {round($end_margin / $pin_step) * $pin_step}]
 set die_width [expr {ceil((2 * $margin + 2 * $column_pitch + $slice_width) / $site_width - 1e-9) * $site_width}]
