@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-``rsv_engine`` is a hard block of 464.076 x 309.420 um (143,594 um2) with its origin at the south-west corner. Six
+``rsv_engine`` is a hard block of 463.752 x 309.150 um (143,369 um2) with its origin at the south-west corner. Six
 slices stand in two rows of three, the north row upright (R0) and the south row mirrored (MX), and the spine between
-them runs east to west from y = 119.880 to 189.540 um. Signals are routed on M2 to M7, and M8 and M9 carry power
+them runs east to west from y = 119.880 to 189.270 um. Signals are routed on M2 to M7, and M8 and M9 carry power
 alone. The ports and their protocols are specified in the interface note (Fisher-RSV interface). Positions and
-widths below are read from the routed DEF of run engine-route-9 (commit c7d2485, with its supply ECO stage) and
+widths below are read from the routed DEF of run engine-route-10 (commit 80ddc3b, with its supply ECO stage) and
 from the engine's floorplan, pin and power settings of that commit.
 
 Placement
@@ -38,42 +38,42 @@ west to east or north to south. A bus given with its bit range has its highest b
      - Ports
    * - lane 0
      - south, M7
-     - x 112.144 to 161.936
+     - x 111.952 to 161.744
      - ``rdret_data[63:0]``, ``wr_data[63:0]``, ``rdret_data[319:256]``
    * - lane 1
      - south, M7
-     - x 162.064 to 211.792
+     - x 161.872 to 211.600
      - ``rdret_data[127:64]``, ``wr_data[127:64]``, ``rdret_data[383:320]``
    * - control
      - south, M7
-     - x 211.920 to 252.240
-     - ``rdreq_valid``, ``rdreq_ready``, ``rdreq_addr``, ``rdreq_shape``, ``rdreq_tag``, ``clk`` (x 233.168),
-       ``rst_n`` (x 233.296), ``rdret_valid``, ``rdret_ready``, ``rdret_tag``, ``wr_valid``, ``wr_ready``,
+     - x 211.728 to 252.048
+     - ``rdreq_valid``, ``rdreq_ready``, ``rdreq_addr``, ``rdreq_shape``, ``rdreq_tag``, ``clk`` (x 232.976),
+       ``rst_n`` (x 233.104), ``rdret_valid``, ``rdret_ready``, ``rdret_tag``, ``wr_valid``, ``wr_ready``,
        ``wr_sop``, ``wr_eop``, ``wr_addr``
    * - lane 2
      - south, M7
-     - x 252.368 to 302.096
+     - x 252.176 to 301.904
      - ``rdret_data[191:128]``, ``wr_data[191:128]``, ``rdret_data[447:384]``
    * - lane 3
      - south, M7
-     - x 302.224 to 351.952
+     - x 302.032 to 351.760
      - ``rdret_data[255:192]``, ``wr_data[255:192]``, ``rdret_data[511:448]``
    * - north slices' scan
      - west, M4
-     - y 188.364 to 174.108
+     - y 188.124 to 173.916
      - ``scan_in`` and ``scan_out`` bits 7:0, 23:16 and 39:32
    * - register port
      - west, M4
-     - y 173.820 to 150.780
-     - ``clk_reg`` (y 173.820), ``rst_reg_n``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
+     - y 173.628 to 150.684
+     - ``clk_reg`` (y 173.628), ``rst_reg_n``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
        ``reg_wdata``, ``reg_rdata``
    * - test
      - west, M4
-     - y 150.492 to 135.612
+     - y 150.348 to 135.564
      - ``scan_en``, ``test_mode``, ``scan_in[71:48]``, ``scan_out[71:48]``
    * - south slices' scan
      - west, M4
-     - y 135.324 to 121.068
+     - y 135.276 to 121.068
      - ``scan_in`` and ``scan_out`` bits 15:8, 31:24 and 47:40
 
 The lanes follow the data. Write pixel k and read-return fragments k and k + 4 use lane k, so the top can keep
@@ -84,8 +84,8 @@ Reserved M7 bands
 -----------------
 
 A third of the M7 tracks over the outline is kept for the render back-ends' colour buses. Band k (k = 0 to 19)
-covers x = 24k to 24k + 8 um over the full height of the die. The engine puts no wire or via of its
-own there, supply included, on M7, V6 or V7.
+covers x = 24k to min(24k + 8, 463.752) um over the full height of the die. The engine puts no wire or via
+of its own there, supply included, on M7, V6 or V7.
 
 .. list-table::
    :header-rows: 1
@@ -97,15 +97,15 @@ own there, supply included, on M7, V6 or V7.
    * - width, pitch
      - 8 um, 24 um
    * - bands
-     - 20, the last one from 456.000 to 464.000 um, 0.076 um inside the east edge
+     - 20, the last one cut to 7.752 um by the east edge (456.000 to 463.752 um)
    * - height
-     - y 0 to 309.420 um
+     - y 0 to 309.150 um
    * - layers kept free
      - M7, V6, V7
    * - M7 tracks in the bands
-     - 2,500 of 7,251 (34.5%)
+     - 2,496 of 7,246 (34.4%)
 
-The track share is counted on the placed and routed layouts of engine-route-9. The engine's M6 and its M8
+The track share is counted on the placed and routed layouts of engine-route-10. The engine's M6 and its M8
 supply straps run east to west under and over every band, so the top's buses must stay on M7 across the outline
 and put no V6 or V7 inside it.
 
@@ -300,12 +300,12 @@ partition and holds at most 1,500 flops.
      - engine
      - ``clk``
      - 1,491 to 1,492
-     - engine-route-9, c7d2485
+     - engine-route-10, 80ddc3b
    * - 71
      - engine
      - ``clk_reg``
      - 233
-     - engine-route-9, c7d2485
+     - engine-route-10, 80ddc3b
 
 .. list-table::
    :header-rows: 1

@@ -411,9 +411,9 @@ cell views, a 1.7% allowance for placement repair, and the taps. For the routed 
 119.3 um (run slice-route-4).
 
 * Slot A's banks 0 to 3 stand in a column on the west edge, mirrored (MY) so their pins face east into the
-  multiply-accumulate array, and slot B's banks 4 to 7 on the east edge (R0), pins facing west. Both columns are
-  flush with the north edge, with 2.16 um between stacked banks, since touching banks put each upper bank's lowest
-  pin within M4 spacing of the bank below.
+  multiply-accumulate array, and slot B's banks 4 to 7 on the east edge (R0), pins facing west. Both columns start
+  at y = 23.760 um, with 2.16 um between stacked banks, since touching banks put each upper bank's lowest pin
+  within M4 spacing of the bank below. The top banks end at 116.640 um, 2.7 um below the north edge.
 * The two queue RAMs stand on the south edge either side of the middle, near the fill and drain logic.
 * Every signal pin is on the south edge, which faces the spine in the north row, alternating M3 and M5 at 0.144 um:
   the tile stream to the west, the pixel stream to the east, configuration, clock, reset, test and load report
@@ -429,11 +429,11 @@ Engine
 The engine is 1.5:1. The six slices stand in two rows of three either side of a spine that runs east to west through
 the middle: the north row (``u_slice_0``, ``u_slice_2``, ``u_slice_4`` from west to east) in R0 with its pins on its
 south edge, the south row (``u_slice_1``, ``u_slice_3``, ``u_slice_5``) mirrored (MX) with its pins on its north edge.
-The columns are 10.008 um apart (9.9 um rounded up to the pins' 0.144 um step), plain channels with hard placement
-blockages, and a margin of 7.2 um at each end widens the die. The width is three slices, two channels and the two
-margins, 464.1 um, the height a third less, 309.4 um, and the spine what remains between the rows, 69.7 um, which
-holds the engine's cells at 54% (run engine-route-9). At 8 um channels and no margin the spine was 58.3 um tall and
-64% full, and its east-west traffic overflowed global routing.
+The columns are 9.864 um apart (9.9 um rounded down to the pins' 0.144 um step, so no channel passes 10 um), plain
+channels with hard placement blockages, and a margin of 7.2 um at each end widens the die. The width is three
+slices, two channels and the two margins, 463.8 um, the height a third less, 309.2 um, and the spine what remains
+between the rows, 69.4 um, which holds the engine's cells at 54% (run engine-route-10, commit 80ddc3b). At 8 um
+channels and no margin the spine was 58.3 um tall and 64% full, and its east-west traffic overflowed global routing.
 
 * The fabric ports are on the south edge on M7, in the middle 240 um and outside the reserved bands. They cross the
   south row on M7 to one register each at the spine's south side, placed there and fixed. The read request's and
@@ -442,7 +442,7 @@ holds the engine's cells at 54% (run engine-route-9). At 8 um channels and no ma
 * The register port, ``clk_reg``, ``rst_reg_n`` and the test ports are on the west edge on M4, where the register
   port and its FIFOs sit.
 * A third of the M7 tracks over the whole outline is reserved for the GPU's colour buses: 20 north-south bands, 8 um
-  wide at a pitch of 24 um from the west edge, blocking M7, V6 and V7 (34.5% of the tracks).
+  wide at a pitch of 24 um from the west edge, blocking M7, V6 and V7 (34.4% of the tracks).
 * The grid adds M5 and M6 straps in the spine, a pair of M7 straps at each end of every gap between bands that land
   on the slices' M6 pins, and an M8 and M9 mesh whose M9 straps are the engine's supply pins. Most of the drop lies
   along the slices' M6 pins, from the point at their middle where sign-off draws each slice's current to the nearest
