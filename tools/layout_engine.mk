@@ -184,8 +184,8 @@ gds-grid-eco-rsv_engine: grid-eco-rsv_engine gds-rsv_slice
 
 # RELEASED LAYOUTS
 # The layout of each level that the sign-off configuration, the own checks and the hand-off read, and the
-# stamps of the stages that wrote its netlist and GDS. The engine's is the supply ECO's of release 1.1,
-# whose netlist is release 1.0's.
+# stamps of the stages that wrote its netlist and GDS. The engine's is the supply ECO stage's, whose netlist
+# is the routed engine's.
 RELEASE_rsv_slice            = final
 RELEASE_rsv_engine           = grid_eco
 RELEASE_STAMP_rsv_slice      = 6_final
