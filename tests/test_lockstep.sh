@@ -59,6 +59,11 @@ wrapper=$cases/${level}_lockstep.sv
 command -v verilator >/dev/null || fail_all "verilator not found"
 
 # REVISIONS
+# A shallow copy holds no earlier release, so it is deepened from its origin first.
+if [ "$(git rev-parse --is-shallow-repository)" = true ]; then
+    git fetch --quiet --unshallow || fail_all "a shallow copy whose history could not be fetched"
+fi
+
 # A copy without tags takes a release's commit from the README's releases table.
 resolve() {
     local rev=$1 commit release
