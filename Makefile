@@ -96,7 +96,7 @@ $(foreach l,$(LEVELS),power-breakdown-$(l)):
 	  --netlist $(BUILD)/$(patsubst power-breakdown-%,%,$@)/final.v > $(BUILD)/$(patsubst power-breakdown-%,%,$@)/power_breakdown.txt
 
 # SIGN-OFF
-# Both levels to GDS and the engine's supply ECO on release 1.0's routed engine, the sign-off command on
+# Both levels to GDS and the engine's supply ECO on the routed engine, the sign-off command on
 # the slice and on the ECO's layout (the slice first, since the engine's run reads the slice's), the
 # project's own checks with the released netlists and layouts, and the hand-off folder with its checks. It
 # runs outside CI; every miss is listed at the end and fails the target.

@@ -208,13 +208,15 @@ not yet in the testbench is marked as planned.
      - Kept gated, with the reason: the slice's ports arrive at most 300 ps after the clock, which leaves about 250
        ps at the gate; the tree balances the gated port registers with the rest, and sign-off's ``slack`` (gating)
        and ``clocks`` (port registers within 5% of the mean) judge both.
-     - slice layouts slice-route-3 and -4 (flow setup +15.2 and +7.4 ps); sign-off run slice-whole-7
+     - slice layouts slice-route-3 and -4 (flow setup +15.2 and +7.4 ps); sign-off runs slice-whole-7 and -9
+       (``slack`` and ``clocks`` pass)
    * - 25
      - medium
      - Once the port registers stay free and the group gates pay less than their sink count, the slice's predicted
        saving is 2.6 mW against the 2.8 mW that 15% needs.
      - The prediction is replaced by sign-off's power check on each routed layout before the whole runs.
-     - slice-route-3: 15.353 mW; slice-route-4: 15.274 mW, against the goal of 15.85 mW
+     - slice-route-3: 15.353 mW; slice-route-4: 15.274 mW, against the goal of 15.85 mW; sign-off ``goals`` of
+       slice-whole-9
    * - 26
      - high
      - A register that copies another in every cycle, given the source's write strobe as its enable, loads the old
@@ -240,7 +242,7 @@ not yet in the testbench is marked as planned.
      - Each group gate's enable is exactly the condition of the block behind it (reset or a configuration write;
        a returned drain beat), taken from registers, so it covers them by construction; its setup is timed as a
        gating check.
-     - lockstep check; sign-off ``slack`` (gating) of slice-whole-7
+     - lockstep check; sign-off ``slack`` (gating) of slice-whole-7 and -9
    * - 29
      - medium
      - A group gate saves its sinks' tree only in the cycles in which it is shut; the scheduler's 197 small gates
@@ -265,7 +267,7 @@ not yet in the testbench is marked as planned.
      - low
      - The engine's flop saving is predicted at 4.0 mW where the listed registers hold 3.4 mW.
      - The prediction is replaced by sign-off's power check on the routed engine.
-     - engine-route-8 power check
+     - engine-route-8 power check (21.33 mW); eco-whole-5 (21.77 mW against 21.63 mW, open in ``signoff/pending``)
    * - 33
      - low
      - Holding the broadcast entries' input still either costs a cycle or a flop at a fabric port, or adds a select

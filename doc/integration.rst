@@ -162,11 +162,11 @@ the ECO enters a band, and M9 is unchanged.
   them past the north and south edges on M9 with the same positions and nets. No other M9 of the top may cross the
   outline.
 * Every strap must be connected. The sign-off drop analysis feeds each net over all of its M9 pins, and gave
-  1.56% on VDD and 1.57% on VSS in eco-whole-2 (release 1.1, files of commit f8c1c96) against the engine's
-  limit of 2.0% (release 1.0: 1.99% and 1.87%). The slices' own 1.0% takes the rest of the 3% per rail, so the
-  top's drop up to the straps is not part of this budget.
-* The engine drew 467.6 mW on the reference workload at the typical corner in eco-whole-2 (73.7 mW in each
-  slice), about 0.67 A at 0.7 V.
+  1.52% on VDD and 1.40% on VSS in eco-whole-5 (release 1.2's layout, commit 1875e09) against the engine's
+  limit of 2.0% (release 1.1: 1.56% and 1.57%; release 1.0: 1.99% and 1.87%). The slices' own 1.0% takes the rest of
+  the 3% per rail, so the top's drop up to the straps is not part of this budget.
+* The engine drew 443.7 mW on the reference workload at the typical corner in eco-whole-5 (70.3 mW in each slice,
+  from slice-whole-9), about 0.63 A at 0.7 V; release 1.1 drew 467.6 mW (eco-whole-2).
 
 Clocks
 ------

@@ -165,3 +165,59 @@ Against the predictions:
 
 Both levels meet the goal: 15.27 against 15.85 mW (slice) and 21.33 against 21.63 mW (engine). The engine's margin
 is 0.30 mW.
+
+Timing after the changes
+------------------------
+
+The slice's whole run slice-whole-7 (commit 5060d55, slice-route-4's files) passed at setup +14.4 ps and hold
++8.6 ps; the align stage's shift and pair add is now among its worst paths.
+
+The engine's first whole run, eco-whole-3 on engine-route-8, failed ``slack``:
+
+.. code-block:: text
+
+   FAIL  slack  35 of 36 items passed
+         fail setup/func/SS: -0.005288 ns (at least 0), rdret_data[295] to u_return_router.beat_data[295]$_DFF_P_/D;
+         2 of 71821 endpoints miss, by 0.00825 ns in all
+
+The flow's ECO stage had read that path at +8.4 ps. Flat timing, which extracts the layout as sign-off does, read
+it at -5.7 ps: the M7 run from the pin arrives at the first buffer with 192 ps of slew and 74 ps of delay, and six
+hold buffers (BUFx2) follow it to the register, about 200 ps. At the fast corner the same input still had 68.8 ps
+of hold. The buffers were put in at the tree stage, before the port band gave the read-return registers their
+lead. The ECO stage now takes the hold buffer next to the register off every read-return input below 25 ps of setup
+whose hold at the fast corner keeps 35 ps after it (commit c7d2485): 91 inputs in engine-route-9, after which flat
+timing read +13.4 ps on the worst read-return input and sign-off's ``slack`` passed (eco-whole-4).
+
+Engine-route-9 then failed the floorplan check: with the slice 0.324 um wider, the column pitch rounded up to the
+pins' 0.144 um step gave channels of 10.008 um against the requirements' 10 um. The pitch now rounds down (commit
+80ddc3b, channels 9.864 um), and eco-whole-4 was stopped. Engine-route-10 is the release layout; its ECO stage took
+11 hold buffers off, and flat timing passes at +2.7 ps of setup (``wr_data[181]``) and +8.7 ps of hold.
+
+Whole runs at commit 1875e09
+----------------------------
+
+Slice-whole-9 (slice-route-4's files) gives SIGNOFF PASS: setup +14.4 ps, hold +8.6 ps, 70.33 mW, 15.27 mW of
+standard cells against the goal of 15.85 mW (18.1% below release 1.1), drop 0.54%, mutants 27 of 30 and 19 of 20, lines and branches 99.8%
+and 99.0%. A second seed of the drc windows (seed 2, 36 of 180 windows) passed on the same layout.
+
+Eco-whole-5 (engine-route-10 with its supply ECO stage) ends SIGNOFF FAIL with 28 checks passed. Setup +3.9 ps,
+hold +12.8 ps, drop 1.52% on VDD and 1.40% on VSS (goal 1.8%), 443.75 mW in all, throughput 2.075, mutants 28 of 30
+and 18 of 20, drc 0 on its 292 windows and frozen 18 of 18 pass; it misses two items:
+
+.. code-block:: text
+
+   FAIL  clocks  15 of 16 items passed
+         fail port_skew/func/SS/clk: 0.037557 ns (at most 0.0345), u_classifier.pixel_high[127]$_DFFE_PP_/CLK at
+         0.6017, mean 0.5641; 2 of 1295 port registers over
+
+The two registers are the heads of scan chains, which sign-off counts as port registers through ``scan_in`` in the
+functional mode. Most registers now sit behind clock gates and their gated trees, and the stitch, which picks chain
+heads by place, put two chains' heads on such registers, 37.6 ps after the mean at the slow corner. The fix is to
+start each chain on a register of the free-running tree, which moves the stitch and needs a new layout.
+
+The engine's standard-cell power is 21.77 mW, over the goal of 21.63 mW, where the first layout of the same RTL
+(engine-route-8) read 21.33 mW, and eco-whole-5's 21.77 mW is 14.5% below release 1.1: the goal lies within the spread of one layout to the next. Taking the bus isolation
+toward the tile trunk and the classifier back out is the measure with a saving predicted from this breakdown (0.6 to
+0.8 mW); it was not made in this round. Both misses stand in ``signoff/pending``, and release 1.2 is not signed off.
+
+A second seed of the engine's drc windows was started and stopped after 57 of its 292 windows, so it is not judged.

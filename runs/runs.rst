@@ -268,3 +268,113 @@ One row for each run that decided something. Figures are from the run's own repo
      - -
      - 0
      - 142,852 die
+   * - slice-route-3
+     - rsv_slice
+     - caf782c
+     - GDS; load enables and the array's pair sums; sign-off power alone: 15.353 mW of standard cells
+     - +15.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 17,090 die
+   * - slice-route-4
+     - rsv_slice
+     - 1ea97cf
+     - GDS; group gates of the configuration sets and the drain FIFO added; sign-off power alone: 15.274 mW
+     - +7.4
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 17,090 die
+   * - slice-whole-7
+     - rsv_slice
+     - 5060d55
+     - whole sign-off run of slice-route-4: SIGNOFF PASS, 70.33 mW (15.27 mW of standard cells, goal 15.85)
+     - +14.4
+     - 0
+     - +8.6
+     - -
+     - 0
+     - 17,090 die
+   * - engine-route-8
+     - rsv_engine
+     - f7eee90
+     - GDS with the supply ECO stage; engine load enables and bus isolation; sign-off power alone: 21.330 mW of standard cells
+     - +3.1
+     - 0
+     - +12.5
+     - -
+     - 0
+     - 143,594 die
+   * - eco-whole-3
+     - rsv_engine
+     - 87b93e7
+     - whole sign-off run of engine-route-8, stopped after slack failed: -5.3 ps on rdret_data[295], 2 read-return inputs (flow read +8.4 ps)
+     - -5.3
+     - -8.3
+     - -
+     - -
+     - -
+     - 143,594 die
+   * - engine-route-9
+     - rsv_engine
+     - c7d2485
+     - GDS; the ECO stage takes one hold buffer off 91 read-return inputs below 25 ps of setup; flat timing +13.4 ps
+     - +8.1
+     - 0
+     - +12.5
+     - -
+     - 0
+     - 143,594 die
+   * - eco-whole-4
+     - rsv_engine
+     - c7d2485
+     - whole sign-off run of engine-route-9, stopped after slack had passed: the layout's channels were 10.008 um, over the 10 um of the requirements
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 143,594 die
+   * - engine-route-10
+     - rsv_engine
+     - 80ddc3b
+     - GDS with the supply ECO stage; column pitch rounded down (channels 9.864 um), 11 read-return hold buffers taken off; flat timing +2.7 ps, hold +8.7 ps
+     - +3.4
+     - 0
+     - +12.9
+     - -
+     - 0
+     - 143,369 die
+   * - slice-whole-8
+     - rsv_slice
+     - c7d2485
+     - whole sign-off run of slice-route-4, stopped in its mutant check so that both levels could run at one commit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 17,090 die
+   * - slice-whole-9
+     - rsv_slice
+     - 1875e09
+     - whole sign-off run of slice-route-4: SIGNOFF PASS, 70.33 mW (15.27 mW of standard cells, goal 15.85)
+     - +14.4
+     - 0
+     - +8.6
+     - -
+     - 0
+     - 17,090 die
+   * - eco-whole-5
+     - rsv_engine
+     - 1875e09
+     - whole sign-off run of engine-route-10, SIGNOFF FAIL: clocks (two scan-chain heads 37.6 ps from the mean, 34.5 allowed) and the power goal (21.77 mW of standard cells, goal 21.63) miss; drop 1.52% and 1.40%
+     - +3.9
+     - 0
+     - +12.8
+     - -
+     - 0
+     - 143,369 die

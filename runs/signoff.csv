@@ -60,28 +60,30 @@ rsv_engine_eco,bench_slice5_write_share,0.025
 rsv_engine_eco,bench_tiles_with_known_slice,64
 rsv_engine_eco,bench_weight_write_hold_cycles,1094
 rsv_engine_eco,bench_write_stall_cycles,7827
-rsv_engine_eco,cell_area_um2,19901.6
-rsv_engine_eco,core_area_um2,32119.8
-rsv_engine_eco,die_area_um2,142852
+rsv_engine_eco,cell_area_um2,19544.3
+rsv_engine_eco,core_area_um2,32179.8
+rsv_engine_eco,die_area_um2,143369
 rsv_engine_eco,excepted_endpoints,452
 rsv_engine_eco,exceptions,9
-rsv_engine_eco,hold_slack_ns,0.008215
+rsv_engine_eco,hold_slack_ns,0.012755
 rsv_engine_eco,max_delays_ns,0.69
 rsv_engine_eco,period_ns,0.69
-rsv_engine_eco,power_mw,467.648
-rsv_engine_eco,setup_slack_ns,0.017403
-rsv_engine_eco,synth_cells,66945
-rsv_engine_eco,timed_endpoints,144254
-rsv_engine_eco,wire_length_um,1.39835e+06
-rsv_slice,cell_area_um2,7276.24
-rsv_slice,core_area_um2,16731.5
-rsv_slice,die_area_um2,17013.2
+rsv_engine_eco,power_mw,443.747
+rsv_engine_eco,setup_slack_ns,0.003858
+rsv_engine_eco,standard_cell_power_mw,21.7702
+rsv_engine_eco,synth_cells,66622
+rsv_engine_eco,timed_endpoints,144514
+rsv_engine_eco,wire_length_um,1.37238e+06
+rsv_slice,cell_area_um2,7281.82
+rsv_slice,core_area_um2,16808.1
+rsv_slice,die_area_um2,17090.4
 rsv_slice,excepted_endpoints,0
 rsv_slice,exceptions,2
-rsv_slice,hold_slack_ns,0.008895
+rsv_slice,hold_slack_ns,0.00863
 rsv_slice,period_ns,0.69
-rsv_slice,power_mw,73.7
-rsv_slice,setup_slack_ns,0.01493
-rsv_slice,synth_cells,37822
-rsv_slice,timed_endpoints,42942
-rsv_slice,wire_length_um,342835
+rsv_slice,power_mw,70.3295
+rsv_slice,setup_slack_ns,0.014447
+rsv_slice,standard_cell_power_mw,15.2735
+rsv_slice,synth_cells,38714
+rsv_slice,timed_endpoints,41732
+rsv_slice,wire_length_um,339909

@@ -1,6 +1,6 @@
 include = ["signoff/rsv_engine.limits.toml", "signoff/rsv_engine.checks.toml"]
 
-# The supply ECO of release 1.1 on the routed engine of release 1.0, whose DEF is its start.
+# The supply ECO of release 1.1 on the routed engine, whose DEF is its start.
 [files]
 synth = "build/rsv_engine/synth.v"
 def = "build/rsv_engine/grid_eco.def"
