@@ -54,7 +54,7 @@ By unit (mW, clock buffers and gates apart): slice ``u_mac`` 6.92, ``u_scheduler
 ``u_broadcast`` 3.68, ``u_write_merge`` 1.63, ``u_classifier`` 1.54, ``u_return_router`` 1.34, ``u_walker`` 1.06,
 ``u_distributor`` 0.97, ``u_regs`` 0.89, ports 0.72.
 
-Gated groups and the share of cycles in which their gates are open:
+Gated groups and the share of cycles in which their gates are open (same runs):
 
 .. code-block:: text
 
@@ -67,7 +67,7 @@ Gated groups and the share of cycles in which their gates are open:
    u_normalize         4        580        0.113     u_distributor       52        308        0.000
    banks               8        512        0.084     u_return_router     12         72        0.001
 
-Free-running registers that load in every cycle with data that is unused or unchanged (share of cycles in which
+Free-running registers of the same runs that load in every cycle with data that is unused or unchanged (share of cycles in which
 the output changes):
 
 .. code-block:: text
@@ -84,7 +84,7 @@ the output changes):
    edge test thresholds                      36  0.064    0.0000   u_classifier.mixed_head_a, b      76  0.131    0.0004
                                                                    u_regs descriptors and frame     420  0.870    0.0000
 
-Findings of the breakdown:
+Findings of the breakdown (slice-whole-6 and eco-whole-2, files of commit f8c1c96):
 
 * A flop on the free-running clock costs about 1.8 uW, nearly all of it its clock pin's internal power.
 * The root tree drives every free-running flop and every clock gate in every cycle: 1,871 sinks in the slice and
@@ -172,7 +172,8 @@ Timing after the changes
 The slice's whole run slice-whole-7 (commit 5060d55, slice-route-4's files) passed at setup +14.4 ps and hold
 +8.6 ps; the align stage's shift and pair add is now among its worst paths.
 
-The engine's first whole run, eco-whole-3 on engine-route-8, failed ``slack``:
+The engine's first whole run, eco-whole-3 on engine-route-8 (commit 87b93e7, engine-route-8's files of f7eee90), failed
+``slack``:
 
 .. code-block:: text
 
@@ -180,7 +181,7 @@ The engine's first whole run, eco-whole-3 on engine-route-8, failed ``slack``:
          fail setup/func/SS: -0.005288 ns (at least 0), rdret_data[295] to u_return_router.beat_data[295]$_DFF_P_/D;
          2 of 71821 endpoints miss, by 0.00825 ns in all
 
-The flow's ECO stage had read that path at +8.4 ps. Flat timing, which extracts the layout as sign-off does, read
+The flow's ECO stage had read that path at +8.4 ps (engine-route-8). Flat timing on the same layout, which extracts the layout as sign-off does, read
 it at -5.7 ps: the M7 run from the pin arrives at the first buffer with 192 ps of slew and 74 ps of delay, and six
 hold buffers (BUFx2) follow it to the register, about 200 ps. At the fast corner the same input still had 68.8 ps
 of hold. The buffers were put in at the tree stage, before the port band gave the read-return registers their
@@ -220,4 +221,5 @@ The engine's standard-cell power is 21.77 mW, over the goal of 21.63 mW, where t
 toward the tile trunk and the classifier back out is the measure with a saving predicted from this breakdown (0.6 to
 0.8 mW); it was not made in this round. Both misses stand in ``signoff/pending``, and release 1.2 is not signed off.
 
-A second seed of the engine's drc windows was started and stopped after 57 of its 292 windows, so it is not judged.
+A second seed of the engine's drc windows on engine-route-10 (commit 1875e09) was started and stopped after 57 of its
+292 windows, so it is not judged.

@@ -66,16 +66,17 @@ cells in slice-whole-9 and the engine's synthesis at commit 1875e09), so the siz
 ## Release 1.2
 
 Release 1.2 is a power recovery. The breakdown of release 1.1's power (`make power-breakdown-NAME`,
-`runs/power-recovery-1.rst`) showed that a flop on the free-running clock costs about 1.8 uW at 1.45 GHz and that
-the root clock tree, which drives every such flop and every clock gate in every cycle, was the largest group of
+`runs/power-recovery-1.rst`) showed, on the reports of slice-whole-6 and eco-whole-2 (files of commit f8c1c96), that a flop on the
+free-running clock costs about 1.8 uW at 1.45 GHz and that the root clock tree, which drives every such flop and every clock gate in every cycle, was the largest group of
 standard-cell power at both levels. Release 1.2 therefore:
 
 * gives a load enable, and so a clock gate, to every register that loaded in every cycle with data that was unused
-  or unchanged (1,295 such flops in the slice and 3,429 in the engine before, 150 and 1,051 after), with gates of
+  or unchanged (1,295 such flops in the slice and 3,429 in the engine in slice-whole-6 and eco-whole-2, 150 and 1,051 in the
+  synthesis of commits 1ea97cf and f7eee90), with gates of
   the RTL where synthesis keeps the multiplexer of a register behind the core reset, and one gate in front of the
   many small gates of the slice's configuration sets and drain FIFO;
-* adds each channel's lanes in pairs in the multiply-accumulate array's align stage (384 flops in place of 768,
-  bit-exact, same latency);
+* adds each channel's lanes in pairs in the multiply-accumulate array's align stage (384 flops in place of 768 in the
+  synthesis of commit caf782c, bit-exact, same latency);
 * holds the return bus still toward the broadcast entries, the classifier's decode and the tile trunk outside their
   own beats;
 * takes surplus hold buffers off the read-return inputs in the engine's ECO stage, and keeps the engine's channels
@@ -89,33 +90,33 @@ both whole sign-off runs (slice first, then the ECO's configuration), the own ch
 
 Known limits of 1.2:
 
-* Open at the engine (`signoff/pending`): its standard-cell power is 21.77 mW in eco-whole-5 against the goal of
-  21.63 mW. The first layout of the same RTL (engine-route-8) read 21.33 mW, so the goal sits within the spread of
-  one layout to the next. The root clock tree did not shrink with its sinks (its upper levels grew from 30 buffers to
-  166), and holding the return bus still toward the tile trunk and the classifier added buffer switching there; taking
+* Open at the engine (`signoff/pending`): its standard-cell power is 21.77 mW in eco-whole-5 (commit 1875e09) against the goal of
+  21.63 mW. The first layout of the same RTL (engine-route-8, commit f7eee90) read 21.33 mW, so the goal sits within the spread of
+  one layout to the next. The root clock tree did not shrink with its sinks (its upper levels grew from 30 buffers in
+  eco-whole-2 to 166 in engine-route-8), and holding the return bus still toward the tile trunk and the classifier added buffer switching there; taking
   that isolation out is the next measure (`runs/power-recovery-1.rst`).
 * Open at the engine: two scan-chain heads, which sign-off counts as port registers through `scan_in`, now sit
-  behind clock gates and are clocked 37.6 ps after the mean at the slow corner, against 5% of the period (34.5 ps).
+  behind clock gates and are clocked 37.6 ps after the mean at the slow corner in eco-whole-5 (commit 1875e09), against 5% of the period (34.5 ps).
   The scan stitch is to start each chain on a register of the free-running tree.
 * The SRAMs' clocks are not gated; their Liberty charges every clock edge, so about 40 mW of each slice's 55 mW of
-  macro power would follow their access share.
+  macro power in slice-whole-9 (commit 1875e09) would follow their access share.
 * DRC is judged on a sample of windows in each run; the default draw and a second seed (seed 2) were run on the slice's
-  release layout; the engine's seed-2 run was stopped after 57 of its 292 windows for lack of time, so the engine's
+  release layout; the engine's seed-2 run on engine-route-10 (commit 1875e09) was stopped after 57 of its 292 windows, so the engine's
   second draw is not judged.
 * Mutant survivors with no test (the benches are locked): the slice's `tile_sop` one (107), which shows only for a
   stream that breaks the framed-stream convention; at the engine, the edge test's `luma_valid` stuck at 1 in slice 2 (90), which makes the pair stage repeat the last pixel's decision in every cycle; we take the scheduler to take it again unchanged, which was not analysed in full, and the known `port_rst_n` (27) and `slot_filled` (110). Slice 17, 25 and 31 are argued equivalent in
   `tb/README.rst`, not proved.
 * Flat timing and sign-off differ on the fabric ports: sign-off takes the budget's reference register at its late
   arrival with no reconvergence credit, flat timing by its own rules, and sign-off's extraction reads the M7 runs
-  from the pins slower than the flow's own (up to 14 ps on the read-return inputs in engine-route-8). Flat timing's
-  worst path is an output, `wr_data[181]`, at +2.7 ps.
+  from the pins slower than the flow's own (up to 14 ps on the read-return inputs in engine-route-8, commit f7eee90). Flat timing's
+  worst path on engine-route-10 (commit 80ddc3b) is an output, `wr_data[181]`, at +2.7 ps.
 * The M7 tracks over `u_slice_3` are all taken by the fabric runs, so its drop is reduced only through M8.
-* The slice's timing view reads `pix_ready` 5.16 ps pessimistic against flat timing (release 1.1), with no cause
+* The slice's timing view reads `pix_ready` 5.16 ps pessimistic against flat timing (make handoff on the files of f8c1c96), with no cause
   found; it was not measured again.
-* The slice's banks stand 2.7 um below its north edge, where the macro script means them to be flush; moving them
+* The slice's banks stand 2.7 um below its north edge in slice-route-4 (commit 1ea97cf), where the macro script means them to be flush; moving them
   would change the slice's layout, so it is left for a later release.
-* CI took 100 minutes in release 1.1's clean-clone run, against the 30 minutes the requirements aim at; the
-  lockstep steps add about 20 minutes to the function lane, which runs beside the longer flow lane.
+* CI took 100 minutes in the clean-clone run of commit f8c1c96, against the 30 minutes the requirements aim at; the
+  lockstep steps add about 20 minutes to the function lane (their runs here at commits 1d1956b to 87b93e7), which runs beside the longer flow lane.
 
 ## Own checks
 
