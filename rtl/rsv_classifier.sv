@@ -222,10 +222,6 @@ module rsv_classifier (
   logic [3:0]   pixel_flags;
   logic [127:0] pixel_high;
   logic [63:0]  pixel_queued;
-  logic [511:0] return_word;
-
-  // The decode sees the return bus only for its own beats, so it stays still for the others.
-  assign return_word = return_valid ? return_data : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,8 +236,8 @@ module rsv_classifier (
       pixel_ring <= return_ring;
       pixel_flags <= return_flags;
       for (int p = 0; p < 64; p++) begin
-        pixel_high[2*p +: 2] <= mask_high(return_word[8*p +: 8]);
-        pixel_queued[p] <= (return_word[8*p +: 8] != 8'd0);
+        pixel_high[2*p +: 2] <= mask_high(return_data[8*p +: 8]);
+        pixel_queued[p] <= (return_data[8*p +: 8] != 8'd0);
       end
     end
   end

@@ -128,9 +128,8 @@ module rsv_return_router
     end
   end
 
-  // The trunk is held at zero between its own beats, so the column registers' inputs stay still.
   always_comb begin
-    trunk_data = trunk_valid ? beat_data : '0;
+    trunk_data = beat_data;
     if (ring_beat) begin
       trunk_data[OVERLAY_LSB +: 6] = overlay;
     end
