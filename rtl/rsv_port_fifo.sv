@@ -56,25 +56,32 @@ module rsv_port_fifo #(
   end
 
   // WORDS
-  // A word is written only while it is free, so its registers never wait on the port.
+  // A word is written only while it is free, so its registers never wait on the port. Each lane of a
+  // word has a clock gate of its own, so that the gated clock stays within the lane: one gate for a
+  // whole word spread its tree along the port's edge, and its far registers were clocked 39 ps after
+  // the mean arrival.
   logic [DATA_BITS-1:0] word_data [2];
 
   for (genvar index = 0; index < 2; index++) begin : g_word
-    logic                 word_clk;
-    logic [DATA_BITS-1:0] data;
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      localparam int LOW = lane * LANE_WIDTH;
+      localparam int HIGH = (LOW + LANE_WIDTH < DATA_BITS) ? LOW + LANE_WIDTH - 1 : DATA_BITS - 1;
+      logic              lane_clk;
+      logic [HIGH:LOW]   data;
 
-    rsv_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (write[index]),
-      .test_mode (test_mode),
-      .gated_clk (word_clk)
-    );
+      rsv_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (write[index]),
+        .test_mode (test_mode),
+        .gated_clk (lane_clk)
+      );
 
-    always_ff @(posedge word_clk) begin
-      data <= in_data[DATA_BITS-1:0];
+      always_ff @(posedge lane_clk) begin
+        data <= in_data[HIGH:LOW];
+      end
+
+      assign word_data[index][HIGH:LOW] = data;
     end
-
-    assign word_data[index] = data;
   end
 
   // READ SIDE
