@@ -315,9 +315,11 @@ report_port_band $build_dir/reports/4_1_cts $corners_placement
 
 # SCAN ORDER
 # Chains stitched by location cross clock leaves at random, and 4,411 of the 4,763 hold misses before
-# repair were scan inputs. Ordered by leaf, the shift paths need next to no hold buffers.
+# repair were scan inputs. Ordered by leaf, the shift paths need next to no hold buffers. Each chain then
+# starts on its flop nearest the mean arrival, since sign-off counts its head among the port registers.
 estimate_parasitics -placement
 reorder_scan_chains_by_clock $build_dir/scan_chains.txt $build_dir/scan_chains_cts.txt
+centre_scan_heads $build_dir/scan_chains_cts.txt $corners_placement
 detailed_placement
 global_connect
 save_stage 4_1_cts

@@ -150,3 +150,88 @@ proc clock_offset {iterm corner mean} {
   }
   expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2 - $mean}
 }
+
+# SCAN CHAIN HEADS
+# A chain's first flop takes its scan input from a port, so sign-off counts it among the port registers
+# and holds its clock within 5% of the period of the mean. Ordered by leaf, latest first, a chain starts
+# on its latest leaf, which since the clock gates of release 1.2 often stands behind a gate: two heads
+# read 37.6 ps from the mean in sign-off (run eco-whole-5). Each chain therefore starts on the rising-edge
+# flop, other than its last and any synchroniser stage, whose clock lies nearest its clock's mean arrival
+# at every corner in CORNER_NAMES; the others keep their order behind it. The chain keeps its flops, its
+# ends' nets and its count of inversions. Rewrites CHAIN_FILE and returns the worst head's distance from
+# the mean.
+proc centre_scan_heads {chain_file corner_names} {
+  global scan_sync_pattern
+  set by_name {}
+  foreach flop [scan_flops] {
+    dict set by_name [string map {\\ {}} [$flop getName]] $flop
+  }
+  set chains {}
+  set source [open $chain_file]
+  gets $source
+  while {[gets $source line] >= 0} {
+    lassign [split $line \t] chain position name
+    dict lappend chains $chain [dict get $by_name $name]
+  }
+  close $source
+
+  set table [open $chain_file w]
+  puts $table "chain\tposition\tinstance\tinverted_from_scan_in"
+  set moved 0
+  set worst 0.0
+  set means {}
+  dict for {chain flops} $chains {
+    set clock [clock_port [lindex $flops 0]]
+    if {![dict exists $means $clock]} {
+      foreach corner $corner_names {
+        dict set means $clock $corner [mean_clock_arrival $clock $corner]
+      }
+    }
+    set best -1
+    set best_distance 0.0
+    for {set position 0} {$position < [llength $flops] - 1} {incr position} {
+      set flop [lindex $flops $position]
+      if {[falling_edge $flop] || [string match $scan_sync_pattern [$flop getName]]} {
+        continue
+      }
+      set distance 0.0
+      dict for {corner mean} [dict get $means $clock] {
+        set distance [expr {max($distance, abs([clock_offset [$flop findITerm CLK] $corner $mean]))}]
+      }
+      if {$best < 0 || $distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      error "scan heads: chain $chain has no rising-edge flop to start on"
+    }
+    if {[falling_edge [lindex $flops 0]]} {
+      error "scan heads: chain $chain starts on falling-edge flops, which must stay first"
+    }
+    set worst [expr {max($worst, $best_distance)}]
+    if {$best > 0} {
+      set head [[[lindex $flops 0] findITerm SI] getNet]
+      set order [concat [list [lindex $flops $best]] [lreplace $flops $best $best]]
+      foreach flop $order {
+        [$flop findITerm SI] disconnect
+      }
+      set previous $head
+      foreach flop $order {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+      }
+      set flops $order
+      incr moved
+    }
+    set position 0
+    foreach flop $flops {
+      puts $table "$chain\t$position\t[string map {\\ {}} [$flop getName]]\t[expr {$position % 2}]"
+      incr position
+    }
+  }
+  close $table
+  puts [format "scan heads: %d of %d chains start on a new flop; the worst head lies %.1f ps from the mean" \
+    $moved [dict size $chains] $worst]
+  return $worst
+}
