@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
 plan. Each finding below was shown with a failing case, and the plan was changed where a fix is given. A second reading
 of the plan added cases 14 to 16, and a reading of the implementation after run engine-whole-2 added cases 17 to
-21, and one after run engine-whole-3 case 22. Release 1.2's power plan (``runs/power-recovery-1.rst``) was read the
+21, and one after run engine-whole-3 case 22. Release 1.2's power plan (the record *Power recovery of release 1.2*) was read the
 same way, by a reader with only the requirements and that plan, and gave cases 24 to 34. The last column names the test or run that covers each finding; a run that is
 not yet in the testbench is marked as planned.
 

@@ -354,7 +354,7 @@ release 1.1 (the lockstep check in ``tests/``).
 
 Release 1.1 left 1,295 flops of the slice and 3,429 of the engine on the free-running clock, and its root clock tree
 drove them and every clock gate in every cycle: 4.2 mW of the slice's 18.7 mW of standard-cell power and 7.0 mW of
-the engine's 25.4 mW (``runs/power-recovery-1.rst``). Release 1.2 gates the registers below.
+the engine's 25.4 mW (the record *Power recovery of release 1.2*, section Baseline). Release 1.2 gates the registers below.
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +391,11 @@ the engine's 25.4 mW (``runs/power-recovery-1.rst``). Release 1.2 gates the regi
 Two more changes cut toggles rather than clocks. The multiply-accumulate array's align stage adds each channel's
 lanes in pairs after the shift and registers two 48-bit pair sums a channel (384 flops in place of 768), so the add
 tree adds two operands; addition modulo 2^48 is associative, so the sums are bit-exact and the latency stays. The
-broadcast entries, the classifier's mask decode and the tile trunk see the return bus only in their own beats (an
-AND with the beat's valid), so the 512-bit nets into them stand still during other beats.
+broadcast entries see the return bus only in their own beats (an AND with the beat's valid), so the 512-bit nets
+into them stand still during other beats. The classifier's mask decode and the tile trunk had the same AND in the
+first layouts of release 1.2 and lost it again: most return beats go to the slices and the classifier, so holding
+the bus at zero between their beats added transitions there rather than removing them (the breakdown of run
+engine-route-8 in the recovery record: their repair buffers' power rose by 0.61 and 0.21 mW).
 
 The fabric port registers stay on the free-running clock, since each fabric port meets one flop whose clock the tree
 places by hand. The SRAMs' Liberty charges every clock edge whatever the chip enable, so SRAM enables change no
@@ -459,7 +462,10 @@ channels and no margin the spine was 58.3 um tall and 64% full, and its east-wes
   register start under the pins of their lane, and their traffic stays in it. The classifier starts west of the
   fabric end, and every other cell at the mean of the seeded cells it meets.
 * The scan chains are columns of the spine, each put in the order of its flops' clock leaves once the tree is
-  built, latest leaf first, so that a shift path never runs from an early leaf to a late one.
+  built, latest leaf first, so that a shift path seldom runs from an early leaf to a late one. Sign-off counts a
+  chain's first flop among the port registers, since its scan input comes from a port, so each chain then starts
+  on its flop whose clock lies nearest the mean arrival at both corners of the tree stage; its shift path to the
+  next flop gets a hold buffer where it needs one.
 
 Clock trees
 ~~~~~~~~~~~
@@ -501,8 +507,13 @@ Changes after freeze:
   source-ready registers, the lane pointer copies and the finished-tile flags, all at the port, where before they
   steered every lane's data register. Their timing at the ports is as the interface note gives it.
 * Release 1.2, commits 04b02ad, caf782c and 1ea97cf (slice) and b0654c7 and f7eee90 (engine), for the power
-  breakdown of release 1.1 in ``runs/power-recovery-1.rst``: the load enables, clock gates, pair sums and bus
+  breakdown of release 1.1 in the record *Power recovery of release 1.2*: the load enables, clock gates, pair sums and bus
   isolation of the section on clock gating and power. No port, latency or output value changes in any cycle.
+* Release 1.2, commit ca455c5, for the breakdown of run engine-route-8: the AND with the beat's valid comes off the
+  return bus toward the classifier's decode and the tile trunk again (section on clock gating and power).
+* Release 1.2, commit f887bf8, for the port band of run engine-route-11 (the write port's address lane clocked up to
+  38.9 ps after the mean arrival once routed): each 64-bit lane of a port FIFO word has a clock gate of its own in
+  place of one gate for the word, so that the gated clock stays within its lane. Same enable and registers.
 
 A ready input cannot meet a single register on its way in. A beat that moves in cycle t must be gone from the port in
 cycle t + 1, and one that does not move must still be there, so some register that feeds the port must take the

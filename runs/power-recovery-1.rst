@@ -115,7 +115,7 @@ Plan and review
    gates already hold every operand still when no tap issues), neighbour reads (none unconsumed).
 
 The plan was reviewed by a reader with only the requirements and the plan. The findings, their fixes and the tests
-that cover them are cases 24 to 31 of ``doc/design_review.rst``.
+that cover them are cases 24 to 34 of the *Design review*.
 
 Layouts and measured savings
 ----------------------------
