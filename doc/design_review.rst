@@ -267,7 +267,7 @@ not yet in the testbench is marked as planned.
      - low
      - The engine's flop saving is predicted at 4.0 mW where the listed registers hold 3.4 mW.
      - The prediction is replaced by sign-off's power check on the routed engine.
-     - engine-route-8 power check (21.33 mW); eco-whole-5 (21.77 mW against 21.63 mW, open in ``signoff/pending``)
+     - engine-route-8 power check (21.33 mW); eco-whole-5 (21.77 mW against 21.63 mW); eco-whole-7 (20.83 mW, passes)
    * - 33
      - low
      - Holding the broadcast entries' input still either costs a cycle or a flop at a fabric port, or adds a select

@@ -5,7 +5,7 @@ Integration notes
 slices stand in two rows of three, the north row upright (R0) and the south row mirrored (MX), and the spine between
 them runs east to west from y = 119.880 to 189.270 um. Signals are routed on M2 to M7, and M8 and M9 carry power
 alone. The ports and their protocols are specified in the interface note (Fisher-RSV interface). Positions and
-widths below are read from the routed DEF of run engine-route-10 (commit 80ddc3b, with its supply ECO stage) and
+widths below are read from the routed DEF of run engine-route-12 (commit 3de9d12, with its supply ECO stage) and
 from the engine's floorplan, pin and power settings of that commit.
 
 Placement
@@ -105,7 +105,7 @@ of its own there, supply included, on M7, V6 or V7.
    * - M7 tracks in the bands
      - 2,496 of 7,246 (34.4%)
 
-The track share is counted on the placed and routed layouts of engine-route-10. The engine's M6 and its M8
+The track share is counted on the placed and routed layouts of engine-route-12. The engine's M6 and its M8
 supply straps run east to west under and over every band, so the top's buses must stay on M7 across the outline
 and put no V6 or V7 inside it.
 
@@ -162,11 +162,11 @@ the ECO enters a band, and M9 is unchanged.
   them past the north and south edges on M9 with the same positions and nets. No other M9 of the top may cross the
   outline.
 * Every strap must be connected. The sign-off drop analysis feeds each net over all of its M9 pins, and gave
-  1.52% on VDD and 1.40% on VSS in eco-whole-5 (release 1.2's layout, commit 1875e09) against the engine's
+  1.52% on VDD and 1.41% on VSS in eco-whole-7 (release 1.2's layout, commit cbc90ae) against the engine's
   limit of 2.0% (release 1.1: 1.56% and 1.57%; release 1.0: 1.99% and 1.87%). The slices' own 1.0% takes the rest of
   the 3% per rail, so the top's drop up to the straps is not part of this budget.
-* The engine drew 443.7 mW on the reference workload at the typical corner in eco-whole-5 (70.3 mW in each slice,
-  from slice-whole-9), about 0.63 A at 0.7 V; release 1.1 drew 467.6 mW (eco-whole-2).
+* The engine drew 442.8 mW on the reference workload at the typical corner in eco-whole-7 (70.3 mW in each slice,
+  from slice-whole-7 on the same slice layout), about 0.63 A at 0.7 V; release 1.1 drew 467.6 mW (eco-whole-2).
 
 Clocks
 ------
@@ -300,12 +300,12 @@ partition and holds at most 1,500 flops.
      - engine
      - ``clk``
      - 1,491 to 1,492
-     - engine-route-10, 80ddc3b
+     - engine-route-12, 3de9d12
    * - 71
      - engine
      - ``clk_reg``
      - 233
-     - engine-route-10, 80ddc3b
+     - engine-route-12, 3de9d12
 
 .. list-table::
    :header-rows: 1
@@ -479,3 +479,8 @@ both proofs and the three censuses. The engine with its slices holds 755,369 ins
 in no view, with 6.8% SLVT among all instances and 7.6% among the logic cells. The folder holds 94 files (1,239 MB).
 Release 1.0's folder (commit d62c1fe, engine-route-7) gave the same figures but for its size, 1,184 MB. ``pix_ready``'s rising setup at the
 slow corner reads 5.16 ps worse in the slice's view than flat, and the cause has not been found.
+
+On release 1.2's layouts (engine-route-12 with its supply ECO stage and slice-route-4, files of commit cbc90ae)
+``make handoff`` passed every check again. The engine with its slices holds 755,129 instances, none off the list and
+none in no view, with 5.9% SLVT among all instances and 6.7% among the logic cells, and the folder holds 94 files
+(1,187 MB). The comparison of the views with flat timing in the table above was not made again.

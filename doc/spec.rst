@@ -435,7 +435,8 @@ south edge, the south row (``u_slice_1``, ``u_slice_3``, ``u_slice_5``) mirrored
 The columns are 9.864 um apart (9.9 um rounded down to the pins' 0.144 um step, so no channel passes 10 um), plain
 channels with hard placement blockages, and a margin of 7.2 um at each end widens the die. The width is three
 slices, two channels and the two margins, 463.8 um, the height a third less, 309.2 um, and the spine what remains
-between the rows, 69.4 um, which holds the engine's cells at 54% (run engine-route-10, commit 80ddc3b). At 8 um
+between the rows, 69.4 um, which holds the engine's placed cells at 53% of its area (17,071 um2, run engine-route-12,
+commit 3de9d12). At 8 um
 channels and no margin the spine was 58.3 um tall and 64% full, and its east-west traffic overflowed global routing.
 
 * The fabric ports are on the south edge on M7, in the middle 240 um and outside the reserved bands. They cross the
@@ -488,7 +489,9 @@ a level takes them past 24 ps ahead of the mean at either corner of the tree sta
 leaf hold them back. Every port register must stay within 5% of the period (34.5 ps) of the mean at every corner,
 and the flow keeps 30 ps once routed. The mean is the one the SDC's port budgets count from. On engine-route-7 (commit
 f03b531) 15 of the 28 new leaves reach the lead and 13 stand short of it by up to 8 ps at the fast corner. The flow
-then reads the port registers at -26.8 to +30.5 ps at the slow corner and -19.9 to +15.1 ps at the fast corner.
+then reads the port registers at -26.8 to +30.5 ps at the slow corner and -19.9 to +15.1 ps at the fast corner. On
+engine-route-12 (commit 3de9d12), with the chain heads near the mean and a gate for each lane of the port FIFO words,
+the flow reads -20.3 to +14.5 ps and -14.5 to +6.9 ps, and sign-off 21.0 ps at most (run eco-whole-7).
 ``clk_reg`` has its own small tree at the west end.
 
 RTL freeze

@@ -223,3 +223,83 @@ toward the tile trunk and the classifier back out is the measure with a saving p
 
 A second seed of the engine's drc windows on engine-route-10 (commit 1875e09) was started and stopped after 57 of its
 292 windows, so it is not judged.
+
+Second round: return bus, chain heads and port words
+----------------------------------------------------
+
+Three changes answer eco-whole-5's two misses:
+
+* Commit ca455c5 takes the AND with the beat's valid off the return bus toward the classifier's decode and the tile
+  trunk again (predicted 0.6 to 0.8 mW from the repair buffers' rise in engine-route-8); the broadcast entries keep
+  theirs.
+* Commit 9db45b7: the chains were not put on gated registers by the stitch's places but by the tree stage's leaf
+  order, latest leaf first, and since release 1.2 the latest leaves stand behind clock gates. After that order, the
+  tree stage now moves to the front of each chain its flop whose clock lies nearest its clock's mean arrival at both
+  corners of the stage.
+* Commit f887bf8: each 64-bit lane of a fabric output FIFO word has its own clock gate. Engine-route-11 (the RTL of
+  ca455c5 with the chain heads of 9db45b7) routed with the write port's address lane clocked up to 38.9 ps after the
+  mean at the slow corner (33 port registers beyond the flow's 30 ps; sign-off allows 34.5 ps): the word's single
+  gate drove one tree along the port's edge, whose far end lost 25 ps between the tree stage's estimate (+13.1 ps)
+  and the routed wires. Engine-route-11 went no further than the flow.
+
+Engine-route-12 (files of commit 3de9d12) then reads, in the flow: all 24 engine chains on a new head, the worst
+1.0 ps from the mean at the tree stage; the routed port registers at -20.3 to +14.5 ps at the slow corner and -14.5
+to +6.9 ps at the fast; setup +5.7 ps and hold +13.0 ps after the supply ECO stage. Flat timing (``make flat-timing``)
+passes at +6.9 ps of setup (``rdreq_ready`` into the walker's port FIFO) and +8.7 ps of hold, and the port path to
+``rdreq_shape[8]`` at +82.9 ps (release 1.1: +0.5 ps). Sign-off's power check alone (``--only power,goals``) reads
+20.832 mW of standard cells, 442.81 mW in all:
+
+.. code-block:: text
+
+   engine (mW)                   1.1    route-8  eco-whole-5  route-12
+   flop, free-running           6.293    2.087       -         2.085
+   flop, gated                  4.146    3.991       -         3.994
+   clock buffer, root tree      6.999    6.878       -         6.892
+   clock buffer, behind a gate  1.499    1.646       -         1.633
+   clock gate                   0.566    0.675       -         0.687
+   logic                        1.075    1.025       -         1.107
+   repair buffer                4.872    5.028       -         4.433
+   standard cells              25.449   21.330    21.770      20.832
+   saving                                16.2%     14.5%       18.1%
+
+The repair buffers fell by 0.60 mW against engine-route-8, within the prediction; the other classes stand within
+0.1 mW. eco-whole-5's classes were not broken down.
+
+Whole runs at commit cbc90ae
+----------------------------
+
+Eco-whole-6 (commit 3de9d12) was stopped after its clocks check, which failed only on the pending row for the chain
+heads, with nothing under it:
+
+.. code-block:: text
+
+   FAIL  clocks       16 of 17 items passed, 3606 s
+         fail pending/port_skew/func/SS/clk: nothing fails under the pending row
+         rsv_engine_eco:clocks:port_skew/func/SS/clk: remove the row
+
+Commit cbc90ae empties ``signoff/pending``, and both levels ran again on its files:
+
+.. code-block:: text
+
+   SIGNOFF PASS rsv_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rsv_engine_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. code-block:: text
+
+   figure                          1.1 slice  slice-whole-11   1.1 engine  eco-whole-7
+   standard-cell power (mW)           18.656          15.274       25.449       20.832
+   power in all (mW)                   73.70           70.33       467.65       442.81
+   setup, SS (ps)                      +14.9           +14.4        +17.4         +5.4
+   hold, FF (ps)                        +8.9            +8.6         +8.2        +12.9
+   static drop, worst rail (%)          0.55            0.54         1.57         1.52
+   port registers from the mean (ps)    15.4            10.4         28.7         21.0
+   synthesized cells                  37,822          38,714       66,945       66,378
+   throughput (pixels per cycle)          -               -        2.075        2.075
+
+Release 1.1's figures are those of slice-whole-6 and eco-whole-2 (files of commit f8c1c96). The engine's setup slack
+fell from +17.4 to +5.4 ps: its worst path is now ``rdreq_ready`` into the walker's port FIFO registers, where release
+1.1's was a read-return input (``rdret_data[147]``), and flat timing reads the same path at +6.9 ps on the same
+layout. The engine's ``drc`` check passes on its 292 windows in eco-whole-7 and with seed 2 on the same layout (run
+engine-drc-seed-2, 0 violations); the slice's passes in slice-whole-11 and with seed 2 (slice-whole-9's layout, the
+same). The mutant survivors are those of eco-whole-5 (27, 30, 90 and 110 at the engine, 107 at the slice), listed in
+the testbench notes. Release 1.2 is signed off on the files of commit cbc90ae.

@@ -378,3 +378,73 @@ One row for each run that decided something. Figures are from the run's own repo
      - -
      - 0
      - 143,369 die
+   * - engine-route-11
+     - rsv_engine
+     - ca455c5
+     - GDS with the supply ECO stage (flow only); return bus unmasked toward the classifier and the trunk, chain heads near the mean (the flow of 9db45b7); stopped: the write port's address lane clocked up to 38.9 ps after the mean, 33 port registers beyond the flow's 30 ps
+     - +5.6
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 143,369 die
+   * - engine-route-12
+     - rsv_engine
+     - 3de9d12
+     - GDS with the supply ECO stage; a clock gate for each lane of the port FIFO words; port registers -20.3 to +14.5 ps; flat timing +6.9 ps, hold +8.7 ps; sign-off power alone: 20.832 mW of standard cells
+     - +5.7
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 143,369 die
+   * - slice-whole-10
+     - rsv_slice
+     - 3de9d12
+     - whole sign-off run of slice-route-4: SIGNOFF PASS, 70.33 mW (15.27 mW of standard cells, goal 15.85)
+     - +14.4
+     - 0
+     - +8.6
+     - -
+     - 0
+     - 17,090 die
+   * - eco-whole-6
+     - rsv_engine
+     - 3de9d12
+     - whole sign-off run of engine-route-12, stopped after its clocks check, which failed only on the pending row whose item now passes (nothing under the row); slack had passed (its figures went with the stopped run)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 143,369 die
+   * - slice-whole-11
+     - rsv_slice
+     - cbc90ae
+     - whole sign-off run of slice-route-4: SIGNOFF PASS, 70.33 mW (15.27 mW of standard cells, goal 15.85)
+     - +14.4
+     - 0
+     - +8.6
+     - -
+     - 0
+     - 17,090 die
+   * - eco-whole-7
+     - rsv_engine
+     - cbc90ae
+     - whole sign-off run of engine-route-12 with its supply ECO stage: SIGNOFF PASS, 442.81 mW (20.83 mW of standard cells, goal 21.63), drop 1.52% and 1.41%, port registers within 21.0 ps
+     - +5.4
+     - 0
+     - +12.9
+     - -
+     - 0
+     - 143,369 die
+   * - engine-drc-seed-2
+     - rsv_engine
+     - 3de9d12
+     - sign-off's drc check alone with seed 2 on engine-route-12 with its supply ECO stage: 0 violations on 292 windows
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 143,369 die

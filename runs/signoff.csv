@@ -60,20 +60,20 @@ rsv_engine_eco,bench_slice5_write_share,0.025
 rsv_engine_eco,bench_tiles_with_known_slice,64
 rsv_engine_eco,bench_weight_write_hold_cycles,1094
 rsv_engine_eco,bench_write_stall_cycles,7827
-rsv_engine_eco,cell_area_um2,19544.3
+rsv_engine_eco,cell_area_um2,19811.1
 rsv_engine_eco,core_area_um2,32179.8
 rsv_engine_eco,die_area_um2,143369
 rsv_engine_eco,excepted_endpoints,452
 rsv_engine_eco,exceptions,9
-rsv_engine_eco,hold_slack_ns,0.012755
+rsv_engine_eco,hold_slack_ns,0.012893
 rsv_engine_eco,max_delays_ns,0.69
 rsv_engine_eco,period_ns,0.69
-rsv_engine_eco,power_mw,443.747
-rsv_engine_eco,setup_slack_ns,0.003858
-rsv_engine_eco,standard_cell_power_mw,21.7702
-rsv_engine_eco,synth_cells,66622
-rsv_engine_eco,timed_endpoints,144514
-rsv_engine_eco,wire_length_um,1.37238e+06
+rsv_engine_eco,power_mw,442.809
+rsv_engine_eco,setup_slack_ns,0.005442
+rsv_engine_eco,standard_cell_power_mw,20.8317
+rsv_engine_eco,synth_cells,66378
+rsv_engine_eco,timed_endpoints,144530
+rsv_engine_eco,wire_length_um,1.33018e+06
 rsv_slice,cell_area_um2,7281.82
 rsv_slice,core_area_um2,16808.1
 rsv_slice,die_area_um2,17090.4
