@@ -175,7 +175,7 @@ Clocks
 The two are asynchronous, and the only crossings are the register port's Gray-coded FIFOs and the reset
 synchronisers (Fisher-RSV specification, Clocks, resets and modes).
 
-.. list-table:: Clock arrival at the registers, from the clock pin, engine-route-7 (commit f03b531), final stage
+.. list-table:: Clock arrival at the registers, from the clock pin, engine-route-12 (commit 3de9d12), final stage
    :header-rows: 1
 
    * - Clock
@@ -185,38 +185,39 @@ synchronisers (Fisher-RSV specification, Clocks, resets and modes).
      - Registers
    * - ``clk``
      - slow
-     - 486.1 to 547.1
-     - 512.9
-     - 34,311 in the spine
+     - 486.6 to 525.0
+     - 506.9
+     - 34,314 in the spine
    * - ``clk``
      - fast
-     - 276.1 to 317.3
-     - 296.0
-     - 34,311 in the spine
+     - 277.7 to 303.3
+     - 292.2
+     - 34,314 in the spine
    * - ``clk_reg``
      - slow
-     - 218.4 to 221.5
-     - 219.7
+     - 199.6 to 201.7
+     - 200.6
      - 233
    * - ``clk_reg``
      - fast
-     - 135.9 to 138.7
-     - 137.3
+     - 123.9 to 126.1
+     - 124.8
      - 233
 
-The slices' clock pins are reached at 262.3 to 277.4 ps at the slow corner, and their registers, by the slice's own
-timing view, stand within -8.2 to +7.0 ps of the spine's mean there. The registers on port paths stand from 26.8 ps
-ahead of the mean to 30.5 ps after it at the slow corner, and within 19.9 ps at the fast corner. The fabric input
-registers stand early on leaves of their own (Fisher-RSV specification, Clock trees). The worst register clock slew
-is 45.5 ps. These figures come from the flow's own extraction. Sign-off's clocks check of the same layout reads the
-port registers within 28.7 ps of the mean at the slow corner, 21.6 ps at the typical and 19.3 ps at the fast, and
-35.8 ps of slew at the typical corner. Release 1.1's supply ECO lays M8 bridges over part of the clock root's M7
-run across the south row, and every arrival comes 2.7 ps later at the slow corner and 1.2 ps later at the fast; the
-spread, the slices against the mean and sign-off's clocks figures are unchanged (run engine-grid-eco-1, sign-off run
-eco-whole-2).
+The slices' clock pins are reached at 235.2 to 270.0 ps at the slow corner, and their registers, by the slice's own
+timing view, stand within -20.9 to +8.7 ps of the spine's mean there and -28.1 to -0.5 ps at the fast corner. The
+registers on port paths stand from 20.3 ps ahead of the mean to 14.5 ps after it at the slow corner, and within 14.5
+ps at the fast corner. The fabric input registers stand early on leaves of their own (Fisher-RSV specification, Clock
+trees). The worst register clock slew is 42.4 ps. These figures come from the flow's own extraction. The supply ECO
+then moves the spine's mean arrival 1.2 ps later at the slow corner and 0.5 ps at the fast (508.1 and 292.7 ps). Sign-off's
+clocks check of the ECO's layout reads the port registers within 21.0 ps of the mean at the slow corner (mean 508.2
+ps), 17.5 ps at the typical and 15.2 ps at the fast, and 29.1 ps of slew at the typical corner (run eco-whole-7). Release
+1.1's layout (engine-route-7, commit f03b531) had a mean of 512.9 ps at the slow corner and its port registers within
+28.7 ps in sign-off (eco-whole-2).
 
 The port budgets count from a register near the mean arrival of the port's clock. The top should therefore time the
-engine with its mean latency as the insertion delay (512.9 ps on ``clk`` at the slow corner), and its own fabric
+engine with its mean latency as the insertion delay (508.2 ps on ``clk`` at the slow corner in eco-whole-7; 512.9 ps in
+release 1.1), and its own fabric
 registers must be clocked at that time for the budgets below to hold. Hold counts from zero on every port.
 
 .. list-table::
