@@ -11,8 +11,9 @@ Both are implemented on ASAP7 with the restricted cell list at 1.45 GHz (690 ps)
 
 Release 1.2 is the signed-off release of both levels: SIGNOFF PASS in runs slice-whole-11 and eco-whole-7, on the
 files of commit cbc90ae. It is a power recovery (the record *Power recovery of release 1.2*, `runs/power-recovery-1.rst`):
-the standard cells draw 15.27 mW in each slice against the goal of 15.85 mW (release 1.1: 18.66 mW) and 20.83 mW in
-the engine's own logic against 21.63 mW (release 1.1: 25.45 mW), both 18.1% below release 1.1, with the function,
+the standard cells draw 15.27 mW in each slice against the goal of 15.85 mW and 20.83 mW in the engine's own logic
+against 21.63 mW, both 18.1% below release 1.1's 18.66 and 25.45 mW (slice-whole-6 and eco-whole-2, files of commit
+f8c1c96), with the function,
 throughput and every other signed-off figure kept. RTL freeze is at commit 0ab2328; every later RTL change names its
 reason in the specification (Changes after freeze).
 
@@ -160,7 +161,8 @@ make place-rsv_engine
 A CI run of commit 5c439b9 took 51 minutes on this machine's 15 cores, against the 30 minutes the requirements aim
 at; the engine's layout is 27 minutes of it. A clean-clone run of commit f8c1c96 with an empty HOME passed its 21
 steps in 100 minutes, at low priority beside two whole sign-off runs; it rebuilt release 1.0's routed engine and
-the ECO's layout bit for bit (equal `final.def` and `grid_eco.def`).
+the ECO's layout bit for bit (equal `final.def` and `grid_eco.def`). Clean-clone runs of commit f72701b (58 minutes)
+and of commit cbc90ae (at low priority beside two whole sign-off runs) passed all 25 steps.
 
 The build folder `build/` can be a link to a cache folder. The project needs the sign-off command `signoff`, the
 installed ASAP7 platform of the OpenROAD flow (`$FLOW_HOME/platforms/asap7`), Python 3 with KLayout's module
