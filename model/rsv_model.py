@@ -187,6 +187,8 @@ def resolve_pixel(masks, fragments, flags, weights, threshold, x, y):
     if mask == 0:
         return fragments[0][word], False, False
     edge = is_edge(mask, [plane[word] for plane in fragments], threshold)
+    if len(referenced_fragments(mask)) == 1:
+        return fragments[sample_fragment(mask, 0)][word], True, edge
     if edge:
         terms = filter_terms(masks, fragments, flags, weights, x, y)
     else:

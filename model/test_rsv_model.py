@@ -147,7 +147,7 @@ class BoxTest(unittest.TestCase):
         pixel = model.join_channels([0x7C00, 0xFE00, 0x8000, 0x0001])
         masks, planes = uniform_region(0xAA, [0, 0, pixel])
         value = model.resolve_pixel(masks, planes, 0, [0] * 9, 0, 0, 0)[0]
-        self.assertEqual(model.channels(value), [0x7BFF, 0xFBFF, 0x0000, 0x0001])
+        self.assertEqual(model.channels(value), [0x7C00, 0xFE00, 0x8000, 0x0001])
 
     def test_two_fragments(self):
         masks, planes = uniform_region(0x05, [grey(0x3C00, 0x3C00), grey(0x4000, 0x3C00)])
@@ -270,8 +270,8 @@ class FloatReferenceTest(unittest.TestCase):
     def expected(self, masks, planes, flags, weights, threshold, x, y):
         word = 10 * (y + 1) + x + 1
         mask = masks[word]
-        if mask == 0:
-            return planes[0][word]
+        if len({mask >> 2 * s & 3 for s in range(4)}) == 1:
+            return planes[mask & 3][word]
         lumas = [self.luma(planes[mask >> 2 * s & 3][word]) for s in range(4)]
         if max(lumas) - min(lumas) <= threshold % 4096:
             return self.weighted([(planes[mask >> 2 * s & 3][word], 32) for s in range(4)])

@@ -6,12 +6,10 @@ module rsv_broadcast (
 
   // row beats from the return router
   input  logic         write_valid,
-  input  logic [4:0]   write_entry,
   input  logic [511:0] write_data,
 
   // reservations by the walker
   input  logic         alloc,
-  output logic [4:0]   alloc_entry,
   output logic         space,
   input  logic         tile_push,
   input  logic [25:0]  tile_idx,
@@ -29,13 +27,15 @@ module rsv_broadcast (
   output logic         out_last
 );
 
-  localparam int ENTRIES = 24;
-  localparam int TILES = 4;
+  localparam int ENTRIES = 40;
+  localparam int TILES = 8;
 
   // ENTRIES
-  // Entries are reserved, filled and sent in one circular order, as the fabric returns in order.
+  // Entries are reserved, filled and sent in one circular order, as the fabric returns in order, so a
+  // returned row goes to the entry after the last one filled.
   logic [511:0] entry_data [ENTRIES];
   logic [511:0] write_word;
+  logic [5:0]   fill_entry;
 
   // The entries' shared input moves only with a broadcast beat, not with every return beat.
   assign write_word = write_valid ? write_data : '0;
@@ -46,7 +46,7 @@ module rsv_broadcast (
 
     rsv_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_valid && write_entry == 5'(e)),
+      .enable    (write_valid && fill_entry == 6'(e)),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -61,38 +61,38 @@ module rsv_broadcast (
   // RESERVATIONS
   // The reserved count is lowered a cycle after an entry is sent, from a registered release, which keeps
   // the frame output out of the walker's space check. The stored beats are the difference of two running
-  // totals, each raised by its own event; modulo 32 they stay apart, since at most 24 beats are stored.
-  logic [4:0] reserved_count;
-  logic [4:0] filled_total;
-  logic [4:0] sent_total;
+  // totals, each raised by its own event; modulo 64 they stay apart, since at most 40 beats are stored.
+  logic [5:0] reserved_count;
+  logic [5:0] filled_total;
+  logic [5:0] sent_total;
   logic       stored;
   logic       release_entry;
   logic       released;
 
-  assign space = (reserved_count < 5'(ENTRIES));
+  assign space = (reserved_count < 6'(ENTRIES));
   assign stored = (filled_total != sent_total);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_entry <= '0;
+      fill_entry <= '0;
       reserved_count <= '0;
       filled_total <= '0;
       sent_total <= '0;
       released <= 1'b0;
     end else begin
-      if (alloc) begin
-        alloc_entry <= (alloc_entry == 5'(ENTRIES - 1)) ? 5'd0 : alloc_entry + 5'd1;
+      if (write_valid) begin
+        fill_entry <= (fill_entry == 6'(ENTRIES - 1)) ? 6'd0 : fill_entry + 6'd1;
       end
       if (alloc && !released) begin
-        reserved_count <= reserved_count + 5'd1;
+        reserved_count <= reserved_count + 6'd1;
       end else if (!alloc && released) begin
-        reserved_count <= reserved_count - 5'd1;
+        reserved_count <= reserved_count - 6'd1;
       end
       if (write_valid) begin
-        filled_total <= filled_total + 5'd1;
+        filled_total <= filled_total + 6'd1;
       end
       if (release_entry) begin
-        sent_total <= sent_total + 5'd1;
+        sent_total <= sent_total + 6'd1;
       end
       released <= release_entry;
     end
@@ -102,19 +102,19 @@ module rsv_broadcast (
   // Pointers carry a wrap bit, so a waiting tile is seen by comparison; the count for the space check is
   // lowered a cycle late, as the reserved count is.
   logic [30:0] tile_dst [TILES];
-  logic [2:0]  tile_write_pointer;
-  logic [2:0]  tile_read_pointer;
-  logic [2:0]  tile_count;
+  logic [3:0]  tile_write_pointer;
+  logic [3:0]  tile_read_pointer;
+  logic [3:0]  tile_count;
   logic        tile_waiting;
   logic        tile_pop;
   logic        tile_popped;
 
-  assign tile_space = (tile_count < 3'(TILES));
+  assign tile_space = (tile_count < 4'(TILES));
   assign tile_waiting = (tile_write_pointer != tile_read_pointer);
 
   always_ff @(posedge clk) begin
     if (tile_push) begin
-      tile_dst[tile_write_pointer[1:0]] <= dst_high + {5'd0, tile_idx};
+      tile_dst[tile_write_pointer[2:0]] <= dst_high + {5'd0, tile_idx};
     end
   end
 
@@ -126,27 +126,31 @@ module rsv_broadcast (
       tile_popped <= 1'b0;
     end else begin
       if (tile_push) begin
-        tile_write_pointer <= tile_write_pointer + 3'd1;
+        tile_write_pointer <= tile_write_pointer + 4'd1;
       end
       if (tile_pop) begin
-        tile_read_pointer <= tile_read_pointer + 3'd1;
+        tile_read_pointer <= tile_read_pointer + 4'd1;
       end
-      tile_count <= tile_count + {2'd0, tile_push} - {2'd0, tile_popped};
+      tile_count <= tile_count + {3'd0, tile_push} - {3'd0, tile_popped};
       tile_popped <= tile_pop;
     end
   end
 
   // FRAME OUTPUT
-  // The read is two register stages. The first selects within each group of entries, one of 24 halves
-  // hot, and a group that holds no selected half loads zero, so the second stage is a plain OR of the
-  // group words. Both stages stall together on out_ready. Each group's word is a register of its own
-  // block: written as one array from the groups' gated clocks, it read as a memory with a write port on
-  // each clock, which the sign-off RTL reader could not map.
-  localparam int GROUPS = 2;
+  // The read is two register stages. The first selects within each group of entries, one of 80 halves
+  // hot. Only the group that holds the selected half loads it, and the group that held the last one loads
+  // zero, so every other group word is zero and the second stage is a plain OR of the group words. The
+  // reset loads zero into the groups that hold no selected half. Both stages stall together on
+  // out_ready. Each group's word is a register of its own block: written as one array from the groups'
+  // gated clocks, it read as a memory with a write port on each clock, which the sign-off RTL reader
+  // could not map.
+  localparam int GROUPS = 4;
   localparam int GROUP_HALVES = 2 * ENTRIES / GROUPS;
 
   logic [2*ENTRIES-1:0] read_slot;         // selects bits 127:0 of the output word
   logic [2*ENTRIES-1:0] read_slot_upper;   // a copy for bits 255:128, to halve each bit's fanout
+  logic [GROUPS-1:0]    read_group;        // the group that holds the selected half
+  logic [GROUPS-1:0]    pick_group;        // the group that holds the last selected half
   logic                 read_half;
   logic [2:0]           read_row;
   logic                 load;
@@ -172,6 +176,8 @@ module rsv_broadcast (
     logic         group_clk;
     logic [255:0] selected;
 
+    assign read_group[g] = |read_slot[g*GROUP_HALVES +: GROUP_HALVES];
+
     always_comb begin
       selected = '0;
       for (int h = 0; h < GROUP_HALVES; h++) begin
@@ -186,7 +192,7 @@ module rsv_broadcast (
 
     rsv_clock_gate u_group_gate (
       .clk       (clk),
-      .enable    (load),
+      .enable    (!rst_n || (load && (read_group[g] || pick_group[g]))),
       .test_mode (test_mode),
       .gated_clk (group_clk)
     );
@@ -238,6 +244,7 @@ module rsv_broadcast (
     if (!rst_n) begin
       read_slot <= (2*ENTRIES)'(1);
       read_slot_upper <= (2*ENTRIES)'(1);
+      pick_group <= '0;
       read_half <= 1'b0;
       pick_sop <= 1'b0;
       pick_eop <= 1'b0;
@@ -247,10 +254,11 @@ module rsv_broadcast (
     end else begin
       read_slot <= {read_slot[2*ENTRIES-2:0], read_slot[2*ENTRIES-1]};
       read_slot_upper <= {read_slot_upper[2*ENTRIES-2:0], read_slot_upper[2*ENTRIES-1]};
+      pick_group <= read_group;
       read_half <= ~read_half;
       pick_sop <= ~read_half;
       pick_eop <= read_half;
-      pick_dst_high <= tile_dst[tile_read_pointer[1:0]];
+      pick_dst_high <= tile_dst[tile_read_pointer[2:0]];
       pick_row <= read_row;
       pick_last <= read_half & (read_row == 3'd7);
     end

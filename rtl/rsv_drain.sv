@@ -27,59 +27,120 @@ module rsv_drain (
     return 7'(row) * 7'd10 + 7'(column);
   endfunction
 
-  // READ ISSUE
-  // A read is issued only against a free FIFO place, so backpressure never drops a returning word.
+  // LANE PLAN
+  // A pixel whose four samples use one fragment k is that fragment's word, in bank (x + y + k) mod 4;
+  // every other pixel is its result word, in bank (x + y) mod 4. When some lane's fragment lies in
+  // another lane's bank, the beat is read in four passes of one lane each. The plan of the next beat
+  // is registered ahead, from its masks.
   logic        drain_slot;
   logic [3:0]  beat;
-  logic        read_valid1;
-  logic        read_valid2;
-  logic [2:0]  read_place1;      // row modulo 4, half
-  logic [2:0]  read_place2;
-  logic        read_slot1;
-  logic        read_slot2;
-  logic [2:0]  fifo_count;
+  logic [1:0]  pass;
   logic        issue;
+  logic        last_pass;
   logic [2:0]  row;
-  logic [1:0]  pick;
-  logic [2:0]  column;
-  logic        plain;
+  logic        plan_slot;
+  logic [3:0]  plan_beat;
+  logic [3:0]  plan_copy_next;
+  logic [3:0][1:0] plan_shift_next;
+  logic [3:0]  plan_copy;                 // read the pixel's fragment, not its result
+  logic [3:0][1:0] plan_shift;            // bank offset of that fragment
+  logic        plan_split;
+  logic [3:0][6:0] lane_addr;
+  logic [3:0][1:0] lane_bank;
+  logic [3:0]  lanes;
 
-  assign issue = busy && (fifo_count + 3'(read_valid1) + 3'(read_valid2) < 3'(DEPTH));
-  assign done = issue && (beat == 4'd15);
+  always_comb begin
+    logic [7:0] mask;
+    for (int lane = 0; lane < 4; lane++) begin
+      mask = tile_masks[plan_slot][{plan_beat, 2'(lane)}];
+      plan_copy_next[lane] = (mask[1:0] == mask[3:2]) && (mask[3:2] == mask[5:4]) && (mask[5:4] == mask[7:6]);
+      plan_shift_next[lane] = plan_copy_next[lane] ? mask[1:0] : 2'd0;
+    end
+  end
+
   assign row = beat[3:1];
+  assign last_pass = !plan_split || (pass == 2'd3);
+  assign done = issue && last_pass && (beat == 4'd15);
+
+  always_comb begin
+    plan_slot = drain_slot;
+    plan_beat = beat + 4'd1;
+    if (start && !busy) begin
+      plan_slot = start_slot;
+      plan_beat = 4'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       drain_slot <= 1'b0;
       beat <= 4'd0;
+      pass <= 2'd0;
     end else if (start && !busy) begin
       busy <= 1'b1;
       drain_slot <= start_slot;
       beat <= 4'd0;
+      pass <= 2'd0;
     end else if (issue) begin
-      busy <= beat != 4'd15;
-      beat <= beat + 4'd1;
-    end
-  end
-
-  // A pixel with mask zero is its plane-0 fragment, which lies in the bank of its result word.
-  always_comb begin
-    pick = 2'd0;
-    column = 3'd0;
-    plain = 1'b0;
-    for (int bank = 0; bank < 8; bank++) begin
-      pick = 2'(bank % 4) - row[1:0];
-      column = {beat[0], pick};
-      plain = tile_masks[drain_slot][{row, column}] == 8'd0;
-      bank_valid[bank] = issue && (drain_slot == 1'(bank / 4));
-      if (plain) begin
-        bank_addr[bank] = region_word({1'b0, column} + 4'd1, {1'b0, row} + 4'd1);
-      end else begin
-        bank_addr[bank] = RESULT_BASE + 7'({row, beat[0]});
+      pass <= last_pass ? 2'd0 : pass + 2'd1;
+      if (last_pass) begin
+        busy <= beat != 4'd15;
+        beat <= beat + 4'd1;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if ((start && !busy) || (issue && last_pass)) begin
+      plan_copy <= plan_copy_next;
+      plan_shift <= plan_shift_next;
+      plan_split <= |plan_shift_next;
+    end
+  end
+
+  // BANK READS
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_bank[lane] = 2'(lane) + row[1:0] + plan_shift[lane];
+      if (plan_copy[lane]) begin
+        lane_addr[lane] = region_word({1'b0, beat[0], 2'b00} + 4'(lane) + 4'd1, {1'b0, row} + 4'd1);
+      end else begin
+        lane_addr[lane] = RESULT_BASE + 7'({row, beat[0]});
+      end
+      lanes[lane] = !plan_split || (pass == 2'(lane));
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      if (plan_split) begin
+        bank_valid[bank] = issue && (drain_slot == 1'(bank / 4)) && (lane_bank[pass] == 2'(bank % 4));
+        bank_addr[bank] = lane_addr[pass];
+      end else begin
+        bank_valid[bank] = issue && (drain_slot == 1'(bank / 4));
+        bank_addr[bank] = lane_addr[2'(bank % 4) - row[1:0]];
+      end
+    end
+  end
+
+  // READ PIPELINE
+  // A read is issued only against a free FIFO place, so backpressure never drops a returning word. The
+  // passes of a beat after its first fill the place that the first claimed.
+  logic        read_valid1;
+  logic        read_valid2;
+  logic        read_last1;
+  logic        read_last2;
+  logic [3:0]  read_lanes1;
+  logic [3:0]  read_lanes2;
+  logic [3:0][1:0] read_bank1;
+  logic [3:0][1:0] read_bank2;
+  logic        read_eop1;
+  logic        read_eop2;
+  logic        read_slot1;
+  logic        read_slot2;
+  logic [2:0]  fifo_count;
+  logic [2:0]  beats_in_flight;
+
+  assign beats_in_flight = 3'(read_valid1 && read_last1) + 3'(read_valid2 && read_last2);
+  assign issue = busy && ((pass != 2'd0) || (fifo_count + beats_in_flight < 3'(DEPTH)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,8 +153,14 @@ module rsv_drain (
   end
 
   always_ff @(posedge clk) begin
-    read_place1 <= beat[2:0];
-    read_place2 <= read_place1;
+    read_last1 <= last_pass;
+    read_last2 <= read_last1;
+    read_lanes1 <= lanes;
+    read_lanes2 <= read_lanes1;
+    read_bank1 <= lane_bank;
+    read_bank2 <= read_bank1;
+    read_eop1 <= beat[0];
+    read_eop2 <= read_eop1;
     read_slot1 <= drain_slot;
     read_slot2 <= read_slot1;
   end
@@ -105,18 +172,13 @@ module rsv_drain (
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
   logic [255:0]     returned;
-  logic [1:0]       returned_row;
-  logic [1:0]       returned_bank;
   logic             advance;
   logic             load;
   logic             output_clock;
 
   always_comb begin
-    returned_row = read_place2[2:1];
-    returned_bank = 2'd0;
     for (int lane = 0; lane < 4; lane++) begin
-      returned_bank = 2'(lane) + returned_row;
-      returned[64*lane +: 64] = bank_read_data[{read_slot2, returned_bank}];
+      returned[64*lane +: 64] = bank_read_data[{read_slot2, read_bank2[lane]}];
     end
   end
 
@@ -133,8 +195,12 @@ module rsv_drain (
 
   always_ff @(posedge fifo_clock) begin
     if (read_valid2) begin
-      fifo_data[write_pointer] <= returned;
-      fifo_eop[write_pointer] <= read_place2[0];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (read_lanes2[lane]) begin
+          fifo_data[write_pointer][64*lane +: 64] <= returned[64*lane +: 64];
+        end
+      end
+      fifo_eop[write_pointer] <= read_eop2;
       fifo_slot[write_pointer] <= tile_tag[read_slot2];
     end
   end
@@ -152,9 +218,9 @@ module rsv_drain (
       pix_eop <= 1'b0;
       pix_slot <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 2'(read_valid2);
+      write_pointer <= write_pointer + 2'(read_valid2 && read_last2);
       read_pointer <= read_pointer + 2'(load);
-      fifo_count <= fifo_count + 3'(read_valid2) - 3'(load);
+      fifo_count <= fifo_count + 3'(read_valid2 && read_last2) - 3'(load);
       if (advance) begin
         pix_valid <= fifo_count != 3'd0;
         pix_sop <= (fifo_count != 3'd0) && !fifo_eop[read_pointer];

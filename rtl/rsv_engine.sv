@@ -221,7 +221,6 @@ module rsv_engine
   logic         classifier_return_ring;
   logic [3:0]   classifier_return_flags;
   logic         broadcast_write;
-  logic [4:0]   broadcast_write_entry;
   logic         trunk_valid;
   logic [2:0]   trunk_slice;
   logic         trunk_sop;
@@ -240,7 +239,6 @@ module rsv_engine
     .classifier_ring  (classifier_return_ring),
     .classifier_flags (classifier_return_flags),
     .broadcast_write  (broadcast_write),
-    .broadcast_entry  (broadcast_write_entry),
     .trunk_valid      (trunk_valid),
     .trunk_slice      (trunk_slice),
     .trunk_sop        (trunk_sop),
@@ -302,7 +300,6 @@ module rsv_engine
 
   // WALKER
   logic            broadcast_space;
-  logic [4:0]      broadcast_alloc_entry;
   logic            broadcast_tile_space;
   logic            broadcast_alloc;
   logic            broadcast_tile_push;
@@ -327,7 +324,6 @@ module rsv_engine
     .single_idx           (single_idx),
     .single_pop           (single_pop),
     .broadcast_space      (broadcast_space),
-    .broadcast_entry      (broadcast_alloc_entry),
     .broadcast_tile_space (broadcast_tile_space),
     .broadcast_alloc      (broadcast_alloc),
     .broadcast_tile_push  (broadcast_tile_push),
@@ -394,10 +390,8 @@ module rsv_engine
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .write_valid  (broadcast_write),
-    .write_entry  (broadcast_write_entry),
     .write_data   (return_data),
     .alloc        (broadcast_alloc),
-    .alloc_entry  (broadcast_alloc_entry),
     .space        (broadcast_space),
     .tile_push    (broadcast_tile_push),
     .tile_idx     (broadcast_tile_idx),

@@ -26,7 +26,6 @@ module rsv_walker
 
   // broadcast buffer reservation
   input  logic             broadcast_space,
-  input  logic [4:0]       broadcast_entry,
   input  logic             broadcast_tile_space,
   output logic             broadcast_alloc,
   output logic             broadcast_tile_push,
@@ -358,7 +357,7 @@ module rsv_walker
     next_delta = DELTA_NONE;
     next_offset = {single_row, 6'd0};
     next_flags = 4'd0;
-    next_tag = {SINK_BROADCAST, broadcast_entry};
+    next_tag = {SINK_BROADCAST, 5'd0};
     if (spacer_grant) begin
       next_kind = KIND_MASK_BLOCK;
       next_use_mask = 1'b1;
