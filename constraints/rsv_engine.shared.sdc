@@ -60,11 +60,11 @@ set_input_delay {*}$rsv_at_reg -min 0 $rsv_in
 set rsv_out [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$rsv_at_reg -max 2500 $rsv_out
 set_output_delay {*}$rsv_at_reg -min 0 $rsv_out
-# Scan: chains 0..47 (the slices') and 48..70 shift on clk, chain 71 on clk_reg. The budget is the
+# Scan: chains 0..47 (the slices') and 48..77 shift on clk, chain 78 on clk_reg. The budget is the
 # mode's: a nominal 100 ps in func, where scan_en holds the chains still, the tester's in shift.
 set rsv_in {}
 set rsv_out {}
-for {set i 0} {$i < 71} {incr i} {
+for {set i 0} {$i < 78} {incr i} {
     lappend rsv_in "scan_in\[$i\]"
     lappend rsv_out "scan_out\[$i\]"
 }
@@ -74,8 +74,8 @@ set_input_delay {*}$rsv_at_clk -max $rsv_scan_budget $rsv_in
 set_input_delay {*}$rsv_at_clk -min 0 $rsv_in
 set_output_delay {*}$rsv_at_clk -max $rsv_scan_budget $rsv_out
 set_output_delay {*}$rsv_at_clk -min 0 $rsv_out
-set rsv_in [get_ports {scan_in[71]}]
-set rsv_out [get_ports {scan_out[71]}]
+set rsv_in [get_ports {scan_in[78]}]
+set rsv_out [get_ports {scan_out[78]}]
 set_input_delay {*}$rsv_at_reg -max $rsv_scan_budget $rsv_in
 set_input_delay {*}$rsv_at_reg -min 0 $rsv_in
 set_output_delay {*}$rsv_at_reg -max $rsv_scan_budget $rsv_out

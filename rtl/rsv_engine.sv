@@ -39,8 +39,8 @@ module rsv_engine
   // test
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [71:0]  scan_in,
-  output logic [71:0]  scan_out
+  input  logic [78:0]  scan_in,
+  output logic [78:0]  scan_out
 );
 
   localparam int COLUMNS = SLICES / 2;
@@ -620,7 +620,7 @@ module rsv_engine
   );
 
   // The engine's own chains are stitched after placement.
-  assign scan_out[71:48] = '0;
+  assign scan_out[78:48] = '0;
 
   // WRITE MERGE
   rsv_write_merge u_write_merge (

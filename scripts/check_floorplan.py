@@ -428,7 +428,7 @@ ENGINE = {
     "band_layer": "M7", "band_cut_layers": ("V6", "V7"), "band_width": 8.0, "band_pitch": 24.0,
     "band_share": 1 / 3, "band_share_points": 2.0,
     "top_layer": "M7", "power_only_layers": ("M8", "M9"), "power_section": "POWER",
-    "first_chain": 48, "chains": 24, "chain_max_flops": 1500, "sync_stage": "sync_stage",
+    "first_chain": 48, "chains": 31, "chain_max_flops": 1500, "sync_stage": "sync_stage",
 }
 
 

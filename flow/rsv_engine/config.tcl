@@ -96,7 +96,7 @@ set fabric_pin_groups {
 set west_pin_groups {
   north_slices {scan_in[7:0] scan_out[7:0] scan_in[23:16] scan_out[23:16] scan_in[39:32] scan_out[39:32]}
   register {clk_reg rst_reg_n reg_req reg_ack reg_write reg_addr reg_wdata reg_rdata}
-  test {scan_en test_mode scan_in[71:48] scan_out[71:48]}
+  test {scan_en test_mode scan_in[78:48] scan_out[78:48]}
   south_slices {scan_in[15:8] scan_out[15:8] scan_in[31:24] scan_out[31:24] scan_in[47:40] scan_out[47:40]}
 }
 
@@ -116,9 +116,9 @@ set corners_placement {slow fast}
 set setup_target -35.0
 
 # SCAN
-# Chains 0..47 belong to the slices; the engine's own start at 48, 23 on clk and the last on clk_reg.
+# Chains 0..47 belong to the slices; the engine's own start at 48, 30 on clk and the last on clk_reg.
 set scan_first_chain 48
-set scan_domains {clk 23 clk_reg 1}
+set scan_domains {clk 30 clk_reg 1}
 set scan_port_edge west
 # Chains are cut in columns across the spine, 19 um wide, not in strips along it, so that each takes its
 # flops from a few dozen clock leaves and can be put in leaf order after the tree without long jumps.

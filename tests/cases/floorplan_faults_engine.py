@@ -66,14 +66,14 @@ def raise_top_layer(text):
 
 
 def merge_chains(text):
-    """Chain 71 (clk_reg) appended to chain 70, which passes 1,500 flops and leaves 23 chains."""
+    """Chain 78 (clk_reg) appended to chain 77, which passes 1,500 flops and leaves 30 chains."""
     lines = text.splitlines()
-    offset = sum(1 for line in lines[1:] if line.startswith("70\t"))
+    offset = sum(1 for line in lines[1:] if line.startswith("77\t"))
     out = [lines[0]]
     for line in lines[1:]:
         fields = line.split("\t")
-        if fields[0] == "71":
-            fields = ["70", str(int(fields[1]) + offset)] + fields[2:]
+        if fields[0] == "78":
+            fields = ["77", str(int(fields[1]) + offset)] + fields[2:]
         out.append("\t".join(fields))
     return "\n".join(out) + "\n" if offset else None
 
