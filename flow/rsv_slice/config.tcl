@@ -31,6 +31,9 @@ set macro_masters [list $bank_master $queue_master]
 set aspect_ratio 1.2
 set core_utilization 0.63
 set repair_allowance 0.017
+# The outline was frozen at RTL freeze with 438 rows (die 143.208 x 119.340 um). Later RTL changes keep it,
+# and the utilization follows from the budget below; the engine's outline is built from this one.
+set frozen_row_count 438
 set core_margin 0.54
 set site_name asap7sc7p5t
 

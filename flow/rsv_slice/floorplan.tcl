@@ -66,6 +66,19 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set taps_per_row [expr {ceil($core_width / (2.0 * $tap_distance)) + 2}]
   set tap_area_total [expr {$row_count * $taps_per_row * $tap_area}]
 }
+set sized_row_count $row_count
+
+# Frozen outline
+set row_count $frozen_row_count
+set core_height [expr {$row_count * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set site_count [expr {int(round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width))}]
+set core_width [expr {$site_count * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set taps_per_row [expr {ceil($core_width / (2.0 * $tap_distance)) + 2}]
+set tap_area_total [expr {$row_count * $taps_per_row * $tap_area}]
+set planned_utilization [expr {($cell_area + $scan_growth + $repair_area + $tap_area_total + $macro_area)
+                               / ($core_width * $core_height)}]
 
 set budget [open $build_dir/reports/2_1_floorplan_budget.txt w]
 puts $budget [format "standard cells of the netlist   %9.1f um2" $cell_area]
@@ -74,8 +87,9 @@ puts $budget [format "scan swap and enable tree       %9.1f um2  (%d flops, %d t
 puts $budget [format "repair allowance (%.1f%%)        %9.1f um2" [expr {100 * $repair_allowance}] $repair_area]
 puts $budget [format "taps (estimate)                 %9.1f um2" $tap_area_total]
 puts $budget [format "macros                          %9.1f um2" $macro_area]
-puts $budget [format "core at %.0f%%                     %9.1f um2  (%.3f x %.3f um, %d rows)" \
-  [expr {100 * $core_utilization}] [expr {$core_width * $core_height}] $core_width $core_height $row_count]
+puts $budget [format "core at %.0f%% would have           %6d rows" [expr {100 * $core_utilization}] $sized_row_count]
+puts $budget [format "core (frozen)                   %9.1f um2  (%.3f x %.3f um, %d rows, %.1f%% planned)" \
+  [expr {$core_width * $core_height}] $core_width $core_height $row_count [expr {100 * $planned_utilization}]]
 puts $budget [format "die                             %9.1f um2  (%.3f x %.3f um, ratio %.4f)" \
   [expr {$die_width * $die_height}] $die_width $die_height [expr {$die_width / $die_height}]]
 close $budget
