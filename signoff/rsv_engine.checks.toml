@@ -95,3 +95,11 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# Rate over the edge range (no mixed tiles to a quarter of the pixels on an edge) and one-fragment pixels copied exactly
+[[extra_bench]]
+top = "rsv_engine_rate_tb"
+files = ["tb/rsv_case_image.sv", "tb/rsv_fabric_model.sv", "tb/rsv_reg_host.sv", "tb/rsv_engine_rate_tb.sv"]
+plusargs = ["+test=rate0", "+test=rate5", "+test=rate10", "+test=rate20", "+test=quarter", "+test=wide20",
+            "+test=single128", "+test=copy"]
+timescale = "1ns/1ps"

@@ -350,6 +350,138 @@ def build_pair():
     return surface, [(distinct_taps(generator), 8)], STANDARD_BASES
 
 
+# RATE CASES
+
+RATE_THRESHOLD = 100
+CELL_TILES = 4
+
+
+def cluster_sizes(generator, count):
+    sizes = []
+    left = count
+    while left:
+        size = min(generator.randrange(2, 7), left)
+        if left - size == 1:
+            size = left if left <= 6 else size - 1
+        sizes.append(size)
+        left -= size
+    return sizes
+
+
+def cluster_tiles(generator, tiles_x, tiles_y, count):
+    # Each cluster grows inside its own cell of 4 x 4 tiles, from a random tile through its neighbours.
+    cells_x = tiles_x // CELL_TILES
+    cell_count = cells_x * (tiles_y // CELL_TILES)
+    sizes = cluster_sizes(generator, count)
+    while len(sizes) > cell_count:
+        sizes = cluster_sizes(generator, count)
+    cells = sorted(generator.sample(range(cell_count), len(sizes)))
+    tiles = set()
+    for cell, size in zip(cells, sizes):
+        left = CELL_TILES * (cell % cells_x)
+        top = CELL_TILES * (cell // cells_x)
+        cluster = [(left + generator.randrange(CELL_TILES), top + generator.randrange(CELL_TILES))]
+        while len(cluster) < size:
+            frontier = {(x + dx, y + dy) for x, y in cluster for dx, dy in ((1, 0), (-1, 0), (0, 1), (0, -1))}
+            frontier = sorted(place for place in frontier - set(cluster)
+                              if left <= place[0] < left + CELL_TILES and top <= place[1] < top + CELL_TILES)
+            cluster.append(generator.choice(frontier))
+        tiles.update(cluster)
+    return tiles
+
+
+def sample_mask(generator, fragments):
+    # Fragments are numbered in order of first use, as a scene's coverage numbers them.
+    while True:
+        samples = [generator.randrange(fragments) for _ in range(model.SAMPLES)]
+        if len(set(samples)) == fragments:
+            break
+    order = list(dict.fromkeys(samples))
+    return sum(order.index(fragment) << 2 * s for s, fragment in enumerate(samples))
+
+
+def shifted(generator, base, spread):
+    return colour(*[level + generator.randrange(-spread, spread + 1) for level in base])
+
+
+def luma_spread(values):
+    lumas = [model.luma(value) for value in values]
+    return max(lumas) - min(lumas)
+
+
+def fill_edge_tile(surface, generator, tile, edge_pixels, box_pixels):
+    tx, ty = tile
+    palette = generator.choice(PALETTES[:3])
+    places = generator.sample(range(model.TILE_PIXELS), model.TILE_PIXELS)
+    for n, p in enumerate(places):
+        x, y = 8 * tx + p % 8, 8 * ty + p // 8
+        base = generator.choice(palette)
+        if n >= edge_pixels + box_pixels:
+            surface.set_pixel(x, y, 0, [shifted(generator, base, 20)])
+            continue
+        fragments = generator.choice((2, 3))
+        while True:
+            values = [shifted(generator, base, 300 if n < edge_pixels else 8) for _ in range(fragments)]
+            if (luma_spread(values) > RATE_THRESHOLD) == (n < edge_pixels):
+                break
+        surface.set_pixel(x, y, sample_mask(generator, fragments), values)
+
+
+def rate_surface(seed, size, mixed, edge_pixels=45, box_pixels=10):
+    generator = random.Random(seed)
+    tiles = size // model.TILE
+    surface = model.Surface(size, size)
+    for y in range(size):
+        for x in range(size):
+            surface.set_pixel(x, y, 0, [sky_and_ground(x, y)])
+    for tile in sorted(cluster_tiles(generator, tiles, tiles, round(mixed * tiles * tiles))):
+        fill_edge_tile(surface, generator, tile, edge_pixels, box_pixels)
+    return surface, [(SMOOTHING, RATE_THRESHOLD)], STANDARD_BASES
+
+
+# COPY CASE
+
+# -0, both infinities, quiet and signalling NaNs of either sign with payloads
+SPECIAL_CODES = [0x8000, 0x7C00, 0xFC00, 0x7E5A, 0xFE5A, 0x7D01, 0xFD3C, 0x7FFF]
+COPY_MASKS = [0x00, 0x55, 0xAA, 0xFF, None]     # None is a pixel of two to four fragments
+SHARED_MASKS = [mask for mask in EDGE_MASKS if len(model.referenced_fragments(mask)) > 1]
+
+
+def special_pixel(count):
+    return model.join_channels([SPECIAL_CODES[(count + 3 * c) % len(SPECIAL_CODES)] for c in range(4)])
+
+
+def build_copy():
+    generator = random.Random(10)
+    surface = model.Surface(8, 16)
+    counts = [0] * len(COPY_MASKS)
+
+    # Every group of four pixels holds four of the five kinds, turning with the group and the lane.
+    for y in range(16):
+        for x in range(8):
+            group = 2 * y + x // 4
+            kind = (group + 2 * (x % 4)) % len(COPY_MASKS)
+            mask = COPY_MASKS[kind]
+            if mask is None:
+                mask = generator.choice(SHARED_MASKS)
+                fragments = [colour(generator.randrange(100, 1000), generator.randrange(100, 1000),
+                                    generator.randrange(100, 1000), generator.randrange(256, 1025))
+                             if k in model.referenced_fragments(mask) else 0 for k in range(model.PLANES)]
+            else:
+                fragments = [0] * model.PLANES
+                fragments[mask & 3] = special_pixel(counts[kind])
+                counts[kind] += 1
+            surface.set_pixel(x, y, mask, fragments)
+
+    # Pixels (0..3, 0) of tile 1
+    surface.set_pixel(0, 8, 0x00, [special_pixel(5)])
+    surface.set_pixel(1, 8, 0x55, [0, 0x3C00_3800_8000_3555])
+    surface.set_pixel(2, 8, 0xAA, [0, 0, 0x3060_7C00_7D01_FE5A])
+    surface.set_pixel(3, 8, 0x1B, [colour(900, 300, 120), colour(200, 700, 600), colour(50, 60, 900),
+                                   colour(400, 400, 400)])
+    return surface, [(SMOOTHING, RATE_THRESHOLD)], STANDARD_BASES
+
+
 CASES = {
     "workload": build_workload,
     "band": build_band,
@@ -360,6 +492,13 @@ CASES = {
     "config": build_config,
     "tiny": build_tiny,
     "pair": build_pair,
+    "rate0": lambda: rate_surface(11, 128, 0.0),
+    "rate5": lambda: rate_surface(12, 128, 0.05),
+    "rate10": lambda: rate_surface(13, 128, 0.10),
+    "rate20": lambda: rate_surface(14, 128, 0.20),
+    "quarter": lambda: rate_surface(15, 128, 0.25, edge_pixels=64, box_pixels=0),
+    "wide20": lambda: rate_surface(16, 256, 0.20),
+    "copy": build_copy,
 }
 
 
