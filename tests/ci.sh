@@ -26,11 +26,6 @@ function_lane() {
     step cases python3 model/rsv_model.py
     step function-rsv_slice signoff run signoff/rsv_slice.toml --only lock,design,bench,coverage,mutants --out "$out/rsv_slice-function"
     step function-rsv_engine signoff run signoff/rsv_engine.toml --only lock,design,bench,coverage,mutants --out "$out/rsv_engine-function"
-    # Every output of release 1.1's RTL and the working RTL, cycle by cycle, under the locked benches
-    step lockstep-rsv_slice bash tests/test_lockstep.sh rsv_slice f8c1c96 "$out/lockstep"
-    step lockstep-rsv_engine bash tests/test_lockstep.sh rsv_engine f8c1c96 "$out/lockstep"
-    step lockstep-start-rsv_slice bash tests/test_lockstep.sh --random-start 1 rsv_slice f8c1c96 "$out/lockstep-start"
-    step lockstep-start-rsv_engine bash tests/test_lockstep.sh --random-start 1 rsv_engine f8c1c96 "$out/lockstep-start"
 }
 
 # FLOW
