@@ -138,19 +138,17 @@ module rsv_broadcast (
 
   // FRAME OUTPUT
   // The read is two register stages. The first selects within each group of entries, one of 80 halves
-  // hot. Only the group that holds the selected half loads it, and the group that held the last one loads
-  // zero, so every other group word is zero and the second stage is a plain OR of the group words. The
-  // reset loads zero into the groups that hold no selected half. Both stages stall together on
-  // out_ready. Each group's word is a register of its own block: written as one array from the groups'
-  // gated clocks, it read as a memory with a write port on each clock, which the sign-off RTL reader
-  // could not map.
+  // hot, and only the group that holds the selected half loads; a registered one-hot of that group picks
+  // its word in the second stage. Both stages stall together on out_ready. Each group's word is a
+  // register of its own block: written as one array from the groups' gated clocks, it read as a memory
+  // with a write port on each clock, which the sign-off RTL reader could not map.
   localparam int GROUPS = 4;
   localparam int GROUP_HALVES = 2 * ENTRIES / GROUPS;
 
   logic [2*ENTRIES-1:0] read_slot;         // selects bits 127:0 of the output word
   logic [2*ENTRIES-1:0] read_slot_upper;   // a copy for bits 255:128, to halve each bit's fanout
   logic [GROUPS-1:0]    read_group;        // the group that holds the selected half
-  logic [GROUPS-1:0]    pick_group;        // the group that holds the last selected half
+  logic [GROUPS-1:0]    pick_group;
   logic                 read_half;
   logic [2:0]           read_row;
   logic                 load;
@@ -192,7 +190,7 @@ module rsv_broadcast (
 
     rsv_clock_gate u_group_gate (
       .clk       (clk),
-      .enable    (!rst_n || (load && (read_group[g] || pick_group[g]))),
+      .enable    (load & read_group[g]),
       .test_mode (test_mode),
       .gated_clk (group_clk)
     );
@@ -209,7 +207,7 @@ module rsv_broadcast (
   always_comb begin
     merged = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      merged = merged | group_data[g];
+      merged = merged | ({256{pick_group[g]}} & group_data[g]);
     end
   end
 
