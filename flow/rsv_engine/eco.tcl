@@ -292,6 +292,42 @@ if {[llength $trimmed]} {
 }
 puts "eco: [llength $trimmed] hold buffers taken off the read-return inputs"
 file delete $build_dir/5_3_eco_round.spef
+
+# PORT BUFFERS OF REGISTER INPUTS
+# Sign-off wants a buffer between every switching port and the cell it meets. The tree stage gives one to
+# ports that meet logic, and leaves the registers of the read-return inputs to their hold buffers; a register
+# that needed none meets its port directly (two read-return bits in engine-route-13). Such a port gets its
+# buffer here, beside its register.
+set bare {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} ||
+      [$bterm getName] in $clock_names} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![get_property [sta::db_to_sta_inst [$iterm getInst]] is_buffer]} {
+      lappend bare $bterm [$iterm getInst]
+      break
+    }
+  }
+}
+if {[llength $bare]} {
+  set before [cell_states]
+  set before_nets [cell_nets]
+  global_route -start_incremental
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach {bterm inst} $bare {
+    set name [$bterm getName]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $port_buffer_master -net [[$bterm getNet] getName] \
+      -buffer_name [regsub -all {[][]} "${name}_input_buffer" _] -net_name [regsub -all {[][]} "${name}_input" _] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "eco: port buffer for $name beside [$inst getName]"
+  }
+  eco_reroute $before $before_nets
+}
+puts "eco: [expr {[llength $bare] / 2}] port buffers added"
 save_stage 5_3_eco
 
 # REPORTS
