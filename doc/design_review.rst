@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it and ha
 plan. Each finding below was shown with a failing case, and the plan was changed where a fix is given. A second reading
 of the plan added cases 14 to 16, and a reading of the implementation after run engine-whole-2 added cases 17 to
 21, and one after run engine-whole-3 case 22. Release 1.2's power plan (the record *Power recovery of release 1.2*) was read the
-same way, by a reader with only the requirements and that plan, and gave cases 24 to 34. The last column names the test or run that covers each finding; a run that is
-not yet in the testbench is marked as planned.
+same way, by a reader with only the requirements and that plan, and gave cases 24 to 34. Cases 35 and 36 are faults of release 1.2 against the requirements; the plan as changed
+for them (Broadcast buffer, Slice) was not read again by a separate reader. The last column names the test or run
+that covers each finding; a run that is not yet in the testbench is marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +33,13 @@ not yet in the testbench is marked as planned.
      - A 256-tile frame with its 90 mixed tiles in the last third of the walk leaves the slices idle through the single
        tiles: 16,384 / 8,881 = 1.84 pixels per cycle.
      - The classifier reads masks ahead into a 64-entry single-tile and a 64-entry mixed-tile queue, and service
-       interleaves them. The reference workload spreads objects over the frame, and a one-band frame is run and its
+       interleaves them. That does not cure this case: with the band at the end of the walk the classifier reaches
+       it only after about 100 single tiles have been written, and the slices then work alone. Not fixed; the
+       reference workload and the requirements' frames spread their edges, and a one-band frame is run and its
        figure reported.
-     - ``workload`` run (figure ``pixels_per_cycle``) and ``band`` run (figure ``pixels_per_cycle_band``)
+     - ``workload`` run (figure ``pixels_per_cycle``); ``band`` run, whose band lies in tile rows 5 to 10 (figure
+       ``pixels_per_cycle_band``). No run holds a band at the end of the walk (1.58 pixels a cycle on the RTL of
+       commit 5ad662c).
    * - 3
      - high
      - Ring masks read after the pick made the plane reads wait for them: two read latencies per slot. At a latency of
@@ -46,8 +51,8 @@ not yet in the testbench is marked as planned.
      - high
      - Mask 0xAA (every sample on fragment 2) counted as one fragment and was copied from plane 0, which holds
        nothing for it. Fragments {0, 2} gave a count of 2, so plane 2 was never read.
-     - A pixel needs planes 0 to its highest index. Only a mask of zero is copied, and every other pixel is queued
-       (one fragment k gets a box of gain one).
+     - A pixel needs planes 0 to its highest index. Every pixel with a mask other than zero is queued, and a pixel
+       whose samples all use one fragment k is written as its plane-k fragment (case 36).
      - ``random`` run with masks with gaps and single fragments above 0; the model's ``SegmentTest`` (mask 0xAA)
    * - 5
      - high
@@ -225,16 +230,17 @@ not yet in the testbench is marked as planned.
      - Every enable covers each cycle in which the register's new value could differ from the one it holds (a copy
        loads in the cycle after its source may change); a stage register that travels with a pixel loads with the
        pixel's valid, as the value it carried before did.
-     - lockstep check (``tests/test_lockstep.sh``): every output of release 1.1 and 1.2 compared in every cycle of
-       every locked bench run at both levels, the configuration-during-frame runs included
+     - lockstep check of release 1.2 against 1.1: every output compared in every cycle of every locked bench run at
+       both levels, the configuration-during-frame runs included (removed in release 1.3, whose fixes change the
+       outputs)
    * - 27
      - high
      - A register that reloaded in every cycle of a reset now holds its pre-reset value through the reset, and a
        hand-written group gate that stays shut in reset keeps the registers behind it from resetting.
      - The reset stays first in every register with one and in every enable, and every gate of the RTL opens in
        reset; a register without a reset holds only values that no reader takes before its next load.
-     - lockstep reset runs (slice ``reset``, engine ``reset_core``, ``reset_reg``, ``reset_both``), from zeros and from
-       random start states; four-state check; sign-off ``gatesim`` from three random starts and all ones
+     - lockstep reset runs of release 1.2 (slice ``reset``, engine ``reset_core``, ``reset_reg``, ``reset_both``),
+       from zeros and from random start states; four-state check; sign-off ``gatesim`` from three random starts and all ones
    * - 28
      - medium
      - A group gate's enable is neither shown to cover the enables behind it nor budgeted, and it is checked at a
@@ -242,7 +248,7 @@ not yet in the testbench is marked as planned.
      - Each group gate's enable is exactly the condition of the block behind it (reset or a configuration write;
        a returned drain beat), taken from registers, so it covers them by construction; its setup is timed as a
        gating check.
-     - lockstep check; sign-off ``slack`` (gating) of slice-whole-7 and -9
+     - lockstep check of release 1.2; sign-off ``slack`` (gating) of slice-whole-7 and -9
    * - 29
      - medium
      - A group gate saves its sinks' tree only in the cycles in which it is shut; the scheduler's 197 small gates
@@ -255,7 +261,7 @@ not yet in the testbench is marked as planned.
        sequential check of 1.1 against 1.2 is planned.
      - The lockstep check compares the two RTL releases at the ports in every cycle under the locked benches;
        each netlist is proved against the new RTL.
-     - lockstep check in CI; sign-off ``equiv``; ``make equiv``
+     - lockstep check of release 1.2 (removed in release 1.3); sign-off ``equiv``; ``make equiv``
    * - 31
      - medium
      - A new gate whose test pin is not driven in shift cuts its registers out of the scan shift; the scan flush,
@@ -282,3 +288,19 @@ not yet in the testbench is marked as planned.
      - Restated: the Liberty charges every clock edge whatever the enable, so chip enables change nothing and only
        gating the SRAMs' clocks would; the breakdown finds clock cells by tracing the clock ports (commit 7b6a2d2).
      - ``make power-breakdown-rsv_engine`` on eco-whole-2: clock classes 9.063 mW, equal to the clock group
+   * - 35
+     - high
+     - A frame of single tiles alone at a read latency of 128 cycles: each broadcast entry is held from its row's
+       request until its beat has left, about 135 cycles, so 24 entries carry 1.42 pixels a cycle, and frames with
+       fewer edges than the reference mix (0 to 25% of the pixels) read 1.53 to 1.98.
+     - The buffer is sized for single tiles alone at two pixels a cycle: 40 entries carry 2.37 (Broadcast buffer).
+       Its flops take 31 engine chains and 79 scan ports.
+     - rate bench runs ``rate0``, ``rate5``, ``rate10``, ``rate20``, ``quarter``, ``wide20`` (latency 64 to 128) and
+       ``single128`` (latency 128), each failing below 2.0
+   * - 36
+     - high
+     - A pixel of mask 0xAA whose plane-2 fragment holds an infinity or a NaN comes out saturated, and one of mask
+       0x55 with -0 comes out +0: every queued pixel was computed, though it has one fragment.
+     - The drain reads a pixel whose samples all use one fragment k as that fragment's word, in four passes of one
+       lane when it lies in another lane's bank (section Slice of the specification).
+     - rate bench ``copy`` run; the locked ``random`` case at both levels

@@ -5,7 +5,7 @@ Integration notes
 slices stand in two rows of three, the north row upright (R0) and the south row mirrored (MX), and the spine between
 them runs east to west from y = 119.880 to 189.270 um. Signals are routed on M2 to M7, and M8 and M9 carry power
 alone. The ports and their protocols are specified in the interface note (Fisher-RSV interface). Positions and
-widths below are read from the routed DEF of run engine-route-12 (commit 3de9d12, with its supply ECO stage) and
+widths below are read from the routed DEF of run engine-route-16 (commit 2eacbba, with its supply ECO stage) and
 from the engine's floorplan, pin and power settings of that commit.
 
 Placement
@@ -60,20 +60,20 @@ west to east or north to south. A bus given with its bit range has its highest b
      - ``rdret_data[255:192]``, ``wr_data[255:192]``, ``rdret_data[511:448]``
    * - north slices' scan
      - west, M4
-     - y 188.124 to 173.916
+     - y 188.172 to 174.780
      - ``scan_in`` and ``scan_out`` bits 7:0, 23:16 and 39:32
    * - register port
      - west, M4
-     - y 173.628 to 150.684
-     - ``clk_reg`` (y 173.628), ``rst_reg_n``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
+     - y 174.492 to 152.892
+     - ``clk_reg`` (y 174.492), ``rst_reg_n``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
        ``reg_wdata``, ``reg_rdata``
    * - test
      - west, M4
-     - y 150.348 to 135.564
-     - ``scan_en``, ``test_mode``, ``scan_in[71:48]``, ``scan_out[71:48]``
+     - y 152.604 to 134.700
+     - ``scan_en``, ``test_mode``, ``scan_in[78:48]``, ``scan_out[78:48]``
    * - south slices' scan
      - west, M4
-     - y 135.276 to 121.068
+     - y 134.412 to 121.020
      - ``scan_in`` and ``scan_out`` bits 15:8, 31:24 and 47:40
 
 The lanes follow the data. Write pixel k and read-return fragments k and k + 4 use lane k, so the top can keep
@@ -105,7 +105,7 @@ of its own there, supply included, on M7, V6 or V7.
    * - M7 tracks in the bands
      - 2,496 of 7,246 (34.4%)
 
-The track share is counted on the placed and routed layouts of engine-route-12. The engine's M6 and its M8
+The track share is counted on the placed and routed layouts of engine-route-16. The engine's M6 and its M8
 supply straps run east to west under and over every band, so the top's buses must stay on M7 across the outline
 and put no V6 or V7 inside it.
 
@@ -162,11 +162,11 @@ the ECO enters a band, and M9 is unchanged.
   them past the north and south edges on M9 with the same positions and nets. No other M9 of the top may cross the
   outline.
 * Every strap must be connected. The sign-off drop analysis feeds each net over all of its M9 pins, and gave
-  1.52% on VDD and 1.41% on VSS in eco-whole-7 (release 1.2's layout, commit cbc90ae) against the engine's
-  limit of 2.0% (release 1.1: 1.56% and 1.57%; release 1.0: 1.99% and 1.87%). The slices' own 1.0% takes the rest of
+  1.52% on VDD and 1.40% on VSS in eco-whole-9 (release 1.3's layout, commit 2eacbba) against the
+  engine's limit of 2.0%. The slices' own 1.0% takes the rest of
   the 3% per rail, so the top's drop up to the straps is not part of this budget.
-* The engine drew 442.8 mW on the reference workload at the typical corner in eco-whole-7 (70.3 mW in each slice,
-  from slice-whole-7 on the same slice layout), about 0.63 A at 0.7 V; release 1.1 drew 467.6 mW (eco-whole-2).
+* The engine drew 444.2 mW on the reference workload at the typical corner in eco-whole-9 (70.0 mW in
+  each slice, from slice-whole-12 on the same slice layout), about 0.63 A at 0.7 V.
 
 Clocks
 ------
@@ -175,7 +175,7 @@ Clocks
 The two are asynchronous, and the only crossings are the register port's Gray-coded FIFOs and the reset
 synchronisers (Fisher-RSV specification, Clocks, resets and modes).
 
-.. list-table:: Clock arrival at the registers, from the clock pin, engine-route-12 (commit 3de9d12), final stage
+.. list-table:: Clock arrival at the registers, from the clock pin, engine-route-16 (commit 2eacbba), final stage
    :header-rows: 1
 
    * - Clock
@@ -185,39 +185,38 @@ synchronisers (Fisher-RSV specification, Clocks, resets and modes).
      - Registers
    * - ``clk``
      - slow
-     - 486.6 to 525.0
-     - 506.9
-     - 34,314 in the spine
+     - 517.2 to 573.6
+     - 538.5
+     - 43,217 in the spine
    * - ``clk``
      - fast
-     - 277.7 to 303.3
-     - 292.2
-     - 34,314 in the spine
+     - 295.8 to 343.0
+     - 316.9
+     - 43,217 in the spine
    * - ``clk_reg``
      - slow
-     - 199.6 to 201.7
-     - 200.6
+     - 250.4 to 255.8
+     - 251.7
      - 233
    * - ``clk_reg``
      - fast
-     - 123.9 to 126.1
-     - 124.8
+     - 155.6 to 159.2
+     - 157.2
      - 233
 
-The slices' clock pins are reached at 235.2 to 270.0 ps at the slow corner, and their registers, by the slice's own
-timing view, stand within -20.9 to +8.7 ps of the spine's mean there and -28.1 to -0.5 ps at the fast corner. The
-registers on port paths stand from 20.3 ps ahead of the mean to 14.5 ps after it at the slow corner, and within 14.5
-ps at the fast corner. The fabric input registers stand early on leaves of their own (Fisher-RSV specification, Clock
-trees). The worst register clock slew is 42.4 ps. These figures come from the flow's own extraction. The supply ECO
-then moves the spine's mean arrival 1.2 ps later at the slow corner and 0.5 ps at the fast (508.1 and 292.7 ps). Sign-off's
-clocks check of the ECO's layout reads the port registers within 21.0 ps of the mean at the slow corner (mean 508.2
-ps), 17.5 ps at the typical and 15.2 ps at the fast, and 29.1 ps of slew at the typical corner (run eco-whole-7). Release
-1.1's layout (engine-route-7, commit f03b531) had a mean of 512.9 ps at the slow corner and its port registers within
-28.7 ps in sign-off (eco-whole-2).
+The slices' clock pins are reached at 299.7 to 339.7 ps at the slow corner, and their registers, by the slice's own
+timing view, stand within -9.3 to +30.9 ps of the spine's mean there and -18.9 to +21.5 ps at the fast corner; the
+east column (``u_slice_4``, ``u_slice_5``) is the late one. The registers on port paths, the scan-chain heads
+included, stand from 21.3 ps ahead of the mean to 33.1 ps after it at the slow corner, and within 24.3 ps at the fast
+corner. The fabric input registers stand early on leaves of their own (Fisher-RSV specification, Clock trees). The
+worst register clock slew is 41.0 ps. These figures come from the flow's own extraction. The supply ECO then moves
+the spine's mean arrival to 539.6 ps at the slow corner and 317.4 ps at the fast. Sign-off's clocks check of the
+ECO's layout reads the port registers within 22.3 ps of the mean, and 29.8 ps of slew at the typical
+corner (run eco-whole-9).
 
 The port budgets count from a register near the mean arrival of the port's clock. The top should therefore time the
-engine with its mean latency as the insertion delay (508.2 ps on ``clk`` at the slow corner in eco-whole-7; 512.9 ps in
-release 1.1), and its own fabric
+engine with its mean latency as the insertion delay (539.8 ps on ``clk`` at the slow corner in eco-whole-9), and
+its own fabric
 registers must be clocked at that time for the budgets below to hold. Hold counts from zero on every port.
 
 .. list-table::
@@ -240,7 +239,7 @@ registers must be clocked at that time for the budgets below to hold. Hold count
      - ``clk_reg``
      - 2.5 ns each way
    * - ``scan_in``, ``scan_out``
-     - ``clk`` (``clk_reg`` for chain 71)
+     - ``clk`` (``clk_reg`` for chain 78)
      - 2.5 ns each way, in shift
 
 ``wr_ready`` and ``rdreq_ready`` meet only their port FIFO's handshake registers, and the write stream's and read
@@ -274,14 +273,14 @@ in the interface note (Fisher-RSV interface, Clocks and resets, and Resets of th
 * The register host must lower ``reg_req`` while ``rst_reg_n`` is low. An access cut by ``rst_n`` alone is
   acknowledged once after the reset, with read data zero, and is not executed.
 * At power-up both resets are asserted with both clocks running. The interface fixes no order for their release.
-* From the third ``clk`` cycle after ``rst_n`` falls until it rises, ``rdreq_valid``, ``rdret_ready`` and
+* From the fourth rising ``clk`` edge after ``rst_n`` falls until it rises, ``rdreq_valid``, ``rdret_ready`` and
   ``wr_valid`` are low.
 * With ``test_mode`` high the reset synchronisers' outputs are held inactive, so neither reset disturbs a shift.
 
 Scan
 ----
 
-There are 72 chains, and ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. Every chain stays inside its
+There are 79 chains, and ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. Every chain stays inside its
 partition and holds at most 1,500 flops.
 
 .. list-table::
@@ -295,18 +294,18 @@ partition and holds at most 1,500 flops.
    * - 0 to 47
      - slice s holds chains 8s to 8s + 7
      - ``clk``
-     - 1,202 to 1,203
-     - slice-route-4, 1ea97cf
-   * - 48 to 70
+     - 1,206 to 1,207
+     - slice-route-6, 4c7e5fd
+   * - 48 to 77
      - engine
      - ``clk``
-     - 1,491 to 1,492
-     - engine-route-12, 3de9d12
-   * - 71
+     - 1,440 to 1,441
+     - engine-route-16, 2eacbba
+   * - 78
      - engine
      - ``clk_reg``
      - 233
-     - engine-route-12, 3de9d12
+     - engine-route-16, 2eacbba
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +331,8 @@ partition and holds at most 1,500 flops.
 * Only func and shift are timed. A capture cycle (``test_mode`` high, ``scan_en`` low) is not constrained.
 * Chains contain inversions. The chain table that the clock-tree stage writes (``scan_chains_cts.txt`` in the
   engine's build folder) gives every flop's position and whether it holds ``scan_in`` inverted.
-* Every chain flushes at gate level through the final netlists, 72 of 72 in the engine with its slices
-  (``make scan-flush-rsv_engine``, CI at commit 5c439b9).
+* Every chain flushes at gate level through the final netlists, 79 of 79 in the engine with its slices
+  (``make scan-flush-rsv_engine`` on engine-route-16, commit 2eacbba).
 
 Restricted cell list
 --------------------
@@ -468,20 +467,14 @@ half the clock uncertainty.
      - View against flat, all corners
    * - ``rsv_engine``
      - ``rdret_data[0]``, ``wr_ready``, ``reg_wdata[0]`` (``clk_reg``), ``wr_data[0]``, ``reg_rdata[0]`` (``clk_reg``)
-     - equal to 0.86 ps worse
+     - equal to 0.83 ps worse
    * - ``rsv_slice``
      - ``tile_data[0]``, ``pix_ready``, ``pix_data[0]``, ``tile_ready``
-     - 0.60 ps better to 5.16 ps worse
+     - equal to 1.52 ps worse
 
-The figures come from ``make handoff`` on release 1.1's layouts (files of commit f8c1c96): the supply ECO's layout
-of the engine, engine-grid-eco-1, and the slice's slice-route-2, whose netlists were proved first. Every check
-passed: both abstracts (1,119 pins and 2,655 pin shapes at the engine, 590 and 632 at the slice), every timing view,
-both proofs and the three censuses. The engine with its slices holds 755,369 instances, none off the list and none
-in no view, with 6.8% SLVT among all instances and 7.6% among the logic cells. The folder holds 94 files (1,239 MB).
-Release 1.0's folder (commit d62c1fe, engine-route-7) gave the same figures but for its size, 1,184 MB. ``pix_ready``'s rising setup at the
-slow corner reads 5.16 ps worse in the slice's view than flat, and the cause has not been found.
-
-On release 1.2's layouts (engine-route-12 with its supply ECO stage and slice-route-4, files of commit cbc90ae)
-``make handoff`` passed every check again. The engine with its slices holds 755,129 instances, none off the list and
-none in no view, with 5.9% SLVT among all instances and 6.7% among the logic cells, and the folder holds 94 files
-(1,187 MB). The comparison of the views with flat timing in the table above was not made again.
+The figures come from ``make handoff`` on release 1.3's layouts (files of commit 2eacbba): engine-route-16 with its
+supply ECO stage and slice-route-6, whose netlists were proved first. Every check passed: both abstracts (1,133 pins
+and 2,669 pin shapes at the engine, 590 and 634 at the slice), every timing view, both proofs and the three censuses.
+The engine with its slices holds 787,964 instances, none off the list and none in no view, with 7.1% SLVT among all
+instances and 7.6% among the logic cells. The folder holds 94 files (1,403 MB). The view's largest pessimism is
+``pix_ready``'s rising setup at the slow corner, 1.52 ps.

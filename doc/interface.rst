@@ -189,7 +189,7 @@ Read return port
      - the request's tag
 
 A beat moves when ``rdret_valid`` and ``rdret_ready`` are both high. The engine issues a request only when the sink of
-its beat has space reserved for it, so ``rdret_ready`` is high whenever the core domain is out of reset. A full sink
+its beat has space reserved for it, so ``rdret_ready`` is high whenever the core domain is out of reset, from the fourth rising ``clk`` edge after ``rst_n`` rises. A full sink
 never holds the return stream.
 
 
@@ -224,9 +224,9 @@ Write stream
      - 256
      - four output pixels, pixel j in bits ``64j+63:64j``
 
-The write stream follows the framed-stream convention of the ASTRON dp_components library (the block generator,
-dp_block_gen): ``sop`` and ``eop`` mark a frame's first and last beat, and a beat moves when valid and ready are both
-high. Once raised, ``wr_valid`` and the beat's fields are held until the beat moves.
+The write stream takes the ``sop`` and ``eop`` framing of the ASTRON dp_components library's block generator
+(dp_block_gen), with a ready latency of zero: ``sop`` and ``eop`` mark a frame's first and last beat, and a beat moves
+in the cycle when valid and ready are both high. Once raised, ``wr_valid`` and the beat's fields are held until the beat moves.
 
 A write frame is one tile row of the output: two beats, the first (``wr_sop``) holding pixels x = 0..3 at address
 ``DST_BASE + 512 * idx + 64 * y`` and the second (``wr_eop``) pixels x = 4..7 at that address plus 32. No beat of
@@ -282,8 +282,9 @@ next acknowledge, so it is stable while ``reg_ack`` is low. A register-port rese
 that a core reset ends, it is cleared to zero before the acknowledge.
 
 The request crosses into the core domain through a Gray-coded FIFO and the response returns through another, as in
-the cdc_fifo_ctrl controller of the Funbase IP library (Gray-coded FIFO controller). A transfer takes about 8
-``clk_reg`` cycles. A write to a weight or threshold register can be held longer (see Filter sets below).
+the cdc_fifo_ctrl controller of the Funbase IP library (Gray-coded FIFO controller). At the rated clocks,
+``reg_ack`` rises at most 5 ``clk_reg`` cycles after ``reg_req``, unless the write is held, and a whole transfer takes 8.
+A write to a weight or threshold register can be held longer (see Filter sets below).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -354,7 +355,7 @@ Frames
 Writing ``START`` latches the descriptor registers (0x04 to 0x0D) into the frame's working copy, clears ``DONE`` and
 ``ERROR`` and sets ``BUSY``. The descriptor registers can be rewritten at any time after that, and affect only the
 next frame. A ``START`` with a width or height that is zero or not a multiple of 8 is rejected: ``ERROR`` is set,
-``DONE`` is cleared and nothing else happens. A ``START`` while ``BUSY`` is high is ignored. When the last write beat
+``DONE`` is cleared and nothing else happens. A ``START`` while ``BUSY`` is high is ignored, whatever the size. When the last write beat
 of the frame has moved, ``BUSY`` falls and ``DONE`` rises. ``PLANE_STRIDE`` is not checked. Surfaces that overlap in
 memory give results that the fabric's order decides.
 
@@ -362,10 +363,10 @@ Filter sets
 ~~~~~~~~~~~
 
 Each slice holds two filter sets, each of nine weight words and one threshold. ``ACTIVE_SET`` names the set that
-newly picked tiles use, and weight and threshold writes always go to the other set, the inactive one. Each mixed tile
-keeps the set it was picked with until its last pixel has been written. ``COMMIT`` swaps the sets: it sets
+newly claimed tiles use, and weight and threshold writes always go to the other set, the inactive one. Each mixed tile
+keeps the set it was claimed with until its last pixel has been written. ``COMMIT`` swaps the sets: it sets
 ``COMMIT_PENDING``, and the swap takes place when the next mixed tile in tile order is claimed for a slice, which is
-the first tile to use the new set, or at once if no mixed tile is resident. A mixed tile is claimed, and takes its
+the first tile to use the new set, or as soon as no mixed tile is resident, whichever comes first. A mixed tile is claimed, and takes its
 set, when it leaves the mixed-tile queue, and is resident from then until its last pixel has been written. A second ``COMMIT`` while one is pending has no further
 effect.
 
@@ -382,7 +383,9 @@ but not yet acknowledged: once the reset is over, the engine raises ``reg_ack`` 
 and the access is not executed afterwards. If the access had already taken effect in the core, the core reset has
 cleared it. A request raised during a core reset waits, and is executed after it. A register-port reset
 (``rst_reg_n``) ends every access without an acknowledge. The host must lower ``reg_req`` while ``rst_reg_n`` is low,
-and may raise it again from the first ``clk_reg`` cycle after ``rst_reg_n`` rises.
+and may raise it again from the first ``clk_reg`` cycle after ``rst_reg_n`` rises. A request raised less than one
+``clk_reg`` cycle before ``rst_n`` falls, or still waiting when a further core reset falls less than 3 ``clk_reg``
+cycles after the last one ended, may be executed after that reset or ended by it.
 
 
 Resolve function
@@ -390,10 +393,12 @@ Resolve function
 
 For each pixel of the surface the engine writes one RGBA16F value.
 
-* A pixel with mask zero is written as its plane-0 fragment, bit for bit.
+* A pixel whose four samples use one fragment k (masks 0x00, 0x55, 0xAA and 0xFF) is written as its plane-k
+  fragment, bit for bit: -0, infinities and NaNs with their payloads included. With k other than 0 the pixel is
+  still queued in its slice and counts in the load reports, and its computed value is not written.
 * Every other pixel is queued in a slice and given a luma edge test. A pixel that does not test as an edge is written
   as the coverage-weighted box of its samples. An edge pixel is written as the 3x3-pixel filter of the active set
-  that its tile was picked with.
+  that its tile was claimed with.
 
 A tile whose 64 masks are all zero is a single tile and never enters a slice. Any other tile is a mixed tile.
 
@@ -456,9 +461,7 @@ Conversion to FP16
 
 The result is ``A * 2^-31`` rounded to the nearest FP16 value, ties to an even fraction. A magnitude of 65520 or
 more, which would round beyond the largest finite value, is written as 65504 (0x7BFF, or 0xFBFF when negative), so the
-output holds no infinity or NaN. A queued pixel is always computed, even with one fragment, so its -0, infinity or NaN
-comes out as +0 or the saturated value. Only a pixel with mask zero is copied bit for bit. The sign
-bit is set exactly when A is negative, so a small negative result can be written as -0 (0x8000). Subnormal outputs are
+output holds no infinity or NaN. The sign bit is set exactly when A is negative, so a small negative result can be written as -0 (0x8000). Subnormal outputs are
 produced.
 
 
@@ -593,6 +596,9 @@ Clocks and resets
      - 10 ns
      - the register port and its side of the two FIFOs
 
+Either clock may run slower than rated, and ``clk``'s period must not exceed ``clk_reg``'s. ``clk_reg`` may stop
+while no register access is outstanding and neither reset is asserted.
+
 ``rst_n`` (core) and ``rst_reg_n`` (register port) are asynchronous, active low. Each is synchronised into both clock
 domains and used as a synchronous reset. Both resets need both clocks running.
 
@@ -614,14 +620,14 @@ domains and used as a synchronous reset. Both resets need both clocks running.
      - 4 ``clk_reg`` cycles, overlapping for at least that long
      - both of the above
 
-The minimum length is what the slower domain's three-stage synchroniser needs to see the reset in every case. The
+The minimum length is what the slower domain's two-stage synchroniser needs to see the reset in every case. The
 pipelines that it clears (the core's synchroniser, the column stages and the slices' input registers) pass the reset on
 as a level, so they need no extra length. Each FIFO side stays in reset until a handshake between the two sides shows
 both in reset, and leaves it only after both resets have ended, so neither side reads a pointer that is being cleared.
 
-While a domain is in reset no port behind it takes or offers a transfer. From the third ``clk`` cycle after ``rst_n``
-falls until it has risen, ``rdreq_valid``, ``rdret_ready`` and ``wr_valid`` are low. From the third ``clk_reg``
-cycle after either reset falls until the FIFO handshake has ended, ``reg_ack`` is low.
+While a domain is in reset no port behind it takes or offers a transfer. From the fourth rising ``clk`` edge after
+``rst_n`` falls until it has risen, ``rdreq_valid``, ``rdret_ready`` and ``wr_valid`` are low. From the fourth rising
+``clk_reg`` edge after either reset falls until the FIFO handshake has ended, ``reg_ack`` is low.
 
 ``rst_n`` must be asserted together with the reset of the fabric's channels: no return arrives for a request issued
 before it, and a write frame in progress is dropped by both sides. A fabric model in a testbench resets with it.
@@ -643,10 +649,10 @@ is open and the reset synchronisers' outputs are inactive, so shifting is not di
    * - 0 to 47
      - slice s holds chains 8s to 8s + 7 (its own ``scan_in[7:0]``)
      - ``clk``
-   * - 48 to 70
+   * - 48 to 77
      - engine
      - ``clk``
-   * - 71
+   * - 78
      - engine
      - ``clk_reg``
 

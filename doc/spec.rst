@@ -16,7 +16,7 @@ floorplan and verification.
 Levels and units
 ----------------
 
-One slice is hardened and placed six times in the engine. Both levels are signed off.
+One slice is hardened and placed six times in the engine. Both levels go through sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +91,8 @@ Planned size
 The sizing parameter is ``TAPS`` in ``rsv_pkg``, accepted from 2 to 4 and set to 4, the top of the range. The slice
 is instantiated with no parameter override. The throughput target is stated at 4 taps and needs them.
 
-We plan about 38,000 cells for the slice at 4 taps and about 67,000 for the engine's own logic, the 24-entry
-broadcast buffer included. Six slices and the engine then come to about 295,000 cells, against the requirements'
+We plan about 39,000 cells for the slice at 4 taps and about 81,000 for the engine's own logic, the 40-entry
+broadcast buffer included. Six slices and the engine then come to about 315,000 cells, against the requirements'
 estimate of about 305,000 instances (6 x 46,000 + 29,000). All counts are synthesized standard cells. They leave out
 the SRAMs, the slice instances, and the taps, fill and repair cells that layout adds.
 
@@ -105,27 +105,27 @@ the SRAMs, the slice instances, and the taps, fill and repair cells that layout 
      - Last synthesis (run, commit)
    * - ``rsv_slice``
      - 46,000
-     - 38,000
-     - 37,822 (slice-whole-4, c47e76f)
+     - 39,000
+     - 39,202 (commit 5ad662c)
    * - ``rsv_engine``, own cells
      - 29,000
-     - 67,000
-     - 66,945 (engine-whole-4, 30b83f4)
+     - 81,000
+     - 80,842 (commit 5ad662c, with the scan ports of 83931a0)
    * - six slices and the engine
      - 305,000
-     - 295,000
-     - 293,877
+     - 315,000
+     - 316,054
 
 The two levels miss their estimates in opposite directions:
 
-* The slice is 18% under. Its first synthesis gave 37,969 cells at 4 taps (run sizing, commit d2cda69), mostly
+* The slice is 15% under. Its first synthesis gave 37,969 cells at 4 taps (run sizing, commit d2cda69), mostly
   because the estimate allowed for wider pipelines than the multiply-accumulate array needed at 690 ps. Scan does not
   change the synthesized count, since synthesis maps every flop to a cell with a scan twin that layout swaps in one
   for one.
-* The engine is 2.3 times its estimate, because that estimate left out the broadcast buffer (see Broadcast buffer)
+* The engine is 2.8 times its estimate, because that estimate left out the broadcast buffer (see Broadcast buffer)
   and because the column stages and the classifier hold more flops than planned (see Flops and scan chains of the
-  engine). Flops are about half the engine's cells. The synthesis of engine-route-2 has 34,539, of which 13,387 are
-  in the broadcast unit, 8,727 in the column stages and 7,993 in the classifier.
+  engine). Flops are over half the engine's cells: its synthesis at commit 5ad662c has 43,450, of which 22,290 are
+  in the broadcast unit, 8,739 in the column stages and 7,996 in the classifier.
 
 The sign-off limits carry 92,000 planned cells for the slice and 58,000 for the engine, and the size check allows up
 to 1.5 times those figures (138,000 and 87,000), which both levels meet.
@@ -156,9 +156,9 @@ walker never issues two consecutive requests to the same slice: another sink's r
 there is none, a mask block read of the same tile with a tag that the return router discards. A lone channel waits up
 to two cycles for another read before it spends such a spacer, so spacers cost 5 to 7% more read beats on the
 reference workload. Single-tile rows have the first claim on the request port, then the two mixed channels, then the
-classifier, since the single tiles otherwise set the end of the frame. Up to two mixed tiles, bound for different slices, are served at
-once, so their requests can fill each other's gaps. The classifier keeps at most 16 mask reads in flight, and picks
-come at most one every eight cycles.
+classifier, since the single tiles otherwise set the end of the frame. Up to two mixed tiles, bound for different
+slices, are served at once, so their requests can fill each other's gaps. The classifier keeps at most 16 mask block
+reads (kind 0) in flight, and ring mask reads are not counted. Picks come at most one every eight cycles.
 
 Slice
 ~~~~~
@@ -169,8 +169,11 @@ and runs the edge test on them there. A pixel that is not an edge is finished fr
 the box weights. An edge pixel takes the centre from the buffer and reads its eight neighbours, 36/TAPS array cycles
 in all (9 at 4 taps). The scheduler reads centres ahead, so the edge test's latency costs no cycle, and reads only the
 banks that the samples select. Results go to the slot's spare words through a two-entry buffer, and the budget counts
-one bank cycle for each. The drain reads four pixels a cycle, fragment 0 for a pixel with mask zero and the result for
-the rest.
+one bank cycle for each. The drain reads four pixels a cycle. A pixel whose four samples use one fragment k is read
+as that fragment's word, and every other pixel as its result. Such a pixel with k other than 0 is still queued and
+computed, and its result is not read. Fragment k of pixel (x, y) lies in bank (x + y + k) mod 4, which for k other
+than 0 is another lane's bank, so a beat that holds such a pixel is read in four passes of one lane each. The
+drain registers each beat's plan, from its masks, a beat ahead.
 
 A slot is filled once its frame has ended and the fill has picked its last pixel into a queue. The fill picks one
 pixel a cycle into each queue, the older slot's first, so a younger slot's frame never delays an older slot's turn.
@@ -187,8 +190,9 @@ first taps when it is an edge. From the last beat the same steps take at most 15
 Streams
 ~~~~~~~
 
-The tile, pixel and write streams follow the framed-stream convention of the ASTRON block generator (dp_block_gen):
-``sop`` and ``eop`` mark a frame's first and last beat, and a beat moves when valid and ready are both high. A tile
+The tile, pixel and write streams take the ``sop`` and ``eop`` framing of the ASTRON block generator (dp_block_gen)
+with a ready latency of zero: ``sop`` and ``eop`` mark a frame's first and last beat, and a beat moves in the cycle
+when valid and ready are both high. A tile
 frame is one tile. A pixel frame and a write frame are one tile row (two beats, 64 bytes), so the write merge holds the
 write stream for two cycles at most and every source's rows can pass.
 
@@ -242,18 +246,30 @@ tiles at two pixels per cycle we have 3,200 cycles.
      - drain 16 + pick 4 + latency 128 + fill 104 = 252, hidden behind the other slot's 470
      -
 
-The margin is small, so the classifier's lookahead and the four-cycle load view are required. At fewer taps an edge
+The target holds on every frame with up to one pixel in four on an edge, not on the reference mix alone. Fewer
+edges mean more single tiles: 100 single tiles are 900 read beats (28%) and 1,600 write beats (50%) in 3,200 cycles,
+and the broadcast buffer sets their rate (see Broadcast buffer). The engine bench's workload run and the rate
+bench's runs, on clustered frames from no edge to a quarter of the pixels on an edge at a read latency of 64 to 128
+cycles and on single tiles alone at 128, each fail below 2.0 pixels a cycle. The margin on the reference mix is small, so the
+classifier's lookahead and the four-cycle load view are required. At fewer taps an edge
 pixel takes 12 (3 taps) or 18 (2 taps) array cycles, and the slice load rises to 35 x (45 x 12 + 65) / 6 = 3,529
 cycles (110%) at 3 taps: below 4 taps the target is not met.
 
 Broadcast buffer
 ~~~~~~~~~~~~~~~~
 
-Every single-tile row read needs a reserved entry until its beat has been written out. The single tiles bring 520
-row beats in 3,200 cycles, one every 6.2 cycles, and each entry is held for a read latency of up to 128 cycles, so at
-least 21 entries are in use on average. The broadcast buffer has 24 entries of 512 bits (12,288 flops), which carry
-a single-tile rate of 24 / 128 beats a cycle, 1.5 pixels a cycle, against the 1.3 that the workload needs. With 8
-entries the single tiles alone would take 8,320 cycles per 100 tiles.
+Every single-tile row read needs a reserved entry from its request until its beat has left the buffer: the read
+latency of up to 128 cycles, and about 7 cycles from the request port through the return router and the buffer's two
+read stages, 135 cycles in all. We size the buffer for single tiles alone at two pixels a cycle, the frame with no
+edge at all: one row beat every 4 cycles, so 34 entries are in use on average. The broadcast buffer has 40 entries of
+512 bits (20,480 flops), which carry 40 x 8 / 135 = 2.37 pixels a cycle of single tiles, 18% above the target, and
+its tile address queue holds 8 tiles, more than the 6 that 40 rows can span. The reference workload's single tiles
+need 1.3 pixels a cycle of it.
+
+Entries are reserved, filled and sent in one circular order, as the fabric returns in order, so a returned row goes
+to the entry after the last one filled and the tag does not carry the entry. The read stage has four groups of ten
+entries. Only the group that holds the selected half loads it, and a registered one-hot of that group picks its word
+in the output stage.
 
 Flops and scan chains of the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,8 +279,8 @@ Flops and scan chains of the engine
 
    * - Block
      - Flops (estimate)
-   * - broadcast buffer, 24 x 512
-     - 12,300
+   * - broadcast buffer, 40 x 512, with four 256-bit group words
+     - 21,500
    * - mixed-tile queue, 64 x 76 (index 26, flags 4, counts 39, pixels 7)
      - 4,900
    * - single-tile queue, 64 x 26
@@ -276,13 +292,13 @@ Flops and scan chains of the engine
    * - registers, FIFOs, walker, distributor, tile table
      - 2,500
    * - total
-     - 28,200
+     - 37,400
 
-At 1,500 flops a chain the core domain needs 19 chains. We give it 23, and the register port one, so the engine has
-24 chains of its own and 72 scan ports with the slices' 48. The first synthesis gave 33,285 flops: the column stages
-hold 8,733, since each also keeps the upper half of a tile beat for each slice and registers both slices' pixel
-streams in skid buffers, and the classifier 7,686. With the tile set-aside store, synthesis gives 33,605 flops,
-1,461 a chain on 23 chains, within the 1,500 limit with 2.6% to spare.
+Synthesis gives more: 43,450 flops at commit 5ad662c, 43,217 of them on ``clk``. The column stages hold 8,739,
+since each also keeps the upper half of a tile beat for each slice and registers both slices' pixel streams in skid
+buffers, and the classifier 7,996 with its tile set-aside store. At 1,500 flops a chain the core domain needs 29
+chains. We give it 30, and the register port one, so the engine has 31 chains of its own and 79 scan ports with the
+slices' 48: 1,441 flops a chain on ``clk``, within the 1,500 limit with 3.9% to spare.
 
 
 Memories
@@ -296,7 +312,8 @@ kit ships no usable model of either, so the project has its own.
   of a row and four pixels of a column each fall in four banks. The four corners do not, since (8, -1) and (-1, 8)
   share a bank, and are written over two cycles. The region uses 100 words a bank. The result of tile pixel (x, y) is
   word ``100 + 2 * y + x div 4`` of bank ``(x + y) mod 4``, so the drain also reads four pixels a cycle, one from
-  each bank: fragment 0 of a pixel with mask zero lies in the same bank as its result would.
+  each bank: fragment 0 of a pixel with mask zero lies in the same bank as its result would. Another single-fragment
+  pixel's fragment does not, and its beat takes four passes (section Slice).
 * Queues. One queue holds pixels needing two planes, the other three or four. An entry (32 bits) holds the slot, the
   pixel index, the sample-to-fragment map and the coverage. Both RAMs are single-port, so each has a flop write buffer
   and a flop head prefetch.
@@ -338,7 +355,7 @@ reset's effect and minimum length are in the interface note.
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1, ``clk`` and ``clk_reg`` run at
 100 MHz, and ``test_mode`` holds the clock gates open and the reset synchronisers' outputs inactive. Scan is full, in
 chains of at most 1,500 flops that never leave their partition and never start or end on a synchroniser stage: 8 chains
-per slice and 24 in the engine (one on ``clk_reg``), 72 in all. Clock gates are ``rsv_clock_gate`` on ICG cells, with
+per slice and 31 in the engine (one on ``clk_reg``), 79 in all. Clock gates are ``rsv_clock_gate`` on ICG cells, with
 their test pin on ``test_mode``.
 
 Clock gating and power
@@ -349,8 +366,7 @@ every cycle on the free-running clock. In the engine it keeps the enable multipl
 synchronous reset is the core reset, since that reset comes from its synchroniser through ``test_mode``, so those
 registers sit behind an ``rsv_clock_gate`` of the RTL whose enable is the reset or the load condition. In ``shift``
 every gate is open. A register holds between loads only where no reader takes its value in that time, or where its
-new value would equal the one it holds, so every output of either level shows in every cycle what it showed in
-release 1.1 (the lockstep check in ``tests/``).
+new value would equal the one it holds, so the gates change no output in any cycle.
 
 Release 1.1 left 1,295 flops of the slice and 3,429 of the engine on the free-running clock, and its root clock tree
 drove them and every clock gate in every cycle: 4.2 mW of the slice's 18.7 mW of standard-cell power and 7.0 mW of
@@ -410,8 +426,9 @@ Slice
 
 The slice's outline is 1.2:1, width to height, sized for 63% utilization counted as standard cells, taps and macros
 over the core. The area comes from the synthesized netlist, plus the scan swap and its enable tree counted from the
-cell views, a 1.7% allowance for placement repair, and the taps. For the routed slice that gave a die of 143.2 x
-119.3 um (run slice-route-4).
+cell views, a 1.7% allowance for placement repair, and the taps. That gave a die of 143.2 x 119.3 um, 438 rows,
+which is the outline frozen at RTL freeze. Later RTL changes keep it: the drain's read plan of release 1.3 would size
+439 rows, and the frozen outline holds the slice at 63.4% (run slice-route-6).
 
 * Slot A's banks 0 to 3 stand in a column on the west edge, mirrored (MY) so their pins face east into the
   multiply-accumulate array, and slot B's banks 4 to 7 on the east edge (R0), pins facing west. Both columns start
@@ -435,8 +452,8 @@ south edge, the south row (``u_slice_1``, ``u_slice_3``, ``u_slice_5``) mirrored
 The columns are 9.864 um apart (9.9 um rounded down to the pins' 0.144 um step, so no channel passes 10 um), plain
 channels with hard placement blockages, and a margin of 7.2 um at each end widens the die. The width is three
 slices, two channels and the two margins, 463.8 um, the height a third less, 309.2 um, and the spine what remains
-between the rows, 69.4 um, which holds the engine's placed cells at 53% of its area (17,071 um2, run engine-route-12,
-commit 3de9d12). At 8 um
+between the rows, 69.4 um, which holds the engine's placed cells at 66% of its area (21,220 um2, run engine-route-16,
+commit 2eacbba). At 8 um
 channels and no margin the spine was 58.3 um tall and 64% full, and its east-west traffic overflowed global routing.
 
 * The fabric ports are on the south edge on M7, in the middle 240 um and outside the reserved bands. They cross the
@@ -487,11 +504,12 @@ engine-route-4). The registers of one leaf that stand later than that move to a 
 them and fed from the tree one level above their old leaf, or higher while they are still short of the lead. Where
 a level takes them past 24 ps ahead of the mean at either corner of the tree stage, delay buffers in front of the
 leaf hold them back. Every port register must stay within 5% of the period (34.5 ps) of the mean at every corner,
-and the flow keeps 30 ps once routed. The mean is the one the SDC's port budgets count from. On engine-route-7 (commit
+and the flow reports a band of 30 ps at every stage. The mean is the one the SDC's port budgets count from. On engine-route-7 (commit
 f03b531) 15 of the 28 new leaves reach the lead and 13 stand short of it by up to 8 ps at the fast corner. The flow
 then reads the port registers at -26.8 to +30.5 ps at the slow corner and -19.9 to +15.1 ps at the fast corner. On
-engine-route-12 (commit 3de9d12), with the chain heads near the mean and a gate for each lane of the port FIFO words,
-the flow reads -20.3 to +14.5 ps and -14.5 to +6.9 ps, and sign-off 21.0 ps at most (run eco-whole-7).
+engine-route-16 (commit 2eacbba), with the chain heads near the mean and a gate for each lane of the port FIFO words,
+the flow reads -21.3 to +33.1 ps and -21.1 to +24.3 ps, the latest being column 2's ``slice_rst_n``, and sign-off
+22.3 ps at most (run eco-whole-9).
 ``clk_reg`` has its own small tree at the west end.
 
 RTL freeze
@@ -517,6 +535,13 @@ Changes after freeze:
 * Release 1.2, commit f887bf8, for the port band of run engine-route-11 (the write port's address lane clocked up to
   38.9 ps after the mean arrival once routed): each 64-bit lane of a port FIFO word has a clock gate of its own in
   place of one gate for the word, so that the gated clock stays within its lane. Same enable and registers.
+* Release 1.3, commit 5ad662c, for two faults against the requirements. Frames with fewer edges than the reference
+  workload stayed below two pixels a cycle, since 24 broadcast entries held single tiles to 1.42: the buffer has 40
+  entries (section Broadcast buffer), and 31 engine chains and 79 scan ports hold its flops (commit 83931a0).
+  Single-fragment pixels with a fragment other than 0 were computed, which lost -0, infinities and NaNs: the drain
+  reads them as their fragment (section Slice). Both change the outputs: the cycles of every frame with single tiles,
+  and the values of such pixels. Commit 6fb9982 keeps the output stage of the buffer's first layout (section
+  Broadcast buffer), which routed where the variant of 5ad662c did not.
 
 A ready input cannot meet a single register on its way in. A beat that moves in cycle t must be gone from the port in
 cycle t + 1, and one that does not move must still be there, so some register that feeds the port must take the

@@ -448,3 +448,93 @@ One row for each run that decided something. Figures are from the run's own repo
      - -
      - 0
      - 143,369 die
+   * - slice-route-5
+     - rsv_slice
+     - 5ad662c
+     - GDS; die 17,167.9 um2 at 439 rows, over the goal's 17,150
+     - +10.0
+     - 0
+     - +8.6
+     - -
+     - 0
+     - 17,168 die
+   * - slice-route-6
+     - rsv_slice
+     - 4c7e5fd
+     - GDS with the outline frozen at 438 rows, 63.4% planned
+     - +9.5
+     - 0
+     - +7.9
+     - -
+     - 0
+     - 17,090 die
+   * - slice-whole-12
+     - rsv_slice
+     - 6fb9982
+     - whole sign-off run of slice-route-6: SIGNOFF PASS, 69.97 mW (14.96 mW of standard cells, goal 15.85)
+     - +13.4
+     - 0
+     - +7.7
+     - -
+     - 0
+     - 17,090 die
+   * - engine-route-13
+     - rsv_engine
+     - 6fb9982
+     - supply ECO stage: 40 broadcast entries, 31 chains; port band +33.1 ps at the slow corner
+     - +4.4
+     - 0
+     - +10.0
+     - 106 edges at global route
+     - 0
+     - 143,369 die
+   * - engine-route-14
+     - rsv_engine
+     - 5ad662c
+     - detailed route: 88 violations at the fabric pins (73 M6 shorts over the south row); stopped
+     - -22.1 (global route)
+     - -
+     - -
+     - -
+     - 88
+     - 143,369 die
+   * - engine-route-15
+     - rsv_engine
+     - 5ad662c
+     - ECO stage, with port cells moved to their pins' x (stage not committed): 196 router violations left; stopped
+     - -79.6 (global route)
+     - -
+     - -
+     - 38 edges at global route
+     - 196
+     - 143,369 die
+   * - eco-whole-8
+     - rsv_engine
+     - 6fb9982
+     - whole sign-off run of engine-route-13 with its supply ECO stage: electrical failed (two read-return ports meet their registers with no buffer); stopped before drc and mutants
+     - +4.4 (flow)
+     - 0
+     - +10.0 (flow)
+     - -
+     - -
+     - 143,369 die
+   * - engine-route-16
+     - rsv_engine
+     - 2eacbba
+     - supply ECO stage: engine-route-13 with a port buffer on each of the two read-return inputs
+     - +4.4
+     - 0
+     - +13.0
+     - 106 edges at global route
+     - 0
+     - 143,369 die
+   * - eco-whole-9
+     - rsv_engine
+     - 2eacbba
+     - whole sign-off run of engine-route-16 with its supply ECO stage: SIGNOFF FAIL on the standard-cell power goal alone (24.40 mW, goal 21.63; listed in signoff/pending), 444.22 mW in all
+     - +5.9
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 143,369 die

@@ -7,15 +7,15 @@ coverage-weighted box or, on a luma edge, a programmable 3x3-pixel filter. The t
 that reads, classifies, distributes and writes. The slice, `rsv_slice`, holds ten SRAMs and is placed six times.
 Both are implemented on ASAP7 with the restricted cell list at 1.45 GHz (690 ps).
 
-![The engine of release 1.2 (run engine-route-12 with its supply ECO stage, commit 3de9d12): six slices in two rows either side of the spine, the fabric pins' M7 runs over the south row, the reserved M7 bands dark](doc/images/rsv_engine_routed.png)
+![The engine of release 1.3 (run engine-route-16 with its supply ECO stage, commit 2eacbba): six slices in two rows either side of the spine, the fabric pins' M7 runs over the south row, the reserved M7 bands dark](doc/images/rsv_engine_routed.png)
 
-Release 1.2 is the signed-off release of both levels: SIGNOFF PASS in runs slice-whole-11 and eco-whole-7, on the
-files of commit cbc90ae. It is a power recovery (the record *Power recovery of release 1.2*, `runs/power-recovery-1.rst`):
-the standard cells draw 15.27 mW in each slice against the goal of 15.85 mW and 20.83 mW in the engine's own logic
-against 21.63 mW, both 18.1% below release 1.1's 18.66 and 25.45 mW (slice-whole-6 and eco-whole-2, files of commit
-f8c1c96), with the function,
-throughput and every other signed-off figure kept. RTL freeze is at commit 0ab2328; every later RTL change names its
-reason in the specification (Changes after freeze).
+Release 1.3 mends two faults of release 1.2 against the requirements: the throughput now holds from frames of single
+tiles alone to a quarter of the pixels on an edge, and single-fragment pixels are written as their fragment. The
+slice is signed off (SIGNOFF PASS in run slice-whole-12). The engine is not: its whole run eco-whole-9 (files of
+commit 2eacbba) passed every check of the command but one goal, release 1.2's standard-cell power goal, which the
+40-entry broadcast buffer breaks (24.40 mW against 21.63 mW); that miss stands in `signoff/pending`. Release 1.2
+(commit cbc90ae) remains the last release signed off at both levels. RTL freeze is at commit 0ab2328; every later
+RTL change names its reason in the specification (Changes after freeze).
 
 ## Releases
 
@@ -25,122 +25,133 @@ Tags are not kept by every copy of the repository, so this table is the record o
 |---|---|---|---|
 | 1.0 | c1c8543 | both levels, RTL to GDS, with their benches, constraints, flows, hand-off folder and records | slice-whole-4 (c47e76f), engine-whole-4 (30b83f4) |
 | 1.1 | f8c1c96 (its files; records and documents follow up to tag `v1.1`) | supply ECO on 1.0's routed engine (M7 straps over the slices where no fabric run lies, M8 bridges from each M7 strap to its M9 strap): static drop from 1.99%/1.87% to 1.56%/1.57%; flat timing reads sign-off's extraction; a slice-bench test of the slot turn | slice-whole-5 and -6, eco-whole-2 (files of f8c1c96) |
-| 1.2 | cbc90ae (its files; records and documents follow up to tag `v1.2`) | power recovery: load enables and clock gates on the registers that loaded in every cycle, pair sums in the slice's align stage, the return bus held still toward the broadcast entries, a gate for each lane of the fabric FIFO words, chain heads near the mean arrival; both levels laid out afresh with release 1.1's supply ECO: standard cells 18.66 to 15.27 mW a slice and 25.45 to 20.83 mW in the engine's own logic, 467.6 to 442.8 mW in all | slice-whole-11, eco-whole-7 (files of cbc90ae) |
+| 1.2 | cbc90ae (its files; records and documents follow up to tag `v1.2`) | power recovery: load enables and clock gates on the registers that loaded in every cycle, pair sums in the slice's align stage, the return bus held still toward the broadcast entries, a gate for each lane of the fabric FIFO words, chain heads near the mean arrival; standard cells 18.66 to 15.27 mW a slice and 25.45 to 20.83 mW in the engine's own logic | slice-whole-11, eco-whole-7 (files of cbc90ae) |
+| 1.3 | 2eacbba (its files; records and documents follow up to tag `v1.3`) | throughput over the whole edge range: a broadcast buffer of 40 entries, 31 engine chains and 79 scan ports; single-fragment pixels written as their fragment, bit for bit; the engine's rate bench; both levels laid out afresh with release 1.1's supply ECO | slice-whole-12 (SIGNOFF PASS); eco-whole-9 passes every check but release 1.2's standard-cell power goal, which stands in `signoff/pending` (files of 2eacbba) |
 
-`make` builds release 1.2's routed engine (`build/rsv_engine/final.*`); the supply ECO stage reads it and writes
+`make` builds release 1.3's routed engine (`build/rsv_engine/final.*`); the supply ECO stage reads it and writes
 its own database (`build/rsv_engine/grid_eco.*`), which sign-off, the own checks and the hand-off folder read. The
-layouts of releases 1.0 and 1.1 come from their commits.
+layouts of earlier releases come from their commits.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, reference workload | 2.0 pixels per cycle at 4 taps | 2.075 (one-band frame 1.906); the workload passes in gate simulation on the engine's synthesized and final netlists | eco-whole-7, cbc90ae |
-| Standard-cell power, workload (release 1.2's goal) | at most 85% of release 1.1's: 15.85 mW (slice), 21.63 mW (engine's own logic); total no higher than 1.1's | slice 15.27 mW (1.1: 18.66), 70.33 mW in all; engine 20.83 mW (1.1: 25.45), 442.8 mW in all with its six slices (1.1: 467.6) | slice-whole-11; eco-whole-7, cbc90ae |
-| Core clock, setup at SS | 690 ps | slice +14.4 ps; engine +5.4 ps; flat timing +6.9 ps | slice-whole-11; eco-whole-7, cbc90ae; flat timing on engine-route-12, 3de9d12 |
-| Hold at FF | met | slice +8.6 ps; engine +12.9 ps; flat timing +8.7 ps | slice-whole-11; eco-whole-7, cbc90ae; flat timing on engine-route-12, 3de9d12 |
-| Register clock slew, port registers against the mean | 60 ps at TT; 5% of the period (34.5 ps) at every corner | slice: 26.7 ps of slew, port registers within 10.4 ps; engine: 29.1 ps of slew, port registers within 21.0 ps, the scan-chain heads included | slice-whole-11; eco-whole-7, cbc90ae |
-| Off-list cells, every level | 0 | slice 0; engine 0; engine flat with its six slices 0 of 755,129 instances | make handoff on engine-route-12, cbc90ae |
-| SLVT share, every level | at most 25% | slice 6.1%; engine 8.1%; flat 6.7% of logic cells | census and make handoff on engine-route-12, cbc90ae |
-| Slice floorplan | 1.2:1 at 63% | 1.200, 62.8% placed, 65.1% routed; die 17,090 um2 (goal met) | slice-whole-11, cbc90ae; level figures |
-| Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 9.864 um channels, 7.2 um end margins, spine 69.4 um; 85.4% of the core with the slices, routed; die 143,369 um2 (goal met) | eco-whole-7, cbc90ae; level figures of engine-route-12, 3de9d12 |
-| M7 kept free for the GPU's buses | a third of the tracks | 34.45% (20 bands of 8 um at 24 um), no engine shape in a band | level figures of engine-route-12, 3de9d12 |
-| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,202 to 1,203; engine 23 of 1,491 to 1,492 on `clk`, 1 of 233 on `clk_reg`; every chain flushes at gate level | scan flush on engine-route-12, 3de9d12 |
-| Static IR drop | slice 1.0%, engine 2.0% (3% shared); release 1.1's goal 1.8% in the engine | slice 0.54%, fed only at the engine's M7 crossings; engine 1.52% on VDD, 1.41% on VSS | slice-whole-11; eco-whole-7, cbc90ae |
-| Equivalence, last netlist to RTL | proved | both levels' released netlists proved, in sign-off and by the own check | slice-whole-11; eco-whole-7, cbc90ae; make equiv on engine-route-12, 3de9d12 |
-| Function against release 1.1 | unchanged | every output equal in every cycle of every locked bench run at both levels, from zeros and from a random start | lockstep check: slice 87b93e7 (its RTL unchanged since), engine on the RTL of f887bf8 |
-| Metal-only supply ECO | cells, places, pins, outline, M1 to M5 unchanged | 0 cells added, removed, resized or moved; frozen check passes | eco-whole-7, cbc90ae |
-| Bench, mutants | pass; 26 of 30 and 14 of 20 caught | slice 90% and 95% of control mutants; engine 93.3% and 90% | slice-whole-11; eco-whole-7, cbc90ae |
-| Coverage | 90% lines and branches | slice 99.8% and 99.0%; engine 99.9% and 99.5% | slice-whole-11; eco-whole-7, cbc90ae |
-| DRC | clean | slice: 0 violations on the windows of the default draw and of seed 2; engine: 0 violations on the 292 windows of the default draw and of seed 2 | slice-whole-11 and a seed-2 run on its layout (1875e09); eco-whole-7, cbc90ae, and a seed-2 run on engine-route-12 (3de9d12) |
+| Throughput at 4 taps | two resolved pixels per cycle with up to one pixel in four on an edge, on frames with clustered edges, read latency 64 to 128 cycles in order | lowest 2.034 over the frames from no edge to a quarter of the pixels on an edge: workload (25%) 2.034; rate bench `rate0` 2.466, `rate5` 2.591, `rate10` 2.703, `rate20` 2.904, `quarter` (25%, all-edge tiles) 2.195, `wide20` (256 x 256) 2.930, `single128` (no edge, latency 128) 2.340; each run fails below 2.0. One-band frame, band in tile rows 5 to 10: 1.940 (reported, not a target) | eco-whole-9 (workload, band); rate bench in Verilator on the RTL of 2eacbba |
+| Single-fragment pixels | written as their fragment | bit for bit in the `copy` run (152 pixels of masks 0x55, 0xAA, 0xFF with -0, infinities and NaNs) and the locked `random` case at both levels | rate bench, 2eacbba; slice-whole-12 and eco-whole-9 |
+| Standard-cell power, workload (release 1.2's goal) | at most 15.85 mW (slice), 21.63 mW (engine's own logic); total no higher than 1.1's | slice 14.96 mW, 69.97 mW in all; engine 24.40 mW (goal missed, listed in `signoff/pending`), 444.2 mW in all with its six slices (1.1: 467.6) | slice-whole-12; eco-whole-9, 2eacbba |
+| Core clock, setup at SS | 690 ps | slice +13.4 ps; engine +5.9 ps; flat timing +3.3 ps | slice-whole-12; eco-whole-9; flat timing on engine-route-16, 2eacbba |
+| Hold at FF | met | slice +7.7 ps; engine +13.0 ps; flat timing +7.7 ps | slice-whole-12; eco-whole-9; flat timing on engine-route-16, 2eacbba |
+| Register clock slew, port registers against the mean | 60 ps at TT; 5% of the period (34.5 ps) at every corner | slice: 25.9 ps of slew, port registers within 10.1 ps; engine: 29.8 ps of slew, port registers within 22.3 ps in func, and the scan-chain heads, which shift mode counts too, within 33.7 ps | slice-whole-12; eco-whole-9, 2eacbba |
+| Off-list cells, every level | 0 | slice 0; engine 0; engine flat with its six slices 0 of 787,964 instances | census and make handoff on engine-route-16, 2eacbba |
+| SLVT share, every level | at most 25% | slice 6.4%; engine 8.7%; flat 7.6% of logic cells | census and make handoff on engine-route-16, 2eacbba |
+| Slice floorplan | 1.2:1 at 63% | 1.200, 63.4% planned, 65.7% routed; die 17,090 um2 (goal met), the outline frozen at RTL freeze | slice-whole-12, 2eacbba |
+| Engine floorplan | 1.5:1, two rows of three, channels at most 10 um | 1.500, 9.864 um channels, 7.2 um end margins, spine 69.4 um; die 143,369 um2 (goal met) | eco-whole-9, 2eacbba; floorplan check of engine-route-13 |
+| M7 kept free for the GPU's buses | a third of the tracks | 34.45% (20 bands of 8 um at 24 um), no engine shape in a band | level figures of engine-route-16, 2eacbba |
+| Scan chains | at most 1,500 flops, inside a partition | slice 8 of 1,206 to 1,207; engine 30 of 1,440 to 1,441 on `clk`, 1 of 233 on `clk_reg`; every chain flushes at gate level, 79 of 79 | scan flush on engine-route-16, 2eacbba |
+| Static IR drop | slice 1.0%, engine 2.0% (3% shared); release 1.1's goal 1.8% in the engine | slice 0.58%, fed only at the engine's M7 crossings; engine 1.52% on VDD, 1.40% on VSS | slice-whole-12; eco-whole-9, 2eacbba |
+| Equivalence, last netlist to RTL | proved | both released netlists proved, in sign-off and by the own check | slice-whole-12; eco-whole-9; make equiv on engine-route-16, 2eacbba |
+| Metal-only supply ECO | cells, places, pins, outline, M1 to M5 unchanged | 0 cells added, removed, resized or moved; frozen check passes | eco-whole-9, 2eacbba |
+| Bench, mutants | pass; 26 of 30 and 14 of 20 caught | slice 96.7% and 95% of control mutants; engine 93.3% and 95% | slice-whole-12; eco-whole-9, 2eacbba |
+| Coverage | 90% lines and branches | slice 99.8% and 99.0%; engine 99.9% and 99.5%, the rate bench's runs included | slice-whole-12; eco-whole-9, 2eacbba |
+| DRC | clean | slice: 0 violations on the default draw's windows; engine: 0 violations on the 292 windows of the default draw | slice-whole-12; eco-whole-9, 2eacbba |
 
-The figures of the whole runs are in `runs/signoff.csv`, and each run has a record in `runs/`. The SRAMs have a
-typical view alone and a stated power, so timing through them and the power and IR figures are estimates. The cell
-counts come from the sizing run (`runs/sizing.rst`, commit d2cda69): 37,969 cells a slice at 4 taps, below the
-46,000 the requirements estimate, so `TAPS` stays at 4.
+The figures of the whole runs are in `runs/signoff.csv`, and each run has a record in `runs/`, release 1.3's in
+`runs/release-1.3.rst`. The SRAMs have a typical view alone and a stated power, so timing through them and the power
+and IR figures are estimates.
 
 The locked limits state 92,000 planned cells for the slice and 58,000 for the engine, twice the requirements'
-estimates of 46,000 and 29,000. Both levels are within 1.5 times either figure (38,714 and 66,378 synthesized
-cells in slice-whole-11 and eco-whole-7, commit cbc90ae), so the size check passes and no pending row stands for it.
+estimates of 46,000 and 29,000. Both levels are within 1.5 times the locked figures (39,192 and 81,262
+synthesized cells in slice-whole-12 and eco-whole-9), so the size check passes and no pending row stands for it. The
+engine is 2.8 times the requirements' estimate, mostly for the broadcast buffer (the specification, Planned size).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is a power recovery. The breakdown of release 1.1's power (`make power-breakdown-NAME`,
-`runs/power-recovery-1.rst`) showed, on the reports of slice-whole-6 and eco-whole-2 (files of commit f8c1c96), that a flop on the
-free-running clock costs about 1.8 uW at 1.45 GHz and that the root clock tree, which drives every such flop and every clock gate in every cycle, was the largest group of
-standard-cell power at both levels. Release 1.2 therefore:
+Release 1.3 mends two faults of release 1.2 against the requirements (`runs/release-1.3.rst`):
 
-* gives a load enable, and so a clock gate, to every register that loaded in every cycle with data that was unused
-  or unchanged (1,295 such flops in the slice and 3,429 in the engine in slice-whole-6 and eco-whole-2, 150 and 1,051 in the
-  synthesis of commits 1ea97cf and f7eee90), with gates of
-  the RTL where synthesis keeps the multiplexer of a register behind the core reset, and one gate in front of the
-  many small gates of the slice's configuration sets and drain FIFO;
-* adds each channel's lanes in pairs in the multiply-accumulate array's align stage (384 flops in place of 768 in the
-  synthesis of commit caf782c, bit-exact, same latency);
-* holds the return bus still toward the broadcast entries outside their own beats (the same AND toward the
-  classifier's decode and the tile trunk added switching there, and was taken out again in commit ca455c5);
-* gives each 64-bit lane of a fabric output FIFO word its own clock gate, so that the gated clock stays within the
-  lane (commit f887bf8);
-* takes surplus hold buffers off the read-return inputs in the engine's ECO stage, keeps the engine's channels
-  within 10 um for the wider slice, and starts each of the engine's scan chains on its flop nearest the mean clock
-  arrival, since sign-off counts a chain's head among the port registers (commit 9db45b7).
+* Single tiles pass the broadcast buffer, and an entry is held from its row's request until its beat has left,
+  about 135 cycles at a read latency of 128. The 24 entries of release 1.2 held single tiles to 1.42 pixels a cycle,
+  and frames with fewer edges than the reference workload read 1.53 to 1.98. The buffer now has 40 entries (2.37
+  pixels a cycle of single tiles), and its flops take 31 engine chains and 79 scan ports (the specification,
+  Broadcast buffer and Flops and scan chains of the engine).
+* A pixel whose four samples use one fragment k other than 0 was computed, which turned -0 into +0 and infinities and
+  NaNs into saturated values. The drain now reads such a pixel as its fragment (the specification, Slice).
 
-The specification names each change (Clock gating and power; Changes after freeze), the review of the plan is cases
-24 to 34 of the design review (`doc/design_review.rst`), and a lockstep check in CI compares every output of release 1.1's RTL and the
-working RTL in every cycle of every locked bench run. The benches and their case folders are locked from this
-release on. `make signoff` from a clean checkout rebuilds both levels, runs the supply ECO stage on the new engine,
-both whole sign-off runs (slice first, then the ECO's configuration), the own checks and the hand-off folder.
+The engine's rate bench (`tb/rsv_engine_rate_tb.sv`, an extra bench of the engine's sign-off configuration, so that
+its runs count in the coverage and mutant checks) holds the throughput from frames of single tiles alone to a
+quarter of the pixels on an edge, and the single-fragment pixels bit for bit; every one of its runs fails on
+release 1.2's RTL. Both fixes change the engine's outputs against release 1.2 by design, so the lockstep check
+against release 1.1 was removed. The slice keeps the outline frozen at RTL freeze. The benches and case folders of
+release 1.2 are locked; `tests/cases/random` takes its locked expected files, in which 199 single-fragment pixels
+now hold their fragment.
 
-Known limits of 1.2:
+Release 1.2 was a power recovery (`runs/power-recovery-1.rst`): load enables and clock gates on the registers that
+loaded in every cycle, pair sums in the slice's align stage, the return bus held still toward the broadcast
+entries, a gate for each lane of the fabric FIFO words and chain heads near the mean arrival. Its goals stay in the
+ECO's configuration and the slice's.
 
-* The engine's root clock tree did not shrink with its sinks: its upper levels grew from 30 buffers in eco-whole-2 to
-  166 in engine-route-8 (commit f7eee90), which we take to be the tree builder balancing the many gated branches
-  against the registers left on the root; 6.89 mW of the engine's 20.83 mW is still that tree (engine-route-12,
-  commit 3de9d12).
+Known limits of 1.3:
+
+* Release 1.2's standard-cell power goal is missed at the engine: 24.40 mW against 21.63 mW in eco-whole-9, with
+  444.2 mW in all against release 1.1's 467.6 mW. By `make power-breakdown-rsv_engine` on that run the root clock
+  tree draws 9.09 mW (6.89 mW in release 1.2), the repair buffers 5.38 mW and the broadcast unit's cells 3.80 mW;
+  the 40 entries add about 9,000 gated flops and 16 clock gates to the spine. No recovery was tried in this release.
+* A single-fragment pixel with a fragment other than 0 is still queued and computed, and its result word is written
+  but not read: its slice cycles are spent for nothing. Not queuing it would change the classifier's pixel counts,
+  the load view and the locked cases' queued counts.
+* One-band frames are reported, not held to the target. With the band in tile rows 5 to 10 (the `band` run) the
+  frame reads 1.940 pixels a cycle; the same generator and seed with the band at the start of the walk read 2.192
+  and at its end 1.579 (release 1.2: 1.847 and 1.385), since the classifier then reaches the band only after about
+  100 single tiles have been written and the slices work alone (design review, case 2). No bench run holds a band at
+  the end; those two frames were run by hand on the RTL of 5ad662c.
+* The workload reads 2.034 pixels a cycle (2.050 to 2.076 on seeds 2 to 4 in Verilator), below release
+  1.2's 2.075, since with 40 entries single-tile rows take more of the request port; `quarter` keeps 9.8% above 2.0.
+* The port band: column 2's `slice_rst_n` stands 33.1 ps after the mean at the slow corner in the flow, beyond its
+  30 ps band and within sign-off's 34.5 ps; the flow reports the band at every stage but does not stop on it.
+* The broadcast unit's output stage that ORs zeroed group words (commit 5ad662c) routed with 73 M6 shorts beside the
+  fabric pins, where cells on the port nets stood up to 7 um off their pins' x. The release keeps the first layout's
+  RTL, which routed clean, but the flow does not keep those cells on their pins' x, so another placement can bring
+  the jogs back (`runs/release-1.3.rst`).
+* The east slices' registers stand up to 30.9 ps after the spine's mean at the slow corner (flow, engine-route-16);
+  flat timing passes every boundary path, the worst at +20.8 ps of setup.
+* The engine's root clock tree was not measured again for power in this release (6.89 mW of 20.83 mW in release
+  1.2's engine-route-12).
 * The SRAMs' clocks are not gated; their Liberty charges every clock edge, so about 40 mW of each slice's 55 mW of
-  macro power in slice-whole-11 (commit cbc90ae) would follow their access share.
-* DRC is judged on a sample of windows in each run (292 of the engine's 1,457); the default draw and a second seed
-  (seed 2) were run on both release layouts, which leaves at least three fifths of the engine's windows unchecked.
-* Mutant survivors with no test (the benches are locked): the slice's `tile_sop` one (107), which shows only for a
-  stream that breaks the framed-stream convention; at the engine, the edge test's `luma_valid` stuck at 1 in slice 2 (90), which makes the pair stage repeat the last pixel's decision in every cycle; we take the scheduler to take it again unchanged, which was not analysed in full, and the known `port_rst_n` (27) and `slot_filled` (110). Slice 17, 25 and 31 are argued equivalent in
-  `tb/README.rst`, not proved.
-* Flat timing and sign-off differ on the fabric ports: sign-off takes the budget's reference register at its late
-  arrival with no reconvergence credit, flat timing by its own rules, and sign-off's extraction reads the M7 runs
-  from the pins slower than the flow's own (up to 14 ps on the read-return inputs in engine-route-8, commit f7eee90). Flat timing's
-  worst path on engine-route-12 (commit 3de9d12) is an input, `rdreq_ready` into the walker's port FIFO, at +6.9 ps.
-* The flow's port band at the tree stage does not foresee the routed wires of a gated tree: in engine-route-11
-  (commit ca455c5) the write port's address lane read +13.1 ps from the mean at the tree stage and +38.9 ps once
-  routed. Lane gates (commit f887bf8) cured that case. The flow reports the band (30 ps) at every stage but does not
-  stop on it, so a layout must be read before its whole run.
+  macro power would follow their access share.
+* DRC is judged on a sample of windows in each run (292 of the engine's 1,457); on release 1.3's layouts only the
+  default draw was run, which leaves four fifths of the engine's windows unchecked.
+* Mutant survivors with no test (the benches are locked): the slice's `tile_sop` one (109), which shows only for a stream that breaks the framed-stream convention, and its `ring_highest` compare (28), argued equivalent in `tb/README.rst`; at the engine `port_rst_n` (27), the corner flag of slice 1's fill (30, argued equivalent) and slice 2's `luma_valid` stuck at 1 (90), which was not analysed in full.
+* The locked engine benches declare the scan ports as [71:0] while the engine has [78:0]; the simulators extend
+  and cut the connection and warn, and the benches hold `scan_en` and `test_mode` low.
+* The changed plan (cases 35 and 36 of the design review) was not read again by a separate reader.
 * The M7 tracks over `u_slice_3` are all taken by the fabric runs, so its drop is reduced only through M8.
-* The slice's timing view reads `pix_ready` 5.16 ps pessimistic against flat timing (make handoff on the files of f8c1c96), with no cause
-  found; it was not measured again.
-* The slice's banks stand 2.7 um below its north edge in slice-route-4 (commit 1ea97cf), where the macro script means them to be flush; moving them
-  would change the slice's layout, so it is left for a later release.
-* CI took 58 minutes in a clean-clone run of commit f72701b here (25 steps passed), against the 30 minutes the
-  requirements aim at; the flow lane is the longer one, and the lockstep steps run beside it in the function lane.
-
+* The slice's banks stand 2.7 um below its north edge (a rounding in the macro script); moving them would change
+  the slice's layout.
+* Every earlier ECO and metal change still runs: release 1.1's supply ECO stage is part of the engine's flow, and
+  the slice's optional ECO stage (`SLICE_ECO=1`) has not been needed by any release.
+* CI took 58 minutes in a clean-clone run of commit f72701b here, against the 30 minutes the requirements aim at;
+  release 1.3 adds the rate bench's runs to the function lane and removes the four lockstep steps.
 ## Own checks
 
 These cover what the sign-off command does not, and each is shown failing on a bad input by its test in `tests/`.
 
 | Check | Entry | Last result |
 |---|---|---|
-| Equivalence of the released layout netlist with the RTL, function mode (scan held off) | `make equiv-rsv_slice`, `make equiv-rsv_engine` | both released netlists equal (slice-route-4; engine-route-12, 3de9d12) |
-| Lockstep of release 1.1's RTL and the working RTL: every output in every cycle of every locked bench run, from zeros and from a random start | `tests/test_lockstep.sh`, in `make test` | slice: 11 runs from zeros and from seed 1 (87b93e7, the slice's RTL unchanged since); engine: 12 runs from zeros and from seed 1 (RTL of f887bf8); the planted faults fail |
-| Scan flush through every chain, gate level, the engine with the slices' netlists | `make scan-flush-NAME` | 8 of 8 and 72 of 72 chains (engine-route-12, 3de9d12) |
-| Four-state run from X: every control output known after reset | `make four-state-NAME` | pass at both levels (engine-route-12, 3de9d12) |
-| Flat timing of the engine with its six slices, both modes and corners, on wires extracted as sign-off extracts them | `make flat-timing` | passes: func setup +6.9 ps, hold +8.7 ps; shift setup +278.3 ps; `rdreq_shape[8]` +82.9 ps (engine-route-12, 3de9d12) |
-| Utilization and M7 reservation from the layouts | `make level-figures` | pass, 34.45% of M7 free (engine-route-12, 3de9d12) |
-| Census of every level | `make census-NAME` | pass at both levels, SLVT 6.1% and 8.1% (engine-route-12, 3de9d12) |
-| Floorplan and scan targets | `make check-floorplan` | pass, channels 9.864 um (engine-route-12, 3de9d12) |
-| Routing: unrouted nets, router violations, unlisted negative slack | `scripts/check_route.py`, in `make test` | pass at both levels (engine-route-12, 3de9d12) |
-| Upper mesh: every M8 and M9 strap asked for, nothing in a band | the engine's global-route stage | pass (engine-route-12, 3de9d12) |
-| Supply ECO: no strap within spacing of a signal wire, no bridge within spacing of the other net's M8, nothing in a band, both nets connected | the ECO stage | pass (engine-route-12, 3de9d12) |
+| Equivalence of the released layout netlist with the RTL, function mode (scan held off) | `make equiv-rsv_slice`, `make equiv-rsv_engine` | both released netlists equal (slice-route-6; engine-route-16, 2eacbba) |
+| Scan flush through every chain, gate level, the engine with the slices' netlists | `make scan-flush-NAME` | 8 of 8 and 79 of 79 chains (engine-route-16, 2eacbba) |
+| Four-state run from X: every control output known after reset | `make four-state-NAME` | pass at both levels (engine-route-16, 2eacbba) |
+| Flat timing of the engine with its six slices, both modes and corners, on wires extracted as sign-off extracts them | `make flat-timing` | passes: func setup +3.3 ps (`rdreq_addr[9]` from the walker's port FIFO), hold +7.7 ps; shift setup +321.1 ps (engine-route-16, 2eacbba) |
+| Utilization and M7 reservation from the layouts | `make level-figures` | pass, 34.45% of M7 free (engine-route-16, 2eacbba) |
+| Census of every level | `make census-NAME` | pass at both levels, SLVT 6.4% and 8.7% of all instances (engine-route-16, 2eacbba) |
+| Floorplan and scan targets | `make check-floorplan` | pass, channels 9.864 um, 31 engine chains (engine-route-13, 6fb9982; placement unchanged in engine-route-16) |
+| Routing: unrouted nets, router violations, unlisted negative slack | `scripts/check_route.py`, in `make test` | pass at both levels (engine-route-16, 2eacbba) |
+| Upper mesh: every M8 and M9 strap asked for, nothing in a band | the engine's global-route stage | pass (engine-route-16, 2eacbba) |
+| Supply ECO: no strap within spacing of a signal wire, no bridge within spacing of the other net's M8, nothing in a band, both nets connected | the ECO stage | pass (engine-route-16, 2eacbba) |
+| Rate over the edge range and single-fragment pixels | the engine's rate bench, in sign-off's coverage and mutant checks (`make test`) | every run passes (figures above) |
 
 The static drop analysis (`make drop-rsv_engine`) is not a check: sign-off judges the drop. At commit f8c1c96 it
 read 1.99% and 1.87% on release 1.0's layout (engine-route-7), sign-off's figures in engine-whole-4, and 1.56% and
-1.57% on the ECO's (engine-grid-eco-1), sign-off's figures in eco-whole-2; it was not run on release 1.2's layout.
+1.57% on the ECO's (engine-grid-eco-1), sign-off's figures in eco-whole-2; it was not run on the layouts of releases 1.2
+and 1.3.
 
 The power breakdown (`make power-breakdown-NAME`) is not a check either: it splits sign-off's power of a level by
 cell class, unit, clock gate and free-running register (the record *Power recovery of release 1.2*, `runs/power-recovery-1.rst`).
