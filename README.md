@@ -128,8 +128,8 @@ Known limits of 1.3:
   the slice's layout.
 * Every earlier ECO and metal change still runs: release 1.1's supply ECO stage is part of the engine's flow, and
   the slice's optional ECO stage (`SLICE_ECO=1`) has not been needed by any release.
-* CI took 58 minutes in a clean-clone run of commit f72701b here, against the 30 minutes the requirements aim at;
-  release 1.3 adds the rate bench's runs to the function lane and removes the four lockstep steps.
+* CI took 35 minutes in a clean-clone run of commit 4f2a2dc here (21 steps passed, with an empty HOME, at low
+  priority), against the 30 minutes the requirements aim at; the engine's flow is 15 minutes of it.
 ## Own checks
 
 These cover what the sign-off command does not, and each is shown failing on a bad input by its test in `tests/`.
@@ -173,7 +173,9 @@ A CI run of commit 5c439b9 took 51 minutes on this machine's 15 cores, against t
 at; the engine's layout is 27 minutes of it. A clean-clone run of commit f8c1c96 with an empty HOME passed its 21
 steps in 100 minutes, at low priority beside two whole sign-off runs; it rebuilt release 1.0's routed engine and
 the ECO's layout bit for bit (equal `final.def` and `grid_eco.def`). Clean-clone runs of commit f72701b (58 minutes)
-and of commit cbc90ae (at low priority beside two whole sign-off runs) passed all 25 steps.
+and of commit cbc90ae (at low priority beside two whole sign-off runs) passed all 25 steps. A clean-clone run of
+commit 4f2a2dc passed its 21 steps in 35 minutes and rebuilt both release 1.3 layouts bit for bit (equal
+`final.def` of the slice and `grid_eco.def` of the engine).
 
 The build folder `build/` can be a link to a cache folder. The project needs the sign-off command `signoff`, the
 installed ASAP7 platform of the OpenROAD flow (`$FLOW_HOME/platforms/asap7`), Python 3 with KLayout's module
