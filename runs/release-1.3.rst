@@ -97,7 +97,7 @@ Engine layouts
 --------------
 
 The engine's outline is the one of release 1.2, built from the slice's. The spine's planned utilization rises to
-67.1% (17,029 um2 of synthesized cells, 43,450 flops).
+67.1% (17,029 um2 of synthesized cells, 43,450 flops; floorplan budget of engine-route-13, RTL of 6fb9982).
 
 ``engine-route-13`` (RTL of 6fb9982, flow of 83931a0): the first layout of the 40-entry buffer, whose second read
 stage picks the loaded group's word by a registered one-hot. Global route left 106 overflowed edges (1,500 allowed)

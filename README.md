@@ -69,9 +69,10 @@ engine is 2.8 times the requirements' estimate, mostly for the broadcast buffer 
 Release 1.3 mends two faults of release 1.2 against the requirements (`runs/release-1.3.rst`):
 
 * Single tiles pass the broadcast buffer, and an entry is held from its row's request until its beat has left,
-  about 135 cycles at a read latency of 128. The 24 entries of release 1.2 held single tiles to 1.42 pixels a cycle,
-  and frames with fewer edges than the reference workload read 1.53 to 1.98. The buffer now has 40 entries (2.37
-  pixels a cycle of single tiles), and its flops take 31 engine chains and 79 scan ports (the specification,
+  about 135 cycles at a read latency of 128. The 24 entries of release 1.2 held single tiles to 24 x 8 / 135 = 1.42
+  pixels a cycle (1.405 in the rate bench's `single128` run), and frames with fewer edges than the reference workload
+  read 1.534 to 1.978 (rate bench in Verilator on the RTL of 9d60b96). The buffer now has 40 entries (40 x 8 / 135 =
+  2.37 pixels a cycle of single tiles), and its flops take 31 engine chains and 79 scan ports (the specification,
   Broadcast buffer and Flops and scan chains of the engine).
 * A pixel whose four samples use one fragment k other than 0 was computed, which turned -0 into +0 and infinities and
   NaNs into saturated values. The drain now reads such a pixel as its fragment (the specification, Slice).
@@ -91,45 +92,49 @@ ECO's configuration and the slice's.
 
 Known limits of 1.3:
 
-* Release 1.2's standard-cell power goal is missed at the engine: 24.40 mW against 21.63 mW in eco-whole-9, with
+* Release 1.2's standard-cell power goal is missed at the engine: 24.40 mW against 21.63 mW in eco-whole-9 (files
+  of commit 2eacbba), with
   444.2 mW in all against release 1.1's 467.6 mW. By `make power-breakdown-rsv_engine` on that run the root clock
-  tree draws 9.09 mW (6.89 mW in release 1.2), the repair buffers 5.38 mW and the broadcast unit's cells 3.80 mW;
+  tree draws 9.09 mW (6.89 mW in engine-route-12, commit 3de9d12), the repair buffers 5.38 mW and the broadcast unit's cells 3.80 mW;
   the 40 entries add about 9,000 gated flops and 16 clock gates to the spine. No recovery was tried in this release.
 * A single-fragment pixel with a fragment other than 0 is still queued and computed, and its result word is written
   but not read: its slice cycles are spent for nothing. Not queuing it would change the classifier's pixel counts,
   the load view and the locked cases' queued counts.
 * One-band frames are reported, not held to the target. With the band in tile rows 5 to 10 (the `band` run) the
-  frame reads 1.940 pixels a cycle; the same generator and seed with the band at the start of the walk read 2.192
-  and at its end 1.579 (release 1.2: 1.847 and 1.385), since the classifier then reaches the band only after about
+  frame reads 1.940 pixels a cycle (eco-whole-9, 2eacbba); the same generator and seed with the band at the start of
+  the walk read 2.192 and at its end 1.579 in Verilator on the RTL of 5ad662c (1.847 and 1.385 on the RTL of
+  9d60b96), since the classifier then reaches the band only after about
   100 single tiles have been written and the slices work alone (design review, case 2). No bench run holds a band at
-  the end; those two frames were run by hand on the RTL of 5ad662c.
-* The workload reads 2.034 pixels a cycle (2.050 to 2.076 on seeds 2 to 4 in Verilator), below release
-  1.2's 2.075, since with 40 entries single-tile rows take more of the request port; `quarter` keeps 9.8% above 2.0.
-* The port band: column 2's `slice_rst_n` stands 33.1 ps after the mean at the slow corner in the flow, beyond its
-  30 ps band and within sign-off's 34.5 ps; the flow reports the band at every stage but does not stop on it.
+  the end; those two frames were run by hand and are not cases of the benches.
+* The workload reads 2.034 pixels a cycle in eco-whole-9 (2eacbba; 2.050 to 2.076 on seeds 2 to 4 in Verilator on
+  the RTL of 5ad662c), below release 1.2's 2.075 in eco-whole-7 (cbc90ae), since with 40 entries single-tile rows
+  take more of the request port; the rate bench's `quarter` keeps 9.8% above 2.0 (2.195, Verilator, RTL of 2eacbba).
+* The port band: column 2's `slice_rst_n` stands 33.1 ps after the mean at the slow corner in the flow
+  (engine-route-16, 2eacbba), beyond its 30 ps band; sign-off counts it in shift mode only, at 33.7 ps against
+  500 ps (eco-whole-9); the flow reports the band at every stage but does not stop on it.
 * The broadcast unit's output stage that ORs zeroed group words (commit 5ad662c) routed with 73 M6 shorts beside the
   fabric pins, where cells on the port nets stood up to 7 um off their pins' x. The release keeps the first layout's
   RTL, which routed clean, but the flow does not keep those cells on their pins' x, so another placement can bring
-  the jogs back (`runs/release-1.3.rst`).
-* The east slices' registers stand up to 30.9 ps after the spine's mean at the slow corner (flow, engine-route-16);
-  flat timing passes every boundary path, the worst at +20.8 ps of setup.
-* The engine's root clock tree was not measured again for power in this release (6.89 mW of 20.83 mW in release
-  1.2's engine-route-12).
-* The SRAMs' clocks are not gated; their Liberty charges every clock edge, so about 40 mW of each slice's 55 mW of
-  macro power would follow their access share.
-* DRC is judged on a sample of windows in each run (292 of the engine's 1,457); on release 1.3's layouts only the
-  default draw was run, which leaves four fifths of the engine's windows unchecked.
-* Mutant survivors with no test (the benches are locked): the slice's `tile_sop` one (109), which shows only for a stream that breaks the framed-stream convention, and its `ring_highest` compare (28), argued equivalent in `tb/README.rst`; at the engine `port_rst_n` (27), the corner flag of slice 1's fill (30, argued equivalent) and slice 2's `luma_valid` stuck at 1 (90), which was not analysed in full.
+  the jogs back (engine-route-14 and -15 in `runs/release-1.3.rst`).
+* The east slices' registers stand up to 30.9 ps after the spine's mean at the slow corner (flow, engine-route-16,
+  commit 2eacbba); flat timing passes every boundary path, the worst at +21.1 ps of setup (flat timing on
+  engine-route-16, 2eacbba).
+* The SRAMs' clocks are not gated; their Liberty charges every clock edge, so about 40 mW of each slice's 55.0 mW of
+  macro power (slice-whole-12, 2eacbba) would follow their access share.
+* DRC is judged on a sample of windows in each run (292 of the engine's 1,457 in eco-whole-9, 2eacbba); on release
+  1.3's layouts only the default draw was run, which leaves four fifths of the engine's windows unchecked.
+* Mutant survivors with no test (the benches are locked), in slice-whole-12 and eco-whole-9 (2eacbba): the slice's `tile_sop` one (109), which shows only for a stream that breaks the framed-stream convention, and its `ring_highest` compare (28), argued equivalent in `tb/README.rst`; at the engine `port_rst_n` (27), the corner flag of slice 1's fill (30, argued equivalent) and slice 2's `luma_valid` stuck at 1 (90), which was not analysed in full.
 * The locked engine benches declare the scan ports as [71:0] while the engine has [78:0]; the simulators extend
   and cut the connection and warn, and the benches hold `scan_en` and `test_mode` low.
 * The changed plan (cases 35 and 36 of the design review) was not read again by a separate reader.
 * The M7 tracks over `u_slice_3` are all taken by the fabric runs, so its drop is reduced only through M8.
-* The slice's banks stand 2.7 um below its north edge (a rounding in the macro script); moving them would change
+* The slice's banks stand 2.7 um below its north edge in slice-route-6 (4c7e5fd, a rounding in the macro script); moving them would change
   the slice's layout.
 * Every earlier ECO and metal change still runs: release 1.1's supply ECO stage is part of the engine's flow, and
   the slice's optional ECO stage (`SLICE_ECO=1`) has not been needed by any release.
 * CI took 35 minutes in a clean-clone run of commit 4f2a2dc here (21 steps passed, with an empty HOME, at low
   priority), against the 30 minutes the requirements aim at; the engine's flow is 15 minutes of it.
+
 ## Own checks
 
 These cover what the sign-off command does not, and each is shown failing on a bad input by its test in `tests/`.
