@@ -238,7 +238,10 @@ class Surface:
             self.planes[k][idx][p] = fragments[k] if k < len(fragments) else 0
 
     def is_single(self, idx):
-        return not any(self.masks[idx])
+        return all(len(referenced_fragments(mask)) == 1 for mask in self.masks[idx])
+
+    def copy_planes(self, idx):
+        return sorted({sample_fragment(mask, 0) for mask in self.masks[idx]})
 
     def outside_flags(self, idx):
         tx, ty = idx % self.tiles_x, idx // self.tiles_x
@@ -276,7 +279,8 @@ def resolve_surface(surface, weights, threshold):
     pixels, queued, edges = [], [], []
     for idx in range(surface.tile_count):
         if surface.is_single(idx):
-            pixels.append(list(surface.planes[0][idx]))
+            pixels.append([surface.planes[sample_fragment(mask, 0)][idx][p]
+                           for p, mask in enumerate(surface.masks[idx])])
             queued.append([False] * TILE_PIXELS)
             edges.append([False] * TILE_PIXELS)
             continue
@@ -341,7 +345,8 @@ def read_return_beats(surface):
     beats = 0
     for idx in range(surface.tile_count):
         if surface.is_single(idx):
-            beats += 1 + TILE
+            planes = len(surface.copy_planes(idx))
+            beats += 1 + TILE * planes + (planes > 1)
         else:
             masks, _, flags = surface.region(idx)
             beats += 4 + sum(plane_counts(masks, flags))

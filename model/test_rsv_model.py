@@ -250,6 +250,38 @@ class SegmentTest(unittest.TestCase):
 
 
 
+# COPIED TILES
+
+class CopyTest(unittest.TestCase):
+    def surface(self, masks):
+        surface = model.Surface(16, 8)
+        for p, mask in enumerate(masks):
+            surface.set_pixel(8 + p % 8, p // 8, mask, [0x1000 + p, 0x2000 + p, 0x3000 + p, 0x4000 + p])
+        return surface
+
+    def test_one_fragment_tile_is_copied(self):
+        masks = [(0x00, 0x55, 0xAA, 0xFF)[p % 4] for p in range(64)]
+        surface = self.surface(masks)
+        self.assertTrue(surface.is_single(1))
+        self.assertEqual(surface.copy_planes(1), [0, 1, 2, 3])
+        result = model.resolve_surface(surface, [0] * 9, 0)
+        self.assertEqual(result.pixels[1], [0x1000 * (1 + p % 4) + p for p in range(64)])
+        self.assertEqual(sum(result.queued[1]), 0)
+        self.assertEqual(model.read_return_beats(surface), (1 + 8) + (1 + 1 + 4 * 8))
+
+    def test_one_plane_reads_no_mask_block_again(self):
+        surface = self.surface([0xAA] * 64)
+        self.assertEqual(surface.copy_planes(1), [2])
+        self.assertEqual(model.read_return_beats(surface), 2 * (1 + 8))
+
+    def test_two_fragments_make_a_mixed_tile(self):
+        masks = [0x55] * 64
+        masks[9] = 0x54
+        surface = self.surface(masks)
+        self.assertFalse(surface.is_single(1))
+        self.assertTrue(surface.is_single(0))
+
+
 # FLOAT REFERENCE
 
 class FloatReferenceTest(unittest.TestCase):

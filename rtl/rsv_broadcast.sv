@@ -1,4 +1,4 @@
-// Broadcast unit: buffers single-tile row beats and sends each as a two-beat write frame.
+// Broadcast unit: merges copied-tile row beats into entries and sends each as a two-beat write frame.
 module rsv_broadcast (
   input  logic         clk,
   input  logic         rst_n,
@@ -6,6 +6,7 @@ module rsv_broadcast (
 
   // row beats from the return router
   input  logic         write_valid,
+  input  logic [4:0]   write_tag,
   input  logic [511:0] write_data,
 
   // reservations by the walker
@@ -30,23 +31,115 @@ module rsv_broadcast (
   localparam int ENTRIES = 40;
   localparam int TILES = 8;
 
+  // BEAT TAG
+  logic       tag_mask;         // the tile's mask block
+  logic       tag_lanes_all;    // the tile uses one plane
+  logic [1:0] tag_plane;
+  logic       tag_row_last;
+  logic       row_beat;
+  logic       row_done;
+
+  assign {tag_mask, tag_lanes_all, tag_plane, tag_row_last} = write_tag;
+  assign row_beat = write_valid & ~tag_mask;
+  assign row_done = row_beat & tag_row_last;
+
+  // PIXEL PLANES
+  // A copied tile's rows come back in order after its mask block, so one register holds the planes of the
+  // tile being filled. The plane of a one-fragment pixel is the index in its mask's low two bits. The
+  // planes of the row being filled are registered apart, so that no row select lies ahead of the lane
+  // selects of the row assembly.
+  logic [127:0] pixel_planes;
+  logic [2:0]   fill_row;
+  logic [15:0]  row_planes;
+  logic [15:0]  mask_row_planes;         // row 0 of the mask block
+  logic [7:0]   lane_write;
+  logic         planes_clk;
+  logic         row_planes_clk;
+
+  for (genvar p = 0; p < 8; p++) begin : g_mask_row
+    assign mask_row_planes[2*p +: 2] = write_data[8*p +: 2];
+  end
+
+  rsv_clock_gate u_planes_gate (
+    .clk       (clk),
+    .enable    (write_valid & tag_mask),
+    .test_mode (test_mode),
+    .gated_clk (planes_clk)
+  );
+
+  always_ff @(posedge planes_clk) begin
+    for (int p = 0; p < 64; p++) begin
+      pixel_planes[2*p +: 2] <= write_data[8*p +: 2];
+    end
+  end
+
+  rsv_clock_gate u_row_planes_gate (
+    .clk       (clk),
+    .enable    ((write_valid & tag_mask) | row_done),
+    .test_mode (test_mode),
+    .gated_clk (row_planes_clk)
+  );
+
+  logic [2:0] next_row;
+
+  assign next_row = fill_row + 3'd1;
+
+  always_ff @(posedge row_planes_clk) begin
+    row_planes <= tag_mask ? mask_row_planes : pixel_planes[16*next_row +: 16];
+  end
+
+  for (genvar x = 0; x < 8; x++) begin : g_lane_write
+    assign lane_write[x] = tag_lanes_all | (row_planes[2*x +: 2] == tag_plane);
+  end
+
+  // ROW ASSEMBLY
+  // The beats of a row before its last one leave their pixels in the assembly register, lane by lane, and
+  // the last beat writes the entry with its own pixels and the assembled rest. A row of a tile on one
+  // plane is a single beat and passes straight through.
+  logic [511:0] assembly;
+  logic [511:0] write_word;
+
+  for (genvar x = 0; x < 8; x++) begin : g_assembly
+    logic lane_clk;
+
+    rsv_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (row_beat & ~tag_row_last & lane_write[x]),
+      .test_mode (test_mode),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      assembly[64*x +: 64] <= write_data[64*x +: 64];
+    end
+
+    // The entries' shared input moves only with the last beat of a row, not with every return beat.
+    assign write_word[64*x +: 64] = !row_done ? '0
+                                  : lane_write[x] ? write_data[64*x +: 64] : assembly[64*x +: 64];
+  end
+
   // ENTRIES
   // Entries are reserved, filled and sent in one circular order, as the fabric returns in order, so a
-  // returned row goes to the entry after the last one filled.
+  // completed row goes to the entry after the last one filled. The entries' gates sit behind one gate that
+  // opens for the last beat of a row alone.
   logic [511:0] entry_data [ENTRIES];
-  logic [511:0] write_word;
   logic [5:0]   fill_entry;
+  logic         row_clk;
 
-  // The entries' shared input moves only with a broadcast beat, not with every return beat.
-  assign write_word = write_valid ? write_data : '0;
+  rsv_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (row_done),
+    .test_mode (test_mode),
+    .gated_clk (row_clk)
+  );
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic         entry_clk;
     logic [511:0] row;
 
     rsv_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (write_valid && fill_entry == 6'(e)),
+      .clk       (row_clk),
+      .enable    (fill_entry == 6'(e)),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -75,20 +168,22 @@ module rsv_broadcast (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_entry <= '0;
+      fill_row <= '0;
       reserved_count <= '0;
       filled_total <= '0;
       sent_total <= '0;
       released <= 1'b0;
     end else begin
-      if (write_valid) begin
+      if (row_done) begin
         fill_entry <= (fill_entry == 6'(ENTRIES - 1)) ? 6'd0 : fill_entry + 6'd1;
+        fill_row <= fill_row + 3'd1;
       end
       if (alloc && !released) begin
         reserved_count <= reserved_count + 6'd1;
       end else if (!alloc && released) begin
         reserved_count <= reserved_count - 6'd1;
       end
-      if (write_valid) begin
+      if (row_done) begin
         filled_total <= filled_total + 6'd1;
       end
       if (release_entry) begin

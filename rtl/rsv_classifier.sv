@@ -25,6 +25,7 @@ module rsv_classifier (
   // single-tile queue head
   output logic         single_valid,
   output logic [25:0]  single_idx,
+  output logic [3:0]   single_planes,
   input  logic         single_pop,
 
   // mixed-tile queue head
@@ -66,6 +67,15 @@ module rsv_classifier (
       lower = lower | (highs[2*x] & (highs[2*x+1] | ~upper));
     end
     return {upper, lower};
+  endfunction
+
+  // A pixel holds one fragment when its four samples name the same one (0x00, 0x55, 0xAA, 0xFF).
+  function automatic logic one_fragment(input logic [7:0] mask);
+    return (mask[7:6] == mask[1:0]) & (mask[5:4] == mask[1:0]) & (mask[3:2] == mask[1:0]);
+  endfunction
+
+  function automatic logic [3:0] plane_bit(input logic [7:0] mask);
+    return 4'd1 << mask[1:0];
   endfunction
 
   function automatic logic [3:0] row_count(input logic [7:0] queued);
@@ -158,12 +168,23 @@ module rsv_classifier (
   logic        ring_push;
   logic [29:0] ring_push_data;
 
+  // The entries' gates sit behind one gate of the queue, so that the clock tree reaches one gate, not
+  // every entry, in the cycles when nothing is written.
+  logic ring_clk;
+
+  rsv_clock_gate u_ring_gate (
+    .clk       (clk),
+    .enable    (ring_push),
+    .test_mode (test_mode),
+    .gated_clk (ring_clk)
+  );
+
   for (genvar e = 0; e < RING_DEPTH; e++) begin : g_ring_entry
     logic        entry_clk;
     logic [29:0] request;
 
     rsv_clock_gate u_gate (
-      .clk       (clk),
+      .clk       (ring_clk),
       .enable    (ring_push && ring_write_pointer == 4'(e)),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
@@ -222,6 +243,22 @@ module rsv_classifier (
   logic [3:0]   pixel_flags;
   logic [127:0] pixel_high;
   logic [63:0]  pixel_queued;
+  logic [7:0]   pixel_row_single;     // every pixel of the row holds one fragment
+  logic [31:0]  pixel_row_planes;     // planes that the row's one-fragment pixels use
+
+  logic [7:0]  return_row_single;
+  logic [31:0] return_row_planes;
+
+  always_comb begin
+    for (int y = 0; y < 8; y++) begin
+      return_row_single[y] = 1'b1;
+      return_row_planes[4*y +: 4] = 4'd0;
+      for (int x = 0; x < 8; x++) begin
+        return_row_single[y] = return_row_single[y] & one_fragment(return_data[64*y+8*x +: 8]);
+        return_row_planes[4*y +: 4] = return_row_planes[4*y +: 4] | plane_bit(return_data[64*y+8*x +: 8]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -239,6 +276,8 @@ module rsv_classifier (
         pixel_high[2*p +: 2] <= mask_high(return_data[8*p +: 8]);
         pixel_queued[p] <= (return_data[8*p +: 8] != 8'd0);
       end
+      pixel_row_single <= return_row_single;
+      pixel_row_planes <= return_row_planes;
     end
   end
 
@@ -249,6 +288,8 @@ module rsv_classifier (
   logic [15:0] row_highs;
   logic [31:0] row_counts;
   logic [7:0]  corner_highs;
+  logic        row_single;
+  logic [3:0]  row_planes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -267,6 +308,10 @@ module rsv_classifier (
         row_counts[4*y +: 4] <= row_count(pixel_queued[8*y +: 8]);
       end
       corner_highs <= pixel_high[71:64];
+      row_single <= &pixel_row_single;
+      row_planes <= pixel_row_planes[3:0] | pixel_row_planes[7:4] | pixel_row_planes[11:8]
+                  | pixel_row_planes[15:12] | pixel_row_planes[19:16] | pixel_row_planes[23:20]
+                  | pixel_row_planes[27:24] | pixel_row_planes[31:28];
     end
   end
 
@@ -323,6 +368,7 @@ module rsv_classifier (
   logic        decoded_valid;
   logic        decoded_ring;
   logic        decoded_single;
+  logic [3:0]  decoded_planes;
   logic        decoded_last;
   logic [25:0] decoded_idx;
   logic [3:0]  decoded_flags;
@@ -366,7 +412,8 @@ module rsv_classifier (
   always_ff @(posedge clk) begin
     if (row_valid) begin
       decoded_ring <= row_ring;
-      decoded_single <= (tile_pixels == 7'd0);
+      decoded_single <= row_single;
+      decoded_planes <= row_planes;
       decoded_last <= return_last;
       decoded_idx <= return_idx;
       decoded_flags <= return_tile_flags;
@@ -418,23 +465,33 @@ module rsv_classifier (
   end
 
   // SINGLE-TILE QUEUE
-  logic [25:0] single_entry [QUEUE_DEPTH];
+  // A tile whose pixels each hold one fragment is copied; each entry keeps the planes that it reads.
+  logic [29:0] single_entry [QUEUE_DEPTH];
   logic [5:0]  single_write_pointer;
   logic [5:0]  single_read_pointer;
 
+  logic single_clk;
+
+  rsv_clock_gate u_single_gate (
+    .clk       (clk),
+    .enable    (single_push),
+    .test_mode (test_mode),
+    .gated_clk (single_clk)
+  );
+
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_single_entry
     logic        entry_clk;
-    logic [25:0] tile;
+    logic [29:0] tile;
 
     rsv_clock_gate u_gate (
-      .clk       (clk),
+      .clk       (single_clk),
       .enable    (single_push && single_write_pointer == 6'(e)),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      tile <= decoded_idx;
+      tile <= {decoded_planes, decoded_idx};
     end
 
     assign single_entry[e] = tile;
@@ -471,7 +528,7 @@ module rsv_classifier (
 
   always_ff @(posedge clk) begin
     if (single_head_load) begin
-      single_idx <= single_entry[single_read_pointer];
+      {single_planes, single_idx} <= single_entry[single_read_pointer];
     end
   end
 
@@ -487,6 +544,23 @@ module rsv_classifier (
   logic [60:0] mixed_head_a;
   logic [14:0] mixed_head_b;
 
+  logic mixed_a_clk;
+  logic mixed_b_clk;
+
+  rsv_clock_gate u_mixed_a_gate (
+    .clk       (clk),
+    .enable    (mixed_push),
+    .test_mode (test_mode),
+    .gated_clk (mixed_a_clk)
+  );
+
+  rsv_clock_gate u_mixed_b_gate (
+    .clk       (clk),
+    .enable    (mixed_complete),
+    .test_mode (test_mode),
+    .gated_clk (mixed_b_clk)
+  );
+
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_mixed_entry
     logic        part_a_clk;
     logic        part_b_clk;
@@ -494,14 +568,14 @@ module rsv_classifier (
     logic [14:0] ring_counts;
 
     rsv_clock_gate u_gate_a (
-      .clk       (clk),
+      .clk       (mixed_a_clk),
       .enable    (mixed_push && mixed_write_pointer == 6'(e)),
       .test_mode (test_mode),
       .gated_clk (part_a_clk)
     );
 
     rsv_clock_gate u_gate_b (
-      .clk       (clk),
+      .clk       (mixed_b_clk),
       .enable    (mixed_complete && mixed_ring_pointer == 6'(e)),
       .test_mode (test_mode),
       .gated_clk (part_b_clk)

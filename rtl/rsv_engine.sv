@@ -221,6 +221,7 @@ module rsv_engine
   logic         classifier_return_ring;
   logic [3:0]   classifier_return_flags;
   logic         broadcast_write;
+  logic [4:0]   broadcast_tag;
   logic         trunk_valid;
   logic [2:0]   trunk_slice;
   logic         trunk_sop;
@@ -239,6 +240,7 @@ module rsv_engine
     .classifier_ring  (classifier_return_ring),
     .classifier_flags (classifier_return_flags),
     .broadcast_write  (broadcast_write),
+    .broadcast_tag    (broadcast_tag),
     .trunk_valid      (trunk_valid),
     .trunk_slice      (trunk_slice),
     .trunk_sop        (trunk_sop),
@@ -259,6 +261,7 @@ module rsv_engine
   logic        classifier_grant;
   logic        single_valid;
   logic [25:0] single_idx;
+  logic [3:0]  single_planes;
   logic        single_pop;
   logic        mixed_valid;
   logic [25:0] mixed_idx;
@@ -286,6 +289,7 @@ module rsv_engine
     .request_grant   (classifier_grant),
     .single_valid    (single_valid),
     .single_idx      (single_idx),
+    .single_planes   (single_planes),
     .single_pop      (single_pop),
     .mixed_valid     (mixed_valid),
     .mixed_idx       (mixed_idx),
@@ -322,6 +326,7 @@ module rsv_engine
     .classifier_grant     (classifier_grant),
     .single_valid         (single_valid),
     .single_idx           (single_idx),
+    .single_planes        (single_planes),
     .single_pop           (single_pop),
     .broadcast_space      (broadcast_space),
     .broadcast_tile_space (broadcast_tile_space),
@@ -390,6 +395,7 @@ module rsv_engine
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .write_valid  (broadcast_write),
+    .write_tag    (broadcast_tag),
     .write_data   (return_data),
     .alloc        (broadcast_alloc),
     .space        (broadcast_space),

@@ -17,6 +17,7 @@ module rsv_return_router
   output logic         classifier_ring,
   output logic [3:0]   classifier_flags,
   output logic         broadcast_write,
+  output logic [4:0]   broadcast_tag,
 
   // tile trunk
   output logic         trunk_valid,
@@ -65,6 +66,7 @@ module rsv_return_router
   assign classifier_ring = beat_tag[0];
   assign classifier_flags = beat_tag[4:1];
   assign broadcast_write = beat_valid & (beat_sink == SINK_BROADCAST);
+  assign broadcast_tag = beat_tag[4:0];
 
   assign trunk_valid = beat_valid & (beat_sink >= SINK_SLICE0);
   assign trunk_slice = beat_sink - SINK_SLICE0;

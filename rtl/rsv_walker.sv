@@ -22,6 +22,7 @@ module rsv_walker
   // single-tile queue head
   input  logic             single_valid,
   input  logic [25:0]      single_idx,
+  input  logic [3:0]       single_planes,
   output logic             single_pop,
 
   // broadcast buffer reservation
@@ -72,13 +73,38 @@ module rsv_walker
   localparam int SOURCE_CHANNEL1 = 3;
 
   // SINGLE TILE
+  // A copied tile reads each row from every plane that it uses, lowest first, and the broadcast unit merges
+  // them into one entry. A tile on two or more planes first reads its mask block, which tells the broadcast
+  // unit each pixel's plane; it needs no entry. An entry is reserved with the first read of each row.
   logic        single_active;
   logic [25:0] single_tile_idx;
+  logic [3:0]  single_tile_planes;
+  logic [3:0]  single_left;            // planes of the row still to read
   logic [2:0]  single_row;
+  logic        single_mask;            // the mask block read is next
+  logic        single_row_first;
+  logic        single_tile_first;
+  logic        single_lanes_all;       // one plane: every beat writes the whole entry
+  logic [1:0]  single_plane;
+  logic        single_row_last;
   logic        single_request;
 
   assign single_pop = ~single_active & single_valid;
-  assign single_request = single_active & broadcast_space & ((single_row != 3'd0) | broadcast_tile_space);
+  assign single_request = single_active
+                        & (single_mask | ~single_row_first | broadcast_space)
+                        & (~single_tile_first | broadcast_tile_space);
+
+  always_comb begin
+    single_plane = 2'd3;
+    for (int p = 2; p >= 0; p--) begin
+      if (single_left[p]) begin
+        single_plane = 2'(p);
+      end
+    end
+  end
+
+  assign single_row_last = ((single_left & (single_left - 4'd1)) == 4'd0);
+  assign single_lanes_all = ((single_tile_planes & (single_tile_planes - 4'd1)) == 4'd0);
 
   // MIXED CHANNELS
   logic [1:0][25:0] channel_idx;
@@ -200,7 +226,7 @@ module rsv_walker
   assign any_grant = (source_eligible != 4'd0)
                    | (credit & (channel_request != 2'd0) & (spacer_wait == 2'(SPACER_WAIT)));
   assign classifier_grant = grant[SOURCE_CLASSIFIER];
-  assign broadcast_alloc = grant[SOURCE_SINGLE];
+  assign broadcast_alloc = grant[SOURCE_SINGLE] & ~single_mask & single_row_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,8 +264,10 @@ module rsv_walker
   always_ff @(posedge single_clk) begin
     if (!rst_n) begin
       single_tile_idx <= '0;
+      single_tile_planes <= '0;
     end else begin
       single_tile_idx <= single_idx;
+      single_tile_planes <= single_planes;
     end
   end
 
@@ -265,15 +293,33 @@ module rsv_walker
     if (!rst_n) begin
       single_active <= 1'b0;
       single_row <= '0;
+      single_left <= '0;
+      single_mask <= 1'b0;
+      single_row_first <= 1'b0;
+      single_tile_first <= 1'b0;
       broadcast_tile_push <= 1'b0;
     end else begin
-      broadcast_tile_push <= grant[SOURCE_SINGLE] & (single_row == 3'd0);
+      broadcast_tile_push <= grant[SOURCE_SINGLE] & single_tile_first;
       if (single_pop) begin
         single_active <= 1'b1;
         single_row <= 3'd0;
+        single_left <= single_planes;
+        single_mask <= ((single_planes & (single_planes - 4'd1)) != 4'd0);
+        single_row_first <= 1'b1;
+        single_tile_first <= 1'b1;
       end else if (grant[SOURCE_SINGLE]) begin
-        single_row <= single_row + 3'd1;
-        single_active <= (single_row != 3'd7);
+        single_tile_first <= 1'b0;
+        if (single_mask) begin
+          single_mask <= 1'b0;
+        end else if (single_row_last) begin
+          single_row <= single_row + 3'd1;
+          single_left <= single_tile_planes;
+          single_row_first <= 1'b1;
+          single_active <= (single_row != 3'd7);
+        end else begin
+          single_left <= single_left & ~(4'd1 << single_plane);
+          single_row_first <= 1'b0;
+        end
       end
     end
   end
@@ -350,14 +396,14 @@ module rsv_walker
   assign granted_channel = grant[SOURCE_CHANNEL1];
 
   always_comb begin
-    next_kind = KIND_FRAG_ROW;
-    next_use_mask = 1'b0;
-    next_plane = 2'd0;
+    next_kind = single_mask ? KIND_MASK_BLOCK : KIND_FRAG_ROW;
+    next_use_mask = single_mask;
+    next_plane = single_plane;
     next_idx = single_tile_idx;
     next_delta = DELTA_NONE;
     next_offset = {single_row, 6'd0};
     next_flags = 4'd0;
-    next_tag = {SINK_BROADCAST, 5'd0};
+    next_tag = {SINK_BROADCAST, single_mask, single_lanes_all, single_plane, single_row_last};
     if (spacer_grant) begin
       next_kind = KIND_MASK_BLOCK;
       next_use_mask = 1'b1;
