@@ -101,5 +101,5 @@ output_ns = [0.0, 2.5]
 top = "rsv_engine_rate_tb"
 files = ["tb/rsv_case_image.sv", "tb/rsv_fabric_model.sv", "tb/rsv_reg_host.sv", "tb/rsv_engine_rate_tb.sv"]
 plusargs = ["+test=rate0", "+test=rate5", "+test=rate10", "+test=rate20", "+test=quarter", "+test=wide20",
-            "+test=single128", "+test=copy"]
+            "+test=single128", "+test=copy", "+test=frag55", "+test=fragmix", "+test=fraghalf", "+test=fragwork"]
 timescale = "1ns/1ps"

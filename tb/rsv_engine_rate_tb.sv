@@ -1,4 +1,4 @@
-// Rate of the resolve engine over the range of edge shares, and single-fragment pixels written bit for bit.
+// Rate of the resolve engine over the edge shares and on one-fragment frames, and one-fragment pixels copied exactly.
 `timescale 1ns/1ps
 module rsv_engine_rate_tb;
 
@@ -495,7 +495,8 @@ module rsv_engine_rate_tb;
     if (id != ID_VALUE) fail($sformatf("ID reads %h, expected %h", id, ID_VALUE));
 
     case (test_name)
-      "rate0", "rate5", "rate10", "rate20", "quarter", "wide20": test_rate(test_name, 0);
+      "rate0", "rate5", "rate10", "rate20", "quarter", "wide20", "frag55", "fragmix", "fraghalf", "fragwork":
+        test_rate(test_name, 0);
       "single128": test_rate("rate0", 1);
       "copy": test_copy();
       default: fail($sformatf("unknown test %s", test_name));

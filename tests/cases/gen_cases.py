@@ -368,6 +368,22 @@ def cluster_sizes(generator, count):
     return sizes
 
 
+def grow_cluster(generator, left, top, size, taken=frozenset()):
+    # None when the start or every way out of the cluster is taken, so that the caller draws again.
+    start = (left + generator.randrange(CELL_TILES), top + generator.randrange(CELL_TILES))
+    if start in taken:
+        return None
+    cluster = [start]
+    while len(cluster) < size:
+        frontier = {(x + dx, y + dy) for x, y in cluster for dx, dy in ((1, 0), (-1, 0), (0, 1), (0, -1))}
+        frontier = sorted(place for place in frontier - set(cluster) - taken
+                          if left <= place[0] < left + CELL_TILES and top <= place[1] < top + CELL_TILES)
+        if not frontier:
+            return None
+        cluster.append(generator.choice(frontier))
+    return cluster
+
+
 def cluster_tiles(generator, tiles_x, tiles_y, count):
     # Each cluster grows inside its own cell of 4 x 4 tiles, from a random tile through its neighbours.
     cells_x = tiles_x // CELL_TILES
@@ -378,15 +394,7 @@ def cluster_tiles(generator, tiles_x, tiles_y, count):
     cells = sorted(generator.sample(range(cell_count), len(sizes)))
     tiles = set()
     for cell, size in zip(cells, sizes):
-        left = CELL_TILES * (cell % cells_x)
-        top = CELL_TILES * (cell // cells_x)
-        cluster = [(left + generator.randrange(CELL_TILES), top + generator.randrange(CELL_TILES))]
-        while len(cluster) < size:
-            frontier = {(x + dx, y + dy) for x, y in cluster for dx, dy in ((1, 0), (-1, 0), (0, 1), (0, -1))}
-            frontier = sorted(place for place in frontier - set(cluster)
-                              if left <= place[0] < left + CELL_TILES and top <= place[1] < top + CELL_TILES)
-            cluster.append(generator.choice(frontier))
-        tiles.update(cluster)
+        tiles.update(grow_cluster(generator, CELL_TILES * (cell % cells_x), CELL_TILES * (cell // cells_x), size))
     return tiles
 
 
@@ -447,13 +455,34 @@ COPY_MASKS = [0x00, 0x55, 0xAA, 0xFF, None]     # None is a pixel of two to four
 SHARED_MASKS = [mask for mask in EDGE_MASKS if len(model.referenced_fragments(mask)) > 1]
 
 
+# Copied tiles 2 and 3, one digit a pixel naming its plane k (mask 0x55 * k)
+COPIED_LAYOUTS = [
+    ["01233210", "12300321", "02130213", "33221100", "12312312", "02320302", "01301033", "20112002"],
+    ["03030303", "30303030", "00000000", "33333333", "00330033", "30000003", "03333330", "33000333"],
+]
+COPIED_DRAWS = [(1, 3), (0, 2, 3)]     # planes of copied tiles 4 and 5, drawn for each pixel
+
+
 def special_pixel(count):
     return model.join_channels([SPECIAL_CODES[(count + 3 * c) % len(SPECIAL_CODES)] for c in range(4)])
 
 
+def fill_copied_tile(surface, generator, top, layout, counter):
+    # Every plane is random, so a pixel written from a plane other than its own shows.
+    for y in range(model.TILE):
+        for x in range(model.TILE):
+            plane = int(layout[y][x])
+            fragments = random_planes(generator)
+            if generator.randrange(3) == 0:
+                fragments[plane] = special_pixel(counter)
+                counter += 1
+            surface.set_pixel(x, top + y, 0x55 * plane, fragments)
+    return counter
+
+
 def build_copy():
     generator = random.Random(10)
-    surface = model.Surface(8, 16)
+    surface = model.Surface(8, 48)
     counts = [0] * len(COPY_MASKS)
 
     # Every group of four pixels holds four of the five kinds, turning with the group and the lane.
@@ -479,7 +508,77 @@ def build_copy():
     surface.set_pixel(2, 8, 0xAA, [0, 0, 0x3060_7C00_7D01_FE5A])
     surface.set_pixel(3, 8, 0x1B, [colour(900, 300, 120), colour(200, 700, 600), colour(50, 60, 900),
                                    colour(400, 400, 400)])
+
+    layouts = COPIED_LAYOUTS + [["".join(str(generator.choice(planes)) for _ in range(model.TILE))
+                                 for _ in range(model.TILE)] for planes in COPIED_DRAWS]
+    counter = 0
+    for n, layout in enumerate(layouts):
+        counter = fill_copied_tile(surface, generator, 8 * (2 + n), layout, counter)
     return surface, [(SMOOTHING, RATE_THRESHOLD)], STANDARD_BASES
+
+
+# ONE-FRAGMENT CASES
+
+ONE_FRAGMENT_MASKS = [0x55, 0xAA, 0xFF]
+WORK_MIXED_SHARE = 0.35
+WORK_ONE_FRAGMENT_SHARE = 0.10
+
+
+def random_planes(generator):
+    return [random_pixel(generator) for _ in range(model.PLANES)]
+
+
+def fill_tile(surface, generator, tile, masks):
+    tx, ty = tile
+    for p in range(model.TILE_PIXELS):
+        surface.set_pixel(8 * tx + p % 8, 8 * ty + p // 8, generator.choice(masks), random_planes(generator))
+
+
+def half_tiles(generator, tiles_x, tiles_y):
+    # Every cell of 4 x 4 tiles takes eight, as clusters of two to six that may touch.
+    tiles = set()
+    for top in range(0, tiles_y, CELL_TILES):
+        for left in range(0, tiles_x, CELL_TILES):
+            cell = None
+            while cell is None:
+                cell = set()
+                for size in cluster_sizes(generator, CELL_TILES * CELL_TILES // 2):
+                    cluster = grow_cluster(generator, left, top, size, cell)
+                    if cluster is None:
+                        cell = None
+                        break
+                    cell.update(cluster)
+            tiles |= cell
+    return tiles
+
+
+def one_fragment_surface(seed, masks, half=False):
+    generator = random.Random(seed)
+    surface = model.Surface(128, 128)
+    tiles = surface.tiles_x
+    chosen = half_tiles(generator, tiles, tiles) if half else None
+    for ty in range(tiles):
+        for tx in range(tiles):
+            fill_tile(surface, generator, (tx, ty), masks if chosen is None or (tx, ty) in chosen else [0])
+    return surface, [(SMOOTHING, RATE_THRESHOLD)], STANDARD_BASES
+
+
+def work_surface(seed):
+    surface, sets, bases = rate_surface(seed, 128, WORK_MIXED_SHARE)
+    generator = random.Random(seed + 1000)
+    cells_x = surface.tiles_x // CELL_TILES
+    taken = {(idx % surface.tiles_x, idx // surface.tiles_x)
+             for idx in range(surface.tile_count) if any(surface.masks[idx])}
+    for size in cluster_sizes(generator, round(WORK_ONE_FRAGMENT_SHARE * surface.tile_count)):
+        cluster = None
+        while cluster is None:
+            cell = generator.randrange(cells_x * cells_x)
+            cluster = grow_cluster(generator, CELL_TILES * (cell % cells_x), CELL_TILES * (cell // cells_x), size,
+                                   taken)
+        for tile in cluster:
+            fill_tile(surface, generator, tile, ONE_FRAGMENT_MASKS)
+        taken.update(cluster)
+    return surface, sets, bases
 
 
 CASES = {
@@ -499,6 +598,10 @@ CASES = {
     "quarter": lambda: rate_surface(15, 128, 0.25, edge_pixels=64, box_pixels=0),
     "wide20": lambda: rate_surface(16, 256, 0.20),
     "copy": build_copy,
+    "frag55": lambda: one_fragment_surface(17, [0x55]),
+    "fragmix": lambda: one_fragment_surface(18, ONE_FRAGMENT_MASKS),
+    "fraghalf": lambda: one_fragment_surface(20, ONE_FRAGMENT_MASKS, half=True),
+    "fragwork": lambda: work_surface(19),
 }
 
 
