@@ -8,7 +8,8 @@ ENGINE_BUILD = $(BUILD)/rsv_engine
 ENGINE_FLOW = flow/rsv_engine
 ENGINE_SDC = $(wildcard constraints/rsv_engine.*.sdc) $(SIGNOFF_SDC_DIR)/sdc.tcl
 ENGINE_SLICE_VIEWS = $(SLICE_BUILD)/rsv_slice.lef $(foreach c,slow typical fast,$(SLICE_BUILD)/rsv_slice_$(c).lib)
-ENGINE_BASE_INPUTS = $(ENGINE_FLOW)/config.tcl $(ENGINE_FLOW)/load_engine.tcl flow/common/load.tcl \
+ENGINE_ROUTER_SETTINGS = tools/hooks/rsv_engine_router.tcl
+ENGINE_BASE_INPUTS = $(ENGINE_ROUTER_SETTINGS) $(ENGINE_FLOW)/config.tcl $(ENGINE_FLOW)/load_engine.tcl flow/common/load.tcl \
                      $(LIB_DIR)/manifest.json $(TECH_LEF) $(KIT)/openRoad/make_tracks.tcl $(RC_TCL) \
                      $(ENGINE_BUILD)/synth.v $(ENGINE_SLICE_VIEWS)
 ENGINE_PICTURE = doc/images/rsv_engine_placed.png
@@ -23,7 +24,7 @@ engine_stage = mkdir -p $(ENGINE_BUILD)/logs && \
   $(addprefix --in ,$(ENGINE_BASE_INPUTS) $(ENGINE_FLOW)/$(2) $(3)) \
   --param "$(LAYPNR_VERSION)" --param "laypnr -threads $(LAYOUT_THREADS) $(strip $(5) $(2))" \
   $(addprefix --out ,$(4)) \
-  -- env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) $(5) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
+  -- env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) ROUTER_SETTINGS=$(ENGINE_ROUTER_SETTINGS) $(5) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
      $(ENGINE_FLOW)/$(2)
 
 .PHONY: floorplan-rsv_engine place-rsv_engine cts-rsv_engine route-rsv_engine eco-rsv_engine final-rsv_engine \

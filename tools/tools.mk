@@ -55,8 +55,11 @@ MACRO_LEFS  = $(foreach m,$(MACROS),$(KIT_LEF)/$(m).lef)
 SYNTH_DONT_USE ?= DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF*_ASAP7_75t_* \
                   DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*
 # Enables inferred as clock gates on this cell (empty: no inference). Inferred gates tie SE low; scan
-# insertion has to put test_mode on their SE, as rsv_clock_gate does for the RTL's own.
-CLOCK_GATE_CELL ?= ICGx1_ASAP7_75t_R
+# insertion has to put test_mode on their SE, as rsv_clock_gate does for the RTL's own. gatesyn puts as
+# many bits behind one gate as the cell drives: with ICGx1 the engine got 623 gates of five or six bits,
+# each a sink of the always-running tree (eco-whole-9), and ICGx4 takes 15 bits a gate, 252 gates.
+CLOCK_GATE_CELL_rsv_slice ?= ICGx1_ASAP7_75t_R
+CLOCK_GATE_CELL_rsv_engine ?= ICGx4_ASAP7_75t_R
 SYNTH_EFFORT ?=
 # Figures of gatesyn's layout estimate. leak_price makes the leakier Vt twin count as larger by that share
 # (gatesyn's default 0.04); raising it lowers the SLVT share that the census holds to 25%.
@@ -80,7 +83,7 @@ synth_cmd = $(GATESYN) tools/synth.tcl \
   -sdc $(SYNTH_SDC_$(1)) -sdc_dir $(SIGNOFF_SDC_DIR) -blackbox "$(strip $(BLACKBOX_$(1)))" \
   -views $(LIB_DIR) -libs "$(strip $(RSV_LIBS_SS))" -macro_libs "$(strip $(MACRO_LIBS))" \
   -tech_lef $(TECH_LEF) -lefs "$(strip $(RSV_LEFS))" -rc $(RC_TCL) \
-  -dont_use "$(strip $(SYNTH_DONT_USE))" -clock_gate "$(CLOCK_GATE_CELL)" \
+  -dont_use "$(strip $(SYNTH_DONT_USE))" -clock_gate "$(CLOCK_GATE_CELL_$(1))" \
   -threads $(THREADS) -effort "$(SYNTH_EFFORT)" -figures "$(SYNTH_FIGURES)" \
   $(if $(strip $(GATING_EXCEPT_$(1))),-gating_except "$(strip $(GATING_EXCEPT_$(1)))") -stages $(BUILD)/$(1)/stages
 
