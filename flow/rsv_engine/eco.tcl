@@ -9,6 +9,11 @@ set_thread_count $thread_count
 
 load_engine_views $corners_placement
 load_stage $build_dir/5_2_route.odb
+
+# The router's own settings for repair, which live with the tools
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+  source $::env(ROUTER_SETTINGS)
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 read_extracted_parasitics $extraction_rules $build_dir/5_3_eco_before.spef $corners_placement
 read_constraints_behind_tree $mode_ports

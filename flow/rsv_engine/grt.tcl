@@ -9,6 +9,11 @@ set_thread_count $thread_count
 
 load_engine_views $corners_placement
 load_stage $build_dir/4_cts.odb
+
+# The router's own settings for repair, which live with the tools
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+  source $::env(ROUTER_SETTINGS)
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 
