@@ -5,8 +5,10 @@ The plan was reviewed before design work by readers who had no part in it and ha
 plan. Each finding below was shown with a failing case, and the plan was changed where a fix is given. A second reading
 of the plan added cases 14 to 16, and a reading of the implementation after run engine-whole-2 added cases 17 to
 21, and one after run engine-whole-3 case 22. Release 1.2's power plan (the record *Power recovery of release 1.2*) was read the
-same way, by a reader with only the requirements and that plan, and gave cases 24 to 34. Cases 35 and 36 are faults of release 1.2 against the requirements; the plan as changed
-for them (Broadcast buffer, Slice) was not read again by a separate reader. The last column names the test or run
+same way, by a reader with only the requirements and that plan, and gave cases 24 to 34. Cases 35 and 36 are faults of release 1.2 against the requirements, and cases 37 and 38 of release
+1.3. The sections of the plan changed for release 1.4 (Classification, Service, Throughput, Broadcast buffer, Flops and
+scan chains, Clock gating and power) were read by a reader with only the requirements, the plan and the interface
+note, which gave cases 39 to 41; the Slice section as changed for case 36 was not read again. The last column names the test or run
 that covers each finding; a run that is not yet in the testbench is marked as planned.
 
 .. list-table::
@@ -51,8 +53,9 @@ that covers each finding; a run that is not yet in the testbench is marked as pl
      - high
      - Mask 0xAA (every sample on fragment 2) counted as one fragment and was copied from plane 0, which holds
        nothing for it. Fragments {0, 2} gave a count of 2, so plane 2 was never read.
-     - A pixel needs planes 0 to its highest index. Every pixel with a mask other than zero is queued, and a pixel
-       whose samples all use one fragment k is written as its plane-k fragment (case 36).
+     - A pixel needs planes 0 to its highest index. In a mixed tile every pixel with a mask other than zero is
+       queued, and a pixel whose samples all use one fragment k is written as its plane-k fragment (case 36); a tile
+       whose pixels each use one fragment is copied from the planes they use (case 37).
      - ``random`` run with masks with gaps and single fragments above 0; the model's ``SegmentTest`` (mask 0xAA)
    * - 5
      - high
@@ -304,3 +307,40 @@ that covers each finding; a run that is not yet in the testbench is marked as pl
      - The drain reads a pixel whose samples all use one fragment k as that fragment's word, in four passes of one
        lane when it lies in another lane's bank (section Slice of the specification).
      - rate bench ``copy`` run; the locked ``random`` case at both levels
+   * - 37
+     - high
+     - A 128 x 128 frame whose every mask is 0x55 reads 1.77 pixels a cycle, and one of masks 0x55, 0xAA and 0xFF
+       drawn for each pixel 1.18: the classifier made a tile single only when every mask was zero, so such tiles went
+       to the slices and read planes 0 to 3 of every segment, 4 + 13 x 3 beats a tile.
+     - A tile whose masks each name one fragment is a single tile, read from the planes it uses, and the broadcast
+       unit merges each row from the beats of its pixels' planes (Classification, Service, Broadcast buffer).
+     - rate bench runs ``frag55``, ``fragmix``, ``fraghalf``, ``fragwork``, each failing below 2.0; ``copy`` with
+       copied tiles on two to four planes
+   * - 38
+     - high
+     - The engine drew 24.40 mW of standard-cell power on the workload against release 1.2's goal of 21.63 mW
+       (eco-whole-9): every gate of the classifier's queues and of the broadcast buffer was a sink of the
+       always-running tree, and with the 623 small gates that synthesis inferred, that tree drew 9.09 mW.
+     - The classifier's and the buffer's entry gates sit behind one gate for each store, and synthesis infers its
+       gates on ICGx4 (Clock gating and power); the router's crosstalk buffers are left out of the engine's repair.
+     - sign-off ``goals`` of eco-whole-11 (18.92 mW)
+   * - 39
+     - high
+     - A single tile on four planes takes 34 read beats against its 32 cycles at two pixels a cycle, so a frame of
+       them reads at most 1.86; the reference mix with all 65 single tiles on three planes needs 3,195 beats in 3,200
+       cycles.
+     - None in the design: a fragment row read returns one plane, so eight rows on four planes are 32 reads. The
+       Throughput section states the bound. Reading each row only from the planes its own pixels use would save a
+       few beats on random masks and cost 1,792 flops and a 31st core chain.
+     - not covered: the rate bench holds twelve runs, the most that sign-off takes, and such a frame would fail
+   * - 40
+     - low
+     - The plan's size table still gave the engine's cells and flops of commit 5ad662c.
+     - Restated from the synthesis of engine-route-18 (82,364 cells, 44,429 flops).
+     - sign-off ``size`` of eco-whole-11
+   * - 41
+     - low
+     - The interface note gave a single tile's row reads but neither the second mask block read of a tile on two or
+       more planes nor the priority of single-tile reads over the other sources, or that their interleaving is free.
+     - The Read request port section gives the order of a single tile's reads and the priority.
+     - rate bench runs against the locked fabric model, which takes requests in any order

@@ -5,8 +5,8 @@ Integration notes
 slices stand in two rows of three, the north row upright (R0) and the south row mirrored (MX), and the spine between
 them runs east to west from y = 119.880 to 189.270 um. Signals are routed on M2 to M7, and M8 and M9 carry power
 alone. The ports and their protocols are specified in the interface note (Fisher-RSV interface). Positions and
-widths below are read from the routed DEF of run engine-route-16 (commit 2eacbba, with its supply ECO stage) and
-from the engine's floorplan, pin and power settings of that commit.
+widths below are read from the routed DEF of run engine-route-18 (commit e3ef941, with its supply ECO stage) and
+from the engine's floorplan, pin and power settings of that commit, which are those of release 1.3.
 
 Placement
 ---------
@@ -105,7 +105,7 @@ of its own there, supply included, on M7, V6 or V7.
    * - M7 tracks in the bands
      - 2,496 of 7,246 (34.4%)
 
-The track share is counted on the placed and routed layouts of engine-route-16. The engine's M6 and its M8
+The track share is counted on the placed and routed layouts of engine-route-18. The engine's M6 and its M8
 supply straps run east to west under and over every band, so the top's buses must stay on M7 across the outline
 and put no V6 or V7 inside it.
 
@@ -162,11 +162,11 @@ the ECO enters a band, and M9 is unchanged.
   them past the north and south edges on M9 with the same positions and nets. No other M9 of the top may cross the
   outline.
 * Every strap must be connected. The sign-off drop analysis feeds each net over all of its M9 pins, and gave
-  1.52% on VDD and 1.40% on VSS in eco-whole-9 (release 1.3's layout, commit 2eacbba) against the
+  1.52% on VDD and 1.40% on VSS in eco-whole-11 (release 1.4's layout, commit e3ef941) against the
   engine's limit of 2.0%. The slices' own 1.0% takes the rest of
   the 3% per rail, so the top's drop up to the straps is not part of this budget.
-* The engine drew 444.2 mW on the reference workload at the typical corner in eco-whole-9 (70.0 mW in
-  each slice, from slice-whole-12 on the same slice layout), about 0.63 A at 0.7 V.
+* The engine drew 438.7 mW on the reference workload at the typical corner in eco-whole-11 (70.0 mW in
+  each slice, from slice-whole-13 on the same slice layout), about 0.63 A at 0.7 V.
 
 Clocks
 ------
@@ -175,7 +175,7 @@ Clocks
 The two are asynchronous, and the only crossings are the register port's Gray-coded FIFOs and the reset
 synchronisers (Fisher-RSV specification, Clocks, resets and modes).
 
-.. list-table:: Clock arrival at the registers, from the clock pin, engine-route-16 (commit 2eacbba), final stage
+.. list-table:: Clock arrival at the registers, from the clock pin, engine-route-18 (commit e3ef941), final stage
    :header-rows: 1
 
    * - Clock
@@ -185,37 +185,37 @@ synchronisers (Fisher-RSV specification, Clocks, resets and modes).
      - Registers
    * - ``clk``
      - slow
-     - 517.2 to 573.6
-     - 538.5
-     - 43,217 in the spine
+     - 555.9 to 606.4
+     - 579.1
+     - 44,196 in the spine
    * - ``clk``
      - fast
-     - 295.8 to 343.0
-     - 316.9
-     - 43,217 in the spine
+     - 326.2 to 361.6
+     - 344.6
+     - 44,196 in the spine
    * - ``clk_reg``
      - slow
-     - 250.4 to 255.8
-     - 251.7
+     - 239.7 to 244.0
+     - 241.0
      - 233
    * - ``clk_reg``
      - fast
-     - 155.6 to 159.2
-     - 157.2
+     - 146.7 to 150.2
+     - 148.2
      - 233
 
-The slices' clock pins are reached at 299.7 to 339.7 ps at the slow corner, and their registers, by the slice's own
-timing view, stand within -9.3 to +30.9 ps of the spine's mean there and -18.9 to +21.5 ps at the fast corner; the
-east column (``u_slice_4``, ``u_slice_5``) is the late one. The registers on port paths, the scan-chain heads
-included, stand from 21.3 ps ahead of the mean to 33.1 ps after it at the slow corner, and within 24.3 ps at the fast
-corner. The fabric input registers stand early on leaves of their own (Fisher-RSV specification, Clock trees). The
-worst register clock slew is 41.0 ps. These figures come from the flow's own extraction. The supply ECO then moves
-the spine's mean arrival to 539.6 ps at the slow corner and 317.4 ps at the fast. Sign-off's clocks check of the
-ECO's layout reads the port registers within 22.3 ps of the mean, and 29.8 ps of slew at the typical
-corner (run eco-whole-9).
+The slices' clock pins are reached at 331.4 to 369.0 ps at the slow corner, and their registers, by the slice's own
+timing view, stand within -18.3 to +23.1 ps of the spine's mean there and -37.9 to +15.5 ps at the fast corner; the
+east column (``u_slice_4``, ``u_slice_5``) is the late one, and ``u_slice_1`` and ``u_slice_3`` the early ones at the
+fast corner. The registers on port paths, the scan-chain heads included, stand from 23.2 ps ahead of the mean to
+26.5 ps after it at the slow corner, and within 18.4 ps at the fast corner. The fabric input registers stand early on
+leaves of their own (Fisher-RSV specification, Clock trees). The worst register clock slew is 46.5 ps at the slow
+corner. These figures come from the flow's own extraction, after the supply ECO, which moves the spine's mean
+arrival to 580.3 ps at the slow corner and 345.1 ps at the fast. Sign-off's clocks check of the ECO's layout reads
+the port registers within 25.7 ps of the mean, and 35.6 ps of slew at the typical corner (run eco-whole-11).
 
 The port budgets count from a register near the mean arrival of the port's clock. The top should therefore time the
-engine with its mean latency as the insertion delay (539.8 ps on ``clk`` at the slow corner in eco-whole-9), and
+engine with its mean latency as the insertion delay (579.0 ps on ``clk`` at the slow corner in eco-whole-11), and
 its own fabric
 registers must be clocked at that time for the budgets below to hold. Hold counts from zero on every port.
 
@@ -299,13 +299,13 @@ partition and holds at most 1,500 flops.
    * - 48 to 77
      - engine
      - ``clk``
-     - 1,440 to 1,441
-     - engine-route-16, 2eacbba
+     - 1,473 to 1,474
+     - engine-route-18, e3ef941
    * - 78
      - engine
      - ``clk_reg``
      - 233
-     - engine-route-16, 2eacbba
+     - engine-route-18, e3ef941
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +332,7 @@ partition and holds at most 1,500 flops.
 * Chains contain inversions. The chain table that the clock-tree stage writes (``scan_chains_cts.txt`` in the
   engine's build folder) gives every flop's position and whether it holds ``scan_in`` inverted.
 * Every chain flushes at gate level through the final netlists, 79 of 79 in the engine with its slices
-  (``make scan-flush-rsv_engine`` on engine-route-16, commit 2eacbba).
+  (``make scan-flush-rsv_engine`` on engine-route-18, commit e3ef941).
 
 Restricted cell list
 --------------------
@@ -467,14 +467,14 @@ half the clock uncertainty.
      - View against flat, all corners
    * - ``rsv_engine``
      - ``rdret_data[0]``, ``wr_ready``, ``reg_wdata[0]`` (``clk_reg``), ``wr_data[0]``, ``reg_rdata[0]`` (``clk_reg``)
-     - equal to 0.83 ps worse
+     - equal to 0.64 ps worse
    * - ``rsv_slice``
      - ``tile_data[0]``, ``pix_ready``, ``pix_data[0]``, ``tile_ready``
      - equal to 1.52 ps worse
 
-The figures come from ``make handoff`` on release 1.3's layouts (files of commit 2eacbba): engine-route-16 with its
+The figures come from ``make handoff`` on release 1.4's layouts (files of commit e3ef941): engine-route-18 with its
 supply ECO stage and slice-route-6, whose netlists were proved first. Every check passed: both abstracts (1,133 pins
 and 2,669 pin shapes at the engine, 590 and 634 at the slice), every timing view, both proofs and the three censuses.
-The engine with its slices holds 787,964 instances, none off the list and none in no view, with 7.1% SLVT among all
-instances and 7.6% among the logic cells. The folder holds 94 files (1,403 MB). The view's largest pessimism is
+The engine with its slices holds 777,372 instances, none off the list and none in no view, with 7.2% SLVT among all
+instances and 8.1% among the logic cells. The folder holds 94 files (1,400 MB). The view's largest pessimism is
 ``pix_ready``'s rising setup at the slow corner, 1.52 ps.

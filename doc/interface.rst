@@ -152,11 +152,19 @@ pixel. For kinds 0, 2 and 3 the fabric ignores bits 19:3 of the shape.
 The tag is the engine's own. It uses bits 7:5 for the sink (0 classifier, 1 broadcast unit, 2 + s for slice s) and
 bits 4:0 for that sink's use. Nothing outside the engine may depend on the tag's value.
 
+The classifier reads each tile's mask block in tile order, and the ring masks of each mixed tile. A single tile
+(Resolve function below) on one plane k is read as eight fragment rows of plane k, rows 0 to 7. A single tile on two
+or more planes is read as its mask block again, with the broadcast unit's sink, then for each row 0 to 7 the fragment
+row of every plane that the tile uses, lowest plane first. The reads of one single tile keep this order, and those of
+consecutive single tiles follow tile order. When more than one source has a read that may go, a single tile's read
+goes first, then the mixed streams, then the classifier; how the reads of different sources interleave is otherwise
+free.
+
 The engine fetches up to two mixed tiles at once, bound for different slices. Each is fetched as a stream of
 ``2 + c_0 + ... + c_12`` requests with its slice's sink: the mask block, the ring masks, then the planes of each
 segment in order (``c_j`` as under Tile frame below). A picked tile takes stream 0 if that is free and stream 1
 otherwise. Two requests in a row never go to the same slice. When both streams have a request that may go, stream 1's
-goes first after a fragment row read of a single tile or a request of stream 1, and stream 0's after a classifier
+goes first after a read for a single tile or a request of stream 1, and stream 0's after a classifier
 read or a request of stream 0. A spacer, which is a mask block read of a tile being fetched with the classifier's
 sink, leaves that turn as it was.
 
@@ -394,13 +402,15 @@ Resolve function
 For each pixel of the surface the engine writes one RGBA16F value.
 
 * A pixel whose four samples use one fragment k (masks 0x00, 0x55, 0xAA and 0xFF) is written as its plane-k
-  fragment, bit for bit: -0, infinities and NaNs with their payloads included. With k other than 0 the pixel is
-  still queued in its slice and counts in the load reports, and its computed value is not written.
+  fragment, bit for bit: -0, infinities and NaNs with their payloads included.
 * Every other pixel is queued in a slice and given a luma edge test. A pixel that does not test as an edge is written
   as the coverage-weighted box of its samples. An edge pixel is written as the 3x3-pixel filter of the active set
   that its tile was claimed with.
 
-A tile whose 64 masks are all zero is a single tile and never enters a slice. Any other tile is a mixed tile.
+A tile whose 64 pixels each use one fragment is a single tile. It never enters a slice, and the engine reads each of
+its rows from every plane that the tile uses. Any other tile is a mixed tile. In a mixed tile a one-fragment pixel
+with k other than 0 is still queued in its slice and counts in the load reports, and its computed value is not
+written.
 
 Fragment values
 ~~~~~~~~~~~~~~~

@@ -2,11 +2,11 @@ Fisher-RSV specification
 ========================
 
 Fisher-RSV is the multisample resolve engine of a console GPU. It walks a compressed 4x multisample colour surface in
-8x8-pixel tiles and writes a one-sample surface of the same size. A tile whose 64 fragment masks are all zero holds one
-fragment a pixel and is written straight out from fragment plane 0. Every other tile goes, with its one-pixel apron,
-to one of six slices, which resolves each of its multi-fragment pixels with a coverage-weighted box or, on a luma edge,
-a programmable 3x3-pixel filter. The engine runs at 1.45 GHz (690 ps) on ASAP7 with the restricted cell list and
-sustains two resolved pixels per cycle.
+8x8-pixel tiles and writes a one-sample surface of the same size. A tile in which every pixel holds one fragment (all
+four samples on one fragment k) is written straight out, each pixel from its own plane k. Every other tile goes, with
+its one-pixel apron, to one of six slices, which resolves each of its multi-fragment pixels with a coverage-weighted
+box or, on a luma edge, a programmable 3x3-pixel filter. The engine runs at 1.45 GHz (690 ps) on ASAP7 with the
+restricted cell list and sustains two resolved pixels per cycle.
 
 What is seen at the ports and registers, and every value that a testbench must predict, is in the interface note
 (Fisher-RSV interface). This document is the plan: levels and units, data flow, budgets, memories, clocking,
@@ -77,7 +77,8 @@ One slice is hardened and placed six times in the engine. Both levels go through
      - per-slice queued-tap count, slot reservation, picks the slice with the fewest queued taps
    * - engine
      - ``rsv_return_router``, ``rsv_broadcast``, ``rsv_write_merge``
-     - return beats to their sink; single-tile rows to write frames; frame arbitration onto the write stream
+     - return beats to their sink; single-tile rows, merged from their planes, to write frames; frame arbitration
+       onto the write stream
    * - engine
      - ``rsv_column_stage`` (x3)
      - registers for one slice column: tile trunk, pixel trunk, load report, configuration, reset
@@ -91,8 +92,8 @@ Planned size
 The sizing parameter is ``TAPS`` in ``rsv_pkg``, accepted from 2 to 4 and set to 4, the top of the range. The slice
 is instantiated with no parameter override. The throughput target is stated at 4 taps and needs them.
 
-We plan about 39,000 cells for the slice at 4 taps and about 81,000 for the engine's own logic, the 40-entry
-broadcast buffer included. Six slices and the engine then come to about 315,000 cells, against the requirements'
+We plan about 39,000 cells for the slice at 4 taps and about 83,000 for the engine's own logic, the 40-entry
+broadcast buffer included. Six slices and the engine then come to about 317,000 cells, against the requirements'
 estimate of about 305,000 instances (6 x 46,000 + 29,000). All counts are synthesized standard cells. They leave out
 the SRAMs, the slice instances, and the taps, fill and repair cells that layout adds.
 
@@ -109,12 +110,12 @@ the SRAMs, the slice instances, and the taps, fill and repair cells that layout 
      - 39,202 (commit 5ad662c)
    * - ``rsv_engine``, own cells
      - 29,000
-     - 81,000
-     - 80,842 (commit 5ad662c, with the scan ports of 83931a0)
+     - 83,000
+     - 82,364 (engine-route-18, commit e1f77b8)
    * - six slices and the engine
      - 305,000
-     - 315,000
-     - 316,054
+     - 317,000
+     - 317,576
 
 The two levels miss their estimates in opposite directions:
 
@@ -124,8 +125,8 @@ The two levels miss their estimates in opposite directions:
   for one.
 * The engine is 2.8 times its estimate, because that estimate left out the broadcast buffer (see Broadcast buffer)
   and because the column stages and the classifier hold more flops than planned (see Flops and scan chains of the
-  engine). Flops are over half the engine's cells: its synthesis at commit 5ad662c has 43,450, of which 22,290 are
-  in the broadcast unit, 8,739 in the column stages and 7,996 in the classifier.
+  engine). Flops are over half the engine's cells: its synthesis in engine-route-18 has 44,429, of which 22,949 are
+  in the broadcast unit, 8,739 in the column stages and 8,305 in the classifier.
 
 The sign-off limits carry 92,000 planned cells for the slice and 58,000 for the engine, and the size check allows up
 to 1.5 times those figures (138,000 and 87,000), which both levels meet.
@@ -137,8 +138,9 @@ Data flow
 Classification
 ~~~~~~~~~~~~~~
 
-The classifier walks the tiles in index order and reads each tile's mask block ahead of service. A tile with all 64
-masks zero enters the single-tile queue. For any other tile the classifier also reads the ring masks, and the
+The classifier walks the tiles in index order and reads each tile's mask block ahead of service. A tile whose 64 masks
+each name one fragment (0x00, 0x55, 0xAA or 0xFF) is a single tile, and its single-tile queue entry keeps the tile
+index and the set of planes that its pixels use. For any other tile the classifier also reads the ring masks, and the
 mixed-tile queue entry keeps the tile index, its outside flags, the plane count ``c_j`` of each of its 13 segments and
 its number of queued pixels. A mask read is issued only while both queues have an entry free that no read in flight
 has claimed, so the classifier's returns always have a place.
@@ -146,7 +148,10 @@ has claimed, so the classifier's returns always have a place.
 Service
 ~~~~~~~
 
-A single tile is eight plane-0 row reads, each returned beat turned by the broadcast unit into one write frame. A mixed
+A single tile on one plane is eight row reads of that plane, each returned beat turned by the broadcast unit into one
+write frame. A single tile on two or more planes first reads its mask block again, into the broadcast unit, which
+keeps each pixel's plane, and then reads each row from every plane that the tile uses, lowest first. The broadcast
+unit assembles a row's pixels from the beats of their planes, and the row's last beat writes its entry. A mixed
 tile waits for a free slot. The distributor then picks a slice, and the walker issues the tile's mask block, its ring
 masks and each segment's planes back to back, so a slot waits one read latency. The walker issues a request only
 against space reserved for its beat: a classifier queue entry, a broadcast buffer entry or the slice slot. A slice
@@ -246,30 +251,50 @@ tiles at two pixels per cycle we have 3,200 cycles.
      - drain 16 + pick 4 + latency 128 + fill 104 = 252, hidden behind the other slot's 470
      -
 
-The target holds on every frame with up to one pixel in four on an edge, not on the reference mix alone. Fewer
-edges mean more single tiles: 100 single tiles are 900 read beats (28%) and 1,600 write beats (50%) in 3,200 cycles,
-and the broadcast buffer sets their rate (see Broadcast buffer). The engine bench's workload run and the rate
-bench's runs, on clustered frames from no edge to a quarter of the pixels on an edge at a read latency of 64 to 128
-cycles and on single tiles alone at 128, each fail below 2.0 pixels a cycle. The margin on the reference mix is small, so the
-classifier's lookahead and the four-cycle load view are required. At fewer taps an edge
-pixel takes 12 (3 taps) or 18 (2 taps) array cycles, and the slice load rises to 35 x (45 x 12 + 65) / 6 = 3,529
-cycles (110%) at 3 taps: below 4 taps the target is not met.
+Two pixels a cycle is the sustained rate. It holds on frames with up to one pixel in four on an edge, not on the
+reference mix alone, as long as the read return can carry their single tiles (below). Fewer edges mean more single
+tiles: 100 single tiles on plane 0 are 900 read beats (28%) and 1,600 write beats (50%) in 3,200 cycles, and the
+broadcast buffer sets their rate (see Broadcast buffer). A single tile on n planes takes 1 + 8n read beats, and one
+more for its second mask block read when n is 2 or more, so a frame of one-fragment pixels drawn from three planes (26
+beats a tile) loads the read return to 81%. The engine bench's workload run and the rate bench's runs each fail below
+2.0 pixels a cycle. They measure clustered frames from no edge to a quarter of the pixels on an edge at a read latency
+of 64 to 128 cycles, single tiles alone at 128, and frames of one-fragment pixels on one or three planes, alone, in
+half the tiles and in a tenth of the reference workload's. A 256-tile frame whose slices carry about 90% of its cycles
+or more can read up to 2% less, since its start and end weigh in: with half the tiles mixed, each with 32 edge and 16
+box pixels, the slices carry 50 x (32 x 9 + 16 + 48) / 6 = 2,933 of 3,200 cycles (92%), and such frames read 1.985 to
+2.006 pixels a cycle over eight draws, and 2.105 to 2.110 on 1,024 tiles (run rate-mix-1). The margin on the reference
+mix is small, so the classifier's lookahead and the four-cycle load view are required.
+
+The read return bounds single tiles on many planes, since a fragment row read returns one plane. A single tile on n
+planes of two or more takes 2 + 8n beats against its 32 cycles at two pixels a cycle: 26 beats on three planes (81%)
+and 34 on four (106%), so a frame of single tiles on four planes reads at most about 1.86 pixels a cycle. The
+reference workload with all 65 of its single tiles on three planes would need 65 x 26 + 35 x 43 = 3,195 beats in 3,200
+cycles before spacers, and stays below the target too. Such frames are outside what the fabric's request shapes can
+carry at two pixels a cycle. The rate bench's frames of one-fragment pixels use one or three planes, and at most 81%
+of the read return.
+
+At fewer taps an edge pixel takes 12 (3 taps) or 18 (2 taps) array cycles, and the slice load rises to
+35 x (45 x 12 + 65) / 6 = 3,529 cycles (110%) at 3 taps: below 4 taps the target is not met.
 
 Broadcast buffer
 ~~~~~~~~~~~~~~~~
 
-Every single-tile row read needs a reserved entry from its request until its beat has left the buffer: the read
-latency of up to 128 cycles, and about 7 cycles from the request port through the return router and the buffer's two
-read stages, 135 cycles in all. We size the buffer for single tiles alone at two pixels a cycle, the frame with no
-edge at all: one row beat every 4 cycles, so 34 entries are in use on average. The broadcast buffer has 40 entries of
-512 bits (20,480 flops), which carry 40 x 8 / 135 = 2.37 pixels a cycle of single tiles, 18% above the target, and
-its tile address queue holds 8 tiles, more than the 6 that 40 rows can span. The reference workload's single tiles
-need 1.3 pixels a cycle of it.
+Every single-tile row needs a reserved entry from its first read until its beat has left the buffer: the read latency
+of up to 128 cycles, and about 7 cycles from the request port through the return router and the buffer's two read
+stages, 135 cycles in all, and n - 1 cycles more for a row on n planes. We size the buffer for single tiles alone at
+two pixels a cycle, the frame with no edge at all: one row beat every 4 cycles, so 34 entries are in use on average.
+The broadcast buffer has 40 entries of 512 bits (20,480 flops), which carry 40 x 8 / 135 = 2.37 pixels a cycle of
+single tiles, 18% above the target, and its tile address queue holds 8 tiles, more than the 6 that 40 rows can span.
+The reference workload's single tiles need 1.3 pixels a cycle of it.
 
-Entries are reserved, filled and sent in one circular order, as the fabric returns in order, so a returned row goes
-to the entry after the last one filled and the tag does not carry the entry. The read stage has four groups of ten
-entries. Only the group that holds the selected half loads it, and a registered one-hot of that group picks its word
-in the output stage.
+Entries are reserved, filled and sent in one circular order, as the fabric returns in order, so a completed row goes
+to the entry after the last one filled and the tag does not carry the entry. The tag of a single tile's read carries
+whether it is the mask block, whether the tile uses one plane, the plane, and whether the beat is its row's last. The
+unit keeps the pixel planes of the tile being filled (128 bits) and those of the row being filled, and a row's beats
+before its last leave their pixels in a 512-bit assembly register, lane by lane. The last beat writes the entry with
+its own pixels and the assembled rest. The entries' gates sit behind one gate that opens only for a row's last beat.
+The read stage has four groups of ten entries. Only the group that holds the selected half loads it, and a registered
+one-hot of that group picks its word in the output stage.
 
 Flops and scan chains of the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,12 +304,12 @@ Flops and scan chains of the engine
 
    * - Block
      - Flops (estimate)
-   * - broadcast buffer, 40 x 512, with four 256-bit group words
-     - 21,500
+   * - broadcast buffer, 40 x 512, with four 256-bit group words, the row assembly and the pixel planes
+     - 22,200
    * - mixed-tile queue, 64 x 76 (index 26, flags 4, counts 39, pixels 7)
      - 4,900
-   * - single-tile queue, 64 x 26
-     - 1,700
+   * - single-tile queue, 64 x 30 (index 26, planes 4)
+     - 1,900
    * - column stages, 3 x (tile trunk 512, two 256-bit tile halves, pixel trunk 260, load, configuration)
      - 4,800
    * - fabric port registers, return path, write merge
@@ -292,13 +317,13 @@ Flops and scan chains of the engine
    * - registers, FIFOs, walker, distributor, tile table
      - 2,500
    * - total
-     - 37,400
+     - 38,300
 
-Synthesis gives more: 43,450 flops at commit 5ad662c, 43,217 of them on ``clk``. The column stages hold 8,739,
+Synthesis gives more: 44,429 flops at commit d81b428, 44,196 of them on ``clk``. The column stages hold 8,739,
 since each also keeps the upper half of a tile beat for each slice and registers both slices' pixel streams in skid
-buffers, and the classifier 7,996 with its tile set-aside store. At 1,500 flops a chain the core domain needs 29
+buffers, and the classifier 8,305 with its tile set-aside store. At 1,500 flops a chain the core domain needs 30
 chains. We give it 30, and the register port one, so the engine has 31 chains of its own and 79 scan ports with the
-slices' 48: 1,441 flops a chain on ``clk``, within the 1,500 limit with 3.9% to spare.
+slices' 48: up to 1,474 flops a chain on ``clk``, within the 1,500 limit with 1.7% to spare.
 
 
 Memories
@@ -404,6 +429,19 @@ the engine's 25.4 mW (the record *Power recovery of release 1.2*, section Baseli
      - reset or the existing load condition; a head stage loads in the cycle after its entry or read pointer may
        have changed
 
+A gate on the free-running clock costs its share of the root tree in every cycle, whatever its enable. The engine's
+queues and buffer therefore gate in two levels: the classifier's 208 entry gates sit behind one gate for each of its
+four queue stores (single entries, mixed entries on decode, mixed entries on their ring beat, ring requests), whose
+enable is that store's write, and the broadcast buffer's 40 entry gates behind one that opens for a row's last beat.
+No register behind these outer gates has a reset, since their enables have no reset term, and in ``shift`` both
+levels are open. Synthesis infers its gates on ICGx4 in the engine (15 bits a gate) and on ICGx1 in the slice. In
+release 1.3 the engine had 623 inferred gates of five or six bits and 682 gates in all on the root tree, whose 1,339
+buffers drew 7.31 mW by the router's estimate after the tree; release 1.4 has 240 gates and 304 buffers there,
+3.13 mW (runs engine-route-16 and engine-route-18, slow corner). Sign-off puts the root tree at 3.97 mW of the
+engine's 18.92 mW of standard cells (eco-whole-11), against 9.09 of 24.40 mW in release 1.3 (eco-whole-9). The
+engine's repairs also leave out the router's buffers against crosstalk on nets among the slices, which no limit asks
+for: in release 1.3 they were 23,601 buffers at global route and drew 3.4 mW.
+
 Two more changes cut toggles rather than clocks. The multiply-accumulate array's align stage adds each channel's
 lanes in pairs after the shift and registers two 48-bit pair sums a channel (384 flops in place of 768), so the add
 tree adds two operands; addition modulo 2^48 is associative, so the sums are bit-exact and the latency stays. The
@@ -452,8 +490,8 @@ south edge, the south row (``u_slice_1``, ``u_slice_3``, ``u_slice_5``) mirrored
 The columns are 9.864 um apart (9.9 um rounded down to the pins' 0.144 um step, so no channel passes 10 um), plain
 channels with hard placement blockages, and a margin of 7.2 um at each end widens the die. The width is three
 slices, two channels and the two margins, 463.8 um, the height a third less, 309.2 um, and the spine what remains
-between the rows, 69.4 um, which holds the engine's placed cells at 66% of its area (21,220 um2, run engine-route-16,
-commit 2eacbba). At 8 um
+between the rows, 69.4 um, which holds the engine's placed cells at 67% of its area (21,261 um2, run engine-route-18,
+commit e3ef941). At 8 um
 channels and no margin the spine was 58.3 um tall and 64% full, and its east-west traffic overflowed global routing.
 
 * The fabric ports are on the south edge on M7, in the middle 240 um and outside the reserved bands. They cross the
@@ -509,7 +547,8 @@ f03b531) 15 of the 28 new leaves reach the lead and 13 stand short of it by up t
 then reads the port registers at -26.8 to +30.5 ps at the slow corner and -19.9 to +15.1 ps at the fast corner. On
 engine-route-16 (commit 2eacbba), with the chain heads near the mean and a gate for each lane of the port FIFO words,
 the flow reads -21.3 to +33.1 ps and -21.1 to +24.3 ps, the latest being column 2's ``slice_rst_n``, and sign-off
-22.3 ps at most (run eco-whole-9).
+22.3 ps at most (run eco-whole-9). On engine-route-18 (commit e3ef941) the flow reads -23.2 to +26.5 ps and -18.4 to
++16.6 ps, and sign-off 25.7 ps at most (run eco-whole-11).
 ``clk_reg`` has its own small tree at the west end.
 
 RTL freeze
@@ -542,6 +581,12 @@ Changes after freeze:
   reads them as their fragment (section Slice). Both change the outputs: the cycles of every frame with single tiles,
   and the values of such pixels. Commit 6fb9982 keeps the output stage of the buffer's first layout (section
   Broadcast buffer), which routed where the variant of 5ad662c did not.
+* Release 1.4, commit d81b428, for two faults against the requirements. Frames of one-fragment pixels with a fragment
+  other than 0 went through the slices and read 1.18 to 1.77 pixels a cycle: a tile whose pixels each hold one
+  fragment is now a single tile, read from the planes it uses and merged in the broadcast unit (sections
+  Classification, Service and Broadcast buffer). The engine missed release 1.2's standard-cell power goal: the
+  classifier's entry gates now sit behind one gate for each of its four queue stores and the buffer's behind one
+  gate (section Clock gating and power). The cycles of frames with such tiles change, and no output value.
 
 A ready input cannot meet a single register on its way in. A beat that moves in cycle t must be gone from the port in
 cycle t + 1, and one that does not move must still be there, so some register that feeds the port must take the

@@ -538,3 +538,63 @@ One row for each run that decided something. Figures are from the run's own repo
      - -
      - 0
      - 143,369 die
+   * - rate-mix-1
+     - rsv_engine
+     - d81b428
+     - RTL in Verilator, frames outside the benches: half the tiles mixed (32 edge, 16 box) 1.985 to 2.006 pixels a cycle on 256 tiles, 2.105 to 2.110 on 1,024; 35% mixed (45 edge, 19 box) 2.007 to 2.076; one band at the start, middle and end 2.199, 1.951, 1.605
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - engine-route-17
+     - rsv_engine
+     - not committed (d81b428's RTL with a gate for each pixel lane of each broadcast entry)
+     - global route: 6,077 overflowed gcell edges after repair (1,500 allowed) round the broadcast buffer; stopped
+     - -92.7 (global route)
+     - -19,199
+     - -
+     - 6,077 edges
+     - -
+     - 143,369 die
+   * - engine-route-18
+     - rsv_engine
+     - e3ef941
+     - supply ECO stage; root clock tree 304 buffers and 240 gates (3.13 mW by the router's estimate after the tree)
+     - +7.8
+     - 0
+     - +12.8
+     - 14 edges at global route
+     - 0
+     - 143,369 die
+   * - slice-whole-13
+     - rsv_slice
+     - e3ef941
+     - whole sign-off run of slice-route-6 (slice files unchanged since 4c7e5fd): SIGNOFF PASS, 69.97 mW (14.96 mW of standard cells, goal 15.85)
+     - +13.4
+     - 0
+     - +7.7
+     - -
+     - 0
+     - 17,090 die
+   * - eco-whole-10
+     - rsv_engine
+     - e3ef941
+     - whole sign-off run of engine-route-18, stopped after 30 minutes: its GDS was release 1.3's, since the GDS stage had not been run again, so lvs failed (3,426,900 shapes of the database missing from the GDS); power passed, 18.92 mW of standard cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 143,369 die
+   * - eco-whole-11
+     - rsv_engine
+     - e3ef941
+     - whole sign-off run of engine-route-18 with its supply ECO stage: SIGNOFF PASS, 30 passed; 438.74 mW in all, 18.92 mW of standard cells (goal 21.63)
+     - +5.0
+     - 0
+     - +12.5
+     - -
+     - 0
+     - 143,369 die

@@ -60,20 +60,20 @@ rsv_engine_eco,bench_slice5_write_share,0.025
 rsv_engine_eco,bench_tiles_with_known_slice,64
 rsv_engine_eco,bench_weight_write_hold_cycles,1123
 rsv_engine_eco,bench_write_stall_cycles,7827
-rsv_engine_eco,cell_area_um2,24786.8
+rsv_engine_eco,cell_area_um2,24218.8
 rsv_engine_eco,core_area_um2,32179.8
 rsv_engine_eco,die_area_um2,143369
 rsv_engine_eco,excepted_endpoints,459
 rsv_engine_eco,exceptions,9
-rsv_engine_eco,hold_slack_ns,0.012954
+rsv_engine_eco,hold_slack_ns,0.012491
 rsv_engine_eco,max_delays_ns,0.69
 rsv_engine_eco,period_ns,0.69
-rsv_engine_eco,power_mw,444.22
-rsv_engine_eco,setup_slack_ns,0.005875
-rsv_engine_eco,standard_cell_power_mw,24.3957
-rsv_engine_eco,synth_cells,81262
-rsv_engine_eco,timed_endpoints,180233
-rsv_engine_eco,wire_length_um,1.58031e+06
+rsv_engine_eco,power_mw,438.744
+rsv_engine_eco,setup_slack_ns,0.005012
+rsv_engine_eco,standard_cell_power_mw,18.9198
+rsv_engine_eco,synth_cells,82358
+rsv_engine_eco,timed_endpoints,183437
+rsv_engine_eco,wire_length_um,1.58101e+06
 rsv_slice,cell_area_um2,7383.18
 rsv_slice,core_area_um2,16808.1
 rsv_slice,die_area_um2,17090.4
