@@ -55,16 +55,17 @@ tiles on four planes need 34 read beats in their 32 cycles, so a frame of them s
 Standard-cell power
 -------------------
 
-By ``make power-breakdown-rsv_engine`` on eco-whole-9, the root clock tree drew 9.09 mW of the engine's 24.40 mW,
+By ``make power-breakdown-rsv_engine`` on eco-whole-9 (files of commit 2eacbba), the root clock tree drew 9.09 mW of the engine's 24.40 mW,
 the repair buffers 5.38 mW and the broadcast unit's cells 3.80 mW. The buffers of the root tree took 5.36 mW at its
-leaves alone. We walked that tree on the tree stage of engine-route-16 with ``flow/rsv_engine/root_tree_power.tcl``
+leaves alone. We walked that tree on the tree stage of engine-route-16 (commit 2eacbba) with ``flow/rsv_engine/root_tree_power.tcl``
 (the router's power, slow corner, estimated wires): 1,339 buffers drawing 7.31 mW drove 682 clock gates and 1,064
 registers. Split by the gates and registers below each buffer, the classifier's 211 gates took 1.72 mW, the 623
 gates that synthesis had inferred on ICGx1, five or six bits each, 2.42 mW, and the broadcast buffer's 47 only
 0.07 mW, since they stand together. The repair buffers were mostly the router's cures of nets that it takes to lie among
 the slices against crosstalk: 23,601 buffers in 20,764 nets at global route, 3.42 mW.
 
-Tries on engine-route-16's placement, each a tree stage run from its ``3_place.odb``:
+Tries on engine-route-16's placement (commit 2eacbba), each a tree stage run from its ``3_place.odb`` with the
+flow of that commit:
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +93,7 @@ Tries on engine-route-16's placement, each a tree stage run from its ``3_place.o
 
 Cloning the gates took buffers off the root but put three times as many gate pins on it, and lost. A slower slew
 target halved the root's buffers, but once the gates were nested (below) it saved only 0.3 mW (3.66 to 3.36 mW on
-the RTL of engine-route-17), and in engine-route-17 the port registers then stood 33.1 ps from the mean after the
+the RTL of engine-route-17, not committed), and in engine-route-17 the port registers then stood 33.1 ps from the mean after the
 tree, against the flow's band of 30 ps. We kept the libraries' slew.
 
 The fixes that went in:
@@ -128,7 +129,7 @@ repair_design added 447 buffers where engine-route-16 had added 23,601.
 Sign-off
 --------
 
-``slice-whole-13`` (slice files unchanged since commit 4c7e5fd, ``-j 4``): SIGNOFF PASS, 28 passed, with the figures
+``slice-whole-13`` (files of commit e3ef941, slice files unchanged since 4c7e5fd, ``-j 4``): SIGNOFF PASS, 28 passed, with the figures
 of slice-whole-12 (setup +13.4 ps, hold +7.7 ps, 69.97 mW, standard cells 14.96 mW against 15.85, drop 0.58%).
 Its mutant draw caught 28 of 30 and 19 of 20; the new survivor, 20, is the equivalent ``highest`` mutant of
 ``tb/README.rst``.

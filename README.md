@@ -25,7 +25,7 @@ Tags are not kept by every copy of the repository, so this table is the record o
 | 1.1 | f8c1c96 (its files; records and documents follow up to tag `v1.1`) | supply ECO on 1.0's routed engine (M7 straps over the slices where no fabric run lies, M8 bridges from each M7 strap to its M9 strap): static drop from 1.99%/1.87% to 1.56%/1.57%; flat timing reads sign-off's extraction; a slice-bench test of the slot turn | slice-whole-5 and -6, eco-whole-2 (files of f8c1c96) |
 | 1.2 | cbc90ae (its files; records and documents follow up to tag `v1.2`) | power recovery: load enables and clock gates on the registers that loaded in every cycle, pair sums in the slice's align stage, the return bus held still toward the broadcast entries, a gate for each lane of the fabric FIFO words, chain heads near the mean arrival; standard cells 18.66 to 15.27 mW a slice and 25.45 to 20.83 mW in the engine's own logic | slice-whole-11, eco-whole-7 (files of cbc90ae) |
 | 1.3 | 2eacbba (its files; records and documents follow up to tag `v1.3`) | throughput over the whole edge range: a broadcast buffer of 40 entries, 31 engine chains and 79 scan ports; single-fragment pixels written as their fragment, bit for bit; the engine's rate bench; both levels laid out afresh with release 1.1's supply ECO | slice-whole-12 (SIGNOFF PASS); eco-whole-9 passes every check but release 1.2's standard-cell power goal (files of 2eacbba) |
-| 1.4 | e3ef941 (its files; records and documents follow up to tag `v1.4`) | tiles of one-fragment pixels on any plane copied, each row merged from its pixels' planes; the classifier's and broadcast buffer's entry gates behind one gate each, larger inferred gates and no crosstalk buffers in the engine: standard cells 24.40 to 18.92 mW; four more rate runs | slice-whole-13, eco-whole-11 (files of e3ef941) |
+| 1.4 | e3ef941 (its files; records and documents follow up to tag `v1.4`) | tiles of one-fragment pixels on any plane copied, each row merged from its pixels' planes; the classifier's and broadcast buffer's entry gates behind one gate each, larger inferred gates and no crosstalk buffers in the engine: standard cells 24.40 (eco-whole-9, 2eacbba) to 18.92 mW (eco-whole-11, e3ef941); four more rate runs | slice-whole-13, eco-whole-11 (files of e3ef941) |
 
 `make` builds release 1.4's routed engine (`build/rsv_engine/final.*`); the supply ECO stage reads it and writes
 its own database (`build/rsv_engine/grid_eco.*`), which sign-off, the own checks and the hand-off folder read. The
@@ -35,7 +35,7 @@ layouts of earlier releases come from their commits.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Throughput at 4 taps | two resolved pixels per cycle with up to one pixel in four on an edge, on frames with clustered edges, read latency 64 to 128 cycles in order | two pixels a cycle is the sustained rate. Workload (25%) 2.034; rate bench `rate0` 2.466, `rate5` 2.591, `rate10` 2.703, `rate20` 2.904, `quarter` (25%, all-edge tiles) 2.195, `wide20` (256 x 256) 2.930, `single128` (no edge, latency 128) 2.340, one-fragment frames `frag55` 2.466, `fragmix` 2.328, `fraghalf` 2.361, `fragwork` 2.148; each run fails below 2.0. A 256-tile frame whose slices carry about 90% of its cycles or more can read up to 2% less: half the tiles mixed with 32 edge and 16 box pixels read 1.985 to 2.006, and 2.105 to 2.110 on 1,024 tiles. Single tiles on four planes exceed the read return (34 beats a tile) and stay below 2.0. One-band frame, band in tile rows 5 to 10: 1.940 (reported, not a target) | eco-whole-11 (workload, band); rate bench in Verilator on the RTL of d81b428; rate-mix-1 |
+| Throughput at 4 taps | two resolved pixels per cycle with up to one pixel in four on an edge, on frames with clustered edges, read latency 64 to 128 cycles in order | two pixels a cycle is the sustained rate. Workload (25%) 2.034; rate bench `rate0` 2.466, `rate5` 2.591, `rate10` 2.703, `rate20` 2.904, `quarter` (25%, all-edge tiles) 2.195, `wide20` (256 x 256) 2.930, `single128` (no edge, latency 128) 2.340, one-fragment frames `frag55` 2.466, `fragmix` 2.328, `fraghalf` 2.361, `fragwork` 2.148; each run fails below 2.0. A 256-tile frame whose slices carry about 90% of its cycles or more can read up to 2% less: half the tiles mixed with 32 edge and 16 box pixels read 1.985 to 2.006, and 2.105 to 2.110 on 1,024 tiles. Single tiles on four planes exceed the read return (34 beats a tile) and stay below 2.0. One-band frame, band in tile rows 5 to 10: 1.940 (reported, not a target) | eco-whole-11, e3ef941 (workload, band); rate bench in Verilator on the RTL of d81b428; rate-mix-1, d81b428 |
 | Single-fragment pixels | written as their fragment; tiles of them straight to the output | bit for bit in the `copy` run (518 one-fragment pixels of masks 0x55, 0xAA, 0xFF, 426 of them -0, infinities or NaNs, in mixed tiles and in copied tiles on two to four planes) and the locked `random` case at both levels | rate bench, d81b428; slice-whole-13 and eco-whole-11 |
 | Standard-cell power, workload (release 1.2's goal) | at most 15.85 mW (slice), 21.63 mW (engine's own logic); total no higher than 1.1's | slice 14.96 mW, 69.97 mW in all; engine 18.92 mW, 438.7 mW in all with its six slices (1.1: 467.6) | slice-whole-13; eco-whole-11, e3ef941 |
 | Core clock, setup at SS | 690 ps | slice +13.4 ps; engine +5.0 ps; flat timing +4.9 ps | slice-whole-13; eco-whole-11; flat timing on engine-route-18, e3ef941 |
@@ -60,7 +60,7 @@ and IR figures are estimates.
 
 The locked limits state 92,000 planned cells for the slice and 58,000 for the engine, twice the requirements'
 estimates of 46,000 and 29,000. Both levels are within 1.5 times the locked figures (39,192 and 82,358
-synthesized cells in slice-whole-13 and eco-whole-11), so the size check passes and no pending row stands for it. The
+synthesized cells in slice-whole-13 and eco-whole-11, files of e3ef941), so the size check passes and no pending row stands for it. The
 engine is 2.8 times the requirements' estimate, mostly for the broadcast buffer (the specification, Planned size).
 
 ## Release 1.4
@@ -71,9 +71,10 @@ Release 1.4 mends two faults of release 1.3 against the requirements (`runs/rele
   it uses, a second mask block read telling the broadcast unit each pixel's plane when there are two or more, and
   the broadcast unit assembles each row from the beats of its pixels' planes (the specification, Service and
   Broadcast buffer). Such tiles went to the slices before, and three of the rate bench's four frames of them read
-  1.178 to 1.827 pixels a cycle on the RTL of 1481ca8 (`fraghalf` read 2.036); all four now read 2.148 to 2.466.
-* The engine's standard-cell power meets release 1.2's goal again, 18.92 mW against 21.63 mW in eco-whole-11 (24.40 mW
-  in release 1.3, eco-whole-9): the gates of the classifier's queues and of the
+  1.178 to 1.827 pixels a cycle on the RTL of 1481ca8 (`fraghalf` read 2.036); all four now read 2.148 to 2.466
+  on the RTL of d81b428.
+* The engine's standard-cell power meets release 1.2's goal again, 18.92 mW against 21.63 mW in eco-whole-11 (e3ef941;
+  24.40 mW in release 1.3, eco-whole-9, 2eacbba): the gates of the classifier's queues and of the
   broadcast buffer sit behind one gate for each store, synthesis infers larger clock gates in the engine, and the
   router's crosstalk buffers are left out of the engine's repairs (the specification, Clock gating and power).
 
@@ -101,11 +102,12 @@ Known limits of 1.4:
 * The benches see only the ports, so they tell a copied tile from one resolved in a slice by the rate alone, and
   `fraghalf` passed on the RTL of release 1.3 too (2.036).
 * One-band frames are reported, not held to the target. With the band in tile rows 5 to 10 (the `band` run) the
-  frame reads 1.940 pixels a cycle (eco-whole-11); the same generator and seed with the band at the start of the walk
+  frame reads 1.940 pixels a cycle (eco-whole-11, e3ef941); the same generator and seed with the band at the start of the walk
   read 2.199 and at its end 1.605 (rate-mix-1, d81b428), since the classifier then reaches the band only after about
   100 single tiles have been written and the slices work alone (design review, case 2).
-* The workload reads 2.034 pixels a cycle (eco-whole-11), below release 1.2's 2.075 in eco-whole-7 (cbc90ae), since
-  with 40 entries single-tile rows take more of the request port; `fragwork` keeps 7.4% above 2.0 (2.148).
+* The workload reads 2.034 pixels a cycle (eco-whole-11, e3ef941), below release 1.2's 2.075 in eco-whole-7 (cbc90ae), since
+  with 40 entries single-tile rows take more of the request port; `fragwork` keeps 7.4% above 2.0 (2.148, rate bench in Verilator on the RTL of
+  d81b428).
 * The broadcast unit's output stage that ORs zeroed group words (commit 5ad662c) routed with 73 M6 shorts beside the
   fabric pins, where cells on the port nets stood up to 7 um off their pins' x. The release keeps the first layout's
   RTL, which routed clean, but the flow does not keep those cells on their pins' x, so another placement can bring
@@ -114,10 +116,10 @@ Known limits of 1.4:
   (`u_slice_4`, slow corner) in the flow (engine-route-18, e3ef941); flat timing passes every path across the
   boundary (flat timing on engine-route-18).
 * The SRAMs' clocks are not gated; their Liberty charges every clock edge, so about 40 mW of each slice's 55.0 mW of
-  macro power (slice-whole-13) would follow their access share.
-* DRC is judged on a sample of windows in each run (292 of the engine's 1,457 in eco-whole-11); only the default draw was
+  macro power (slice-whole-13, e3ef941) would follow their access share.
+* DRC is judged on a sample of windows in each run (292 of the engine's 1,457 in eco-whole-11, e3ef941); only the default draw was
   run on release 1.4's layouts.
-* Mutant survivors with no test (the benches are locked): the slice's `tile_sop` one (109), which shows only for a stream that breaks the framed-stream convention, and its `highest` and `ring_highest` compares (20, 28), argued equivalent in `tb/README.rst` (slice-whole-13); at the engine `port_rst_n` (27), the corner flag of slice 1's fill (30, argued equivalent) and slice 2's `luma_valid` stuck at 1 (90), which was not analysed in full (eco-whole-11).
+* Mutant survivors with no test (the benches are locked): the slice's `tile_sop` one (109), which shows only for a stream that breaks the framed-stream convention, and its `highest` and `ring_highest` compares (20, 28), argued equivalent in `tb/README.rst` (slice-whole-13, e3ef941); at the engine `port_rst_n` (27), the corner flag of slice 1's fill (30, argued equivalent) and slice 2's `luma_valid` stuck at 1 (90), which was not analysed in full (eco-whole-11, e3ef941).
 * The locked engine benches declare the scan ports as [71:0] while the engine has [78:0]; the simulators extend
   and cut the connection and warn, and the benches hold `scan_en` and `test_mode` low.
 * The specification's Slice section as changed in release 1.3 (case 36 of the design review) was not read again by
